@@ -1,0 +1,915 @@
+Lovat-RWL specification
+=======================
+
+Lovat-RWL is the replicated-write log engine of a memory-disaggregation NIC. Host DMA hands it
+evicted 4 KiB pages on a 256-bit stream. The engine gives each page the next log offset, appends a
+header beat with a CRC-32C of the page and sends the record to the RDMA transport twice, on the
+primary and on the mirror output. It tracks every record until both replicas are acknowledged,
+keeps an index from page number to latest offset for the open segments, answers page-fault
+queries, re-appends the live records named on the host's move lists and reports each finished
+segment to the host.
+
+The block is one flat module, ``lovat_rwl``, on ASAP7 at a 1.0 GHz core clock, signed off at the
+aged grade. It holds about 51,000 standard-cell instances and nine single-port SRAM macros. The
+register file runs on the 250 MHz fabric clock, which is asynchronous to the core clock.
+
+This specification makes the architecture plan precise. Where it departs from the plan, the
+section `Decisions beyond the plan`_ gives the reason. What is seen at the ports and registers is
+specified in the Lovat-RWL interface, and the notes for the chip team are in the Lovat-RWL
+integration notes.
+
+
+Records and offsets
+-------------------
+
+A record is 129 beats of 256 bits. The 128 page beats come first, in stream order, and the header
+beat comes last with TLAST. The header travels last because the CRC is known only after the last
+page beat and the engine holds no page buffer. The transport writes all 129 beats at the record's
+offset, so the layout in the memory pool is fixed by the header's position in the stream. Once the
+first beat of a record has left an output, the record is never withdrawn.
+
+.. table:: Header beat
+
+   ========= ==================================================
+   bits      field
+   ========= ==================================================
+   35:0      page number
+   63:36     zero
+   95:64     offset of the record itself
+   127:96    CRC-32C of the 4,096 page bytes
+   135:128   format version, 8'h01
+   136       kind, 0 for a host page and 1 for a moved record
+   137       malformed
+   255:138   zero
+   ========= ==================================================
+
+The CRC is CRC-32C (Castagnoli) in its reflected form, with polynomial 0x82F63B78, initial value
+0xFFFFFFFF and final XOR 0xFFFFFFFF. It runs over the page bytes in stream order. Beat 0 comes
+first, byte k of a beat is ``tdata[8k+7:8k]``, and each byte enters least significant bit first.
+With these conventions the CRC of the ASCII string "123456789" is 0xE3069283.
+
+The page number is taken from ``host_tuser`` on the first beat of a page. A page whose TLAST comes
+before beat 128 is padded with zero beats up to 128 beats, and ``host_tready`` is low while the
+padding is generated. A page without TLAST on beat 128 is cut there, and the following beats up to
+and including its TLAST are accepted and discarded. Both kinds are marked malformed, and both still
+get an offset and a record. The CRC covers the 128 page beats as sent, padding included.
+
+A log offset is a 32-bit record number that wraps. The transport maps it to pool addresses. A
+segment is 256 consecutive offsets. Bits 31:8 of an offset are the segment number and bits 7:0 the
+slot. Segment numbers are compared in 24-bit modular order. Segment a is newer than segment b when
+(a - b) mod 2^24 lies between 1 and 2^23 - 1.
+
+On each rise of the configuration's enable bit, the append unit loads its next offset with the
+first slot of the segment in the start-offset register. While the engine is enabled, a change of
+the start offset has no effect. A segment closes after slot 255, or early when the overflow list is
+full or the engine is disabled. After an early close the next offset is slot 0 of the next segment,
+so the slots left in the closed segment are never used.
+
+
+Units
+-----
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 16 8 36
+
+   * - unit
+     - module
+     - instance
+     - clock
+     - contents
+   * - append unit
+     - ``lovat_append``
+     - ``u_append``
+     - clk
+     - port register, ingress FIFO, record arbiter, offset assignment, CRC-32C, header, primary
+       and mirror slices
+   * - pending tracker
+     - ``lovat_tracker``
+     - ``u_tracker``
+     - clk
+     - ``TRACKER_ENTRIES`` entries in flops, one search port
+   * - index
+     - ``lovat_index``
+     - ``u_index``
+     - clk
+     - four ways in macros, read-modify-write, eviction horizon, overflow list of 8 entries in
+       flops, sweep
+   * - read check
+     - ``lovat_read_check``
+     - ``u_read_check``
+     - clk
+     - request slice, lookup pipeline, merge, response slice
+   * - compaction mover
+     - ``lovat_mover``
+     - ``u_mover``
+     - clk
+     - move queue, request issue, return checks, staging, re-append source
+   * - summary
+     - ``lovat_summary``
+     - ``u_summary``
+     - clk
+     - two summary buffers, drop-report FIFO, summary stream
+   * - register file
+     - ``lovat_regs``
+     - ``u_regs``
+     - hclk
+     - AHB-Lite slave, configuration, counters, interrupt, and the crossings with a small
+       core-side half on clk
+
+Every macro, clock gate and synchronizer stands behind one of the wrappers ``lovat_sram_256x128``,
+``lovat_sram_256x64``, ``lovat_clock_gate``, ``lovat_sync`` and ``lovat_reset_sync``. The SRAM
+wrappers have a one-cycle read. Read data is valid in the cycle after the enable, and it holds its
+value while the enable is low. A read of a word in the cycle of a write to it returns the old word.
+A single port cannot read and write in one cycle, so every unit arbitrates its own macros.
+
+.. table:: Memories
+
+   ========================= =================== ===== ===========================================
+   use                       kit macro           count organization
+   ========================= =================== ===== ===========================================
+   index ways                ``fakeram_256x128`` 4     one way each, two 64-bit entries a word
+   compaction staging        ``fakeram_256x128`` 2     low and high halves of a beat, two pages
+   move queue                ``fakeram_256x64``  1     FIFO of 256 move entries
+   summary buffers           ``fakeram_256x64``  2     one segment each, used in turn
+   ========================= =================== ===== ===========================================
+
+
+Append unit
+~~~~~~~~~~~
+
+Host beats pass the port register and enter an ingress FIFO of 8 beats. The FIFO lets the host
+stream go on while the current record's header beat is sent and while the next page's offset
+assignment runs, so that the outputs see no gap between records. The host stream loses one cycle a
+record, for the header beat.
+
+The record arbiter chooses at each record boundary. A host page whose first beat is in the FIFO
+goes first, unless a staged moved record has waited for four host records. In that case the moved
+record goes. A moved record therefore gets at least one record slot in five when the host stream
+is saturated.
+
+Host pages and moved records share one offset-assignment step, and only in that step does a record
+get its offset, its tracker entry, its index or overflow insert and its summary entry. Before the
+step starts, the append unit waits while the tracker is full, while the drop-report FIFO is full
+and, before the first record of a new segment, until a summary buffer is free. While the overflow
+list is full, it closes the head segment early if that segment holds a record, and waits.
+
+The step is one request to the lookup cluster, held with stable fields until the cluster answers.
+For a host page the answer is always to append. The cluster has then, on one clock edge, allocated
+the tracker entry and written the index entry or overflow entry. The append unit writes the summary
+entry, sends the record and increments its next offset. A moved record is either appended in the
+same way, or dropped by the horizon or as overtaken, and a drop uses no offset. A horizon drop also
+queues a drop report (`Summary`_).
+
+The CRC-32C unit takes 256 bits a cycle and finishes in the cycle after the last page beat. The
+header beat follows the last page beat directly. The primary and mirror slices hold two beats each
+and advance together when both have room, so the two outputs stay at most two beats apart. Every
+beat of a record carries its offset on ``pri_tuser`` and ``mir_tuser``.
+
+When the enable bit falls, the append unit finishes the record in progress, takes no further host
+page or moved record, and closes the head segment early if it holds a record. Records already sent
+stay tracked, and their segment's summary is delivered as usual.
+
+
+Lookup cluster
+~~~~~~~~~~~~~~
+
+The tracker, the index and the read check form the lookup cluster. It has one search slot a cycle,
+in which the tracker's search port and the index port are granted together to one lookup. Offset
+assignment has first use, read checks come next and overflow retries take the slots that neither
+uses. A retry that has waited 8 cycles takes the next slot.
+
+A lookup presents its page as the key at a clock edge K. On that edge the tracker registers the key
+and the index macros register the set's word address. The tracker's search runs in three stages.
+
+.. table:: Tracker search stages
+
+   ====== ============================================================================
+   edge   registered result
+   ====== ============================================================================
+   K+1    per-entry match vector, from the registered key against every entry
+   K+2    newest match, by rotating priority from the tail of the FIFO
+   K+3    offset of the newest match
+   ====== ============================================================================
+
+The first stage is one cycle from the registered key to the registered match vector, with the key
+fanning out to every entry. It is the block's tightest path (see `Sizes and margins`_). A slot that
+is freed or allocated after edge K is masked in the two later stages, so that a reused slot never
+answers for another page. The overflow list is searched at the same edge K, and its match and offset
+are captured as they stood at K. A later removal or replacement of an overflow entry is not masked
+(`Decisions beyond the plan`_, case 4 of the second review).
+
+Pending tracker
+^^^^^^^^^^^^^^^
+
+The tracker holds ``TRACKER_ENTRIES`` entries in flops, each with the page number, the offset and
+one acknowledge bit for each output. Entries form a FIFO in offset order. An entry is allocated at
+offset assignment and freed when both completions of its record are in. Both outputs complete in
+send order, so entries free oldest first, and at most one entry frees in a cycle.
+
+A completion is classified against the offsets in flight, from the oldest to the newest tracker
+entry.
+
+.. table:: Completion classes
+
+   ======================================================= ===================================
+   completion offset                                       outcome
+   ======================================================= ===================================
+   oldest unacknowledged offset of its output              acknowledge, free the entry when
+                                                           the other output is in too
+   outside the window, or tracker empty                    stale, counted, no interrupt
+   inside the window, not the oldest unacknowledged        protocol error, counted, interrupt,
+                                                           otherwise ignored
+   ======================================================= ===================================
+
+A stale completion is one left from before a core reset. Because the engine restarts in a new
+segment, ahead of every record sent before the reset, such a completion lies outside the window of
+the new records.
+
+Index
+^^^^^
+
+The index has four ways of 512 sets, 2,048 entries, and maps each page whose latest record lies in
+an open segment to that record's offset. Way w is macro w. Each 128-bit word holds the entries of
+two sets.
+
+.. table:: Index entry and set mapping
+
+   =================== ====================================================
+   item                definition
+   =================== ====================================================
+   bit 63              valid
+   bits 62:36          page tag, page[35:9]
+   bits 35:32          zero
+   bits 31:0           offset
+   set                 page[8:0]
+   word address        set[8:1]
+   half                set[0], bits 63:0 for even and 127:64 for odd sets
+   =================== ====================================================
+
+An insert is a read-modify-write of the page's word in all four ways. Once an insert has read, no
+other insert may read or write the index until it has written. Read checks may still read in the
+meantime. Without this exclusion, two inserts into the two halves of one word would both read the
+old word, and the second write would erase the first one's entry.
+
+The insert chooses its way in this order:
+
+#. a valid way whose tag equals the page's, whose offset is updated in place,
+#. else the lowest invalid way,
+#. else the lowest evictable way, whose entry lies in a segment older than the oldest undelivered
+   segment. The evicted entry's segment becomes the eviction horizon if it is newer than the
+   horizon held.
+
+If all four ways hold entries of undelivered segments, the page goes to the overflow list. A page
+that the overflow list already holds stays there, and its entry takes the new offset, whatever the
+index set holds at that time. Otherwise the page takes a free overflow entry. The overflow list is
+full when all 8 entries are used.
+
+After each summary delivery, every overflow entry retries its insert, oldest first, as a
+read-modify-write under the same exclusion. On success the overflow entry is removed on the edge
+after the index write, so that a lookup at any edge finds the page in the overflow list, in the
+index or in both with the same offset.
+
+The eviction horizon is the newest segment that has lost an index entry to eviction. It has a valid
+bit, which a core reset clears.
+
+The index valid bits live in the macros, which hold no reset. After a core reset the index sweeps
+its 256 words, writing zero into every word of the four ways, one word a cycle. The index raises
+``index_ready`` when the sweep ends, and every clk-domain port is held off until then
+(`Resets`_).
+
+Read check
+^^^^^^^^^^
+
+A read check answers with one of three states.
+
+.. table:: Read-check answers
+
+   ========== ============== ==================================================
+   status     name           offset
+   ========== ============== ==================================================
+   2'b01      pending        newest tracker offset of the page
+   2'b10      logged         overflow offset if the list holds the page, else
+                             the index offset
+   2'b00      not indexed    zero
+   ========== ============== ==================================================
+
+Answers leave in request order. The request slice registers the page on the request handshake
+edge R. The lookup takes the next search slot, so without contention its key edge K is R+1. The
+index read data is valid after K+1, its four tag compares are registered at K+2 and the hit offset
+is selected at K+3, in step with the tracker stages. The merge registers the answer at K+4, and the
+response register drives ``rc_rsp_valid`` from K+5. The answer is therefore valid 6 cycles after
+R, one cycle inside the bound of 7 cycles.
+
+Offset assignment uses at most four search slots a record, for the liveness lookup of a moved record
+and for the insert's read and write. A read check that meets an offset assignment therefore waits
+at most four more cycles, so a contended answer is valid at most 11 cycles after R.
+
+Moved records
+^^^^^^^^^^^^^
+
+At its offset assignment a moved record is judged in this order:
+
+#. dropped by the horizon if a horizon exists and the record's stamp is not newer than it, because
+   a newer write of its page may have been evicted,
+#. else dropped as overtaken if the tracker, the overflow list or the index holds an offset for its
+   page that differs from its old offset,
+#. else appended with a new offset and header, the same CRC and kind moved.
+
+
+Compaction mover
+~~~~~~~~~~~~~~~~
+
+The host sends move lists on ``mv_tdata``, one old offset a beat in bits 31:0. Each list is stamped
+with the oldest undelivered segment at the cycle in which the list's first beat is first presented
+on ``mv_tvalid``, even if ``mv_tready`` is low then. Every entry of the list, up to its TLAST,
+carries that stamp. The queue holds 256 entries, each with the stamp in bits 55:32 and the old
+offset in bits 31:0.
+
+The mover pops one entry at a time and requests its record on ``crq_offset``, with at most two
+requests outstanding, one for each free staging page. Returns carry the requested offset on
+``crt_tuser`` on every beat, echoed by the transport, and come in request order.
+
+.. table:: Return checks, after the return's TLAST
+
+   ==================================================== ========================================
+   condition                                            outcome
+   ==================================================== ========================================
+   ``crt_tuser`` differs from the oldest outstanding    stale, discarded and counted, no
+   request                                              interrupt, the request stays outstanding
+   header offset differs from the request               header error, dropped, counted,
+                                                        interrupt, request retired
+   header CRC differs from the CRC of the page beats    CRC error, dropped, counted, interrupt,
+                                                        request retired
+   both match                                           staged record offered to the append unit
+   ==================================================== ========================================
+
+The two staging macros hold the low and high halves of each beat, page p at addresses p * 128 +
+beat, so together they hold two pages. They are single-port, so a return beat is written only in a
+cycle in which no re-append reads, and ``crt_tready`` is low in the other cycles. A staged record
+is offered to the append unit with its page, old offset, CRC, malformed flag and stamp. When the
+append unit takes it, the mover streams its 128 page beats to the append unit, which builds a new
+header. When the append unit drops it, the staging page is freed.
+
+
+Summary
+~~~~~~~
+
+Each appended record writes one 64-bit summary entry at its offset assignment, into the head
+segment's buffer at the address of its slot.
+
+.. table:: Summary entry
+
+   ========= ==============================
+   bits      field
+   ========= ==============================
+   35:0      page number
+   43:36     slot
+   44        kind, 1 for a moved record
+   63:45     zero
+   ========= ==============================
+
+A closed segment's summary is sent once every record of the segment has both completions, that is
+when the tracker is empty or its oldest entry lies in a later segment. The summary is delivered when
+its last beat is accepted. Its buffer is then free, and the index entries of its segment become
+evictable. The two buffers are used in turn. When neither is free at the first record of a new
+segment, the append unit waits.
+
+The summary stream carries two kinds of packet, told apart by bit 63 of the first beat.
+
+.. table:: Summary stream packets
+
+   ===================== ======= =============================================================
+   packet                beats   content
+   ===================== ======= =============================================================
+   segment summary       1 + n   first beat with bit 63 = 0, bits 56:48 the record count n
+                                 (1 to 256) and bits 23:0 the segment number, then one
+                                 summary entry a record in slot order, TLAST on the last
+   horizon drop report   1       bit 63 = 1, bits 31:0 the dropped record's old offset, TLAST
+   ===================== ======= =============================================================
+
+Drop reports wait in a FIFO of 8 and are sent between packets, never inside a segment summary. The
+append unit holds offset assignment while the FIFO is full. The oldest undelivered segment is the
+oldest closed segment whose summary is undelivered, or, if there is none, the segment of the append
+unit's next offset.
+
+
+Register file and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file is an AHB-Lite slave on hclk with the configuration, the interrupt and the
+counters of slow events, listed in the Lovat-RWL interface, Registers. Its core-side half runs on
+clk and holds the counters of fast events and the handshake ends of every crossing.
+
+Events that come at most once a record on average (records appended and moved, drops,
+acknowledgements and deliveries) are counted in the fabric domain. Each crosses from a core-side
+credit counter, one toggle per increment, acknowledged back. One increment takes at most 3 hclk
+and 3 clk cycles plus a launch edge on each side, about 17 ns, so a crossing carries one event in
+about 17 core cycles. The credit counter absorbs bursts, such as acknowledgements, which can come
+one a cycle for as many records as the tracker holds. Events that can come every cycle (read checks, stale
+completions, protocol errors, stale returns, CRC errors and header errors) are counted by 32-bit
+counters in the core half and read through the snapshot. The snapshot copies the fast counters, the
+next offset, the oldest unacknowledged offset and the occupancy into the fabric domain on one
+request and acknowledge.
+
+.. table:: Crossings
+
+   ================================= =========== ===============================================
+   crossing                          direction   mechanism
+   ================================= =========== ===============================================
+   enable and start offset           hclk to clk toggle request with a data hold register,
+                                                 acknowledged back
+   snapshot                          both        request toggle to clk, acknowledge toggle with
+                                                 a held copy back to hclk
+   slow events                       clk to hclk one toggle per credit, acknowledged back
+   interrupt sources                 clk to hclk sticky flags, crossed as events
+   core reset and readiness          clk to hclk level through ``lovat_sync``
+   fabric reset                      hclk to clk level through ``lovat_sync``
+   ================================= =========== ===============================================
+
+Every crossing bit passes a two-flop ``lovat_sync``. A crossing is bounded by a maximum delay of
+1.0 ns without clock latency, and its hold check is false.
+
+
+Ordering rules
+--------------
+
+The engine's main job is to keep five ordering rules. Each is kept as follows.
+
+.. list-table:: Ordering rules
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - how it is kept
+   * - 1. A page is pending from its offset assignment until both completions of that record are
+       in.
+     - The tracker entry is allocated on the offset-assignment edge and freed only after both
+       completions. The search masks slots freed or allocated after its key edge.
+   * - 2. While a segment's summary is undelivered, the index and overflow list hold the latest
+       offset of every page whose latest record lies in it.
+     - The insert takes effect on the offset-assignment edge. A hit updates in place, a page in the
+       overflow list stays there with its new offset, and inserts never interleave on one word. An
+       overflow entry is removed only after its index write.
+   * - 3. An entry is evicted only after its segment's summary has been delivered.
+     - Only entries older than the oldest undelivered segment are evictable, and a summary is sent
+       only after every record of its segment has both completions.
+   * - 4. A moved record is re-appended only if no newer record of its page is known at its offset
+       assignment.
+     - The liveness lookup runs in the offset-assignment step. The per-list stamp and the eviction
+       horizon cover newer writes that were evicted, and the host's move-list rule covers those it
+       has not yet seen.
+   * - 5. A read check sees every update of one offset assignment, or none of them.
+     - One edge allocates the tracker entry and writes the index or overflow list. The read check
+       samples the tracker, the overflow list and the index at one key edge, and the later stages
+       ignore changes after it.
+
+These rules are model-checked in Murphi before the RTL of the tracker, index, mover and arbiter is
+final. The message model covers appends, both completions, summary delivery, eviction, moves with
+their stamps, read checks and one core reset with stale completions and returns. It runs with three
+pages, one index set of two ways, two overflow entries, two tracker entries and segments of two
+slots, so that eviction and overflow both happen. It checks ownership of offsets, every read-check
+answer, order and deadlock. It also holds three known-bad variants, per-entry stamps, no horizon
+and a page shadowed in the overflow list, each of which must fail. The pipeline model follows the
+offset-assignment step, the index read-modify-write and the read-check stages cycle by cycle.
+Every counterexample becomes a testbench case.
+
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ====== ========= ========================= ================= ==========================
+   clock  port      period                    uncertainty       sinks
+   ====== ========= ========================= ================= ==========================
+   clk    ``clk``   1.0 ns, 10 ns in shift    setup 30 ps,      every unit but the
+                                              hold 10 ps        register file's fabric half
+   hclk   ``hclk``  4.0 ns, 10 ns in shift    setup 120 ps,     register file, its
+                                              hold 10 ps        synchronizers
+   ====== ========= ========================= ================= ==========================
+
+The two clocks are asynchronous. Each clk-domain unit runs on its own gated clock from a
+root-level clock gate in the top (`Power and clock gating`_).
+
+
+Resets
+------
+
+Both resets are asserted asynchronously at their pins and reach the flops through
+``lovat_reset_sync`` as synchronous resets, because the kit's scan flops have no reset pin.
+``rst_n`` gives ``core_reset`` on clk, and ``hresetn`` gives ``fabric_reset`` on hclk. Each
+synchronizer has two flops, so assertion and release both reach the flops two to three edges after
+the pin changes. Both clocks must run during either reset. With ``test_mode`` high the synchronizer
+output follows the pin directly.
+
+.. table:: Effect of each reset
+
+   ================ =====================================================================
+   reset            effect
+   ================ =====================================================================
+   core reset       empties the tracker, the index state, the mover and the summary,
+                    abandons records in flight and clears the horizon. The registers keep
+                    their values, except that the register file clears CTRL.enable when it
+                    sees the core reset and sends the whole configuration again when the
+                    reset ends. A 256-cycle sweep of the index follows.
+   fabric reset     returns every register to its default, so enable falls. The core sees
+                    the fall through the configuration transfer and stops at the next
+                    record boundary without dropping records in flight.
+   ================ =====================================================================
+
+While the logic behind it is in reset or the sweep runs, no port accepts a transfer. Every
+clk-domain ready and accept is gated by ``index_ready``, completions are ignored and the valid
+outputs are low. An AHB-Lite access to core state during the core reset or the sweep ends with an
+ERROR response.
+
+A handshake between the domains is abandoned when either side is in reset. While either side is in
+reset, each receiver reloads its last-seen toggle from its synchronizer, so that sender and
+receiver agree when the reset ends. After either reset ends, the fabric side sends the whole
+configuration again, so the core's copy always equals the registers within one configuration
+transfer.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must last long enough for its own synchronizer, for the peer domain to see it through
+its synchronizer, and for every handshake it clears to settle. A two-flop synchronizer sees a level
+within three edges of its clock, one for the asynchronous alignment and possible metastability of
+the first flop and two for the flops. A reset's pin length maps onto the synchronized reset's
+length to within one edge of its clock, which the alignment term covers.
+
+.. table:: Minimum length of ``rst_n`` low
+
+   ===================================================== ========= ==========
+   term                                                  clk       hclk
+   ===================================================== ========= ==========
+   alignment of the pin in the core reset synchronizer   1
+   fabric side sees the core reset and stops toggling              3
+   last fabric toggle crosses the core synchronizer,     3
+   the core reloads it while still in reset
+   total                                                 4         3
+   ===================================================== ========= ==========
+
+.. table:: Minimum length of ``hresetn`` low
+
+   ===================================================== ========= ==========
+   term                                                  hclk      clk
+   ===================================================== ========= ==========
+   alignment of the pin in the fabric reset synchronizer 1
+   core side sees the fabric reset and stops toggling              3
+   last core toggle crosses the fabric synchronizer,     3
+   the fabric reloads it while still in reset
+   total                                                 4         3
+   ===================================================== ========= ==========
+
+With the 1.0 ns clk and the 4.0 ns hclk, ``rst_n`` must be low for at least 4 x 1.0 + 3 x 4.0 =
+16 ns and ``hresetn`` for at least 4 x 4.0 + 3 x 1.0 = 19 ns. The figures in cycles hold for slower
+clocks. The sweep that follows a core reset keeps every clk-domain port closed for 256 more cycles,
+which covers the fabric side's trailing view of the reset (at most 3 hclk cycles, 12 core cycles)
+before any core event can start a new handshake. In scan shift the resets follow the pins, and no
+minimum length applies beyond one shift clock edge.
+
+Sequence after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. ``core_reset`` falls two to three clk edges after ``rst_n`` rises.
+#. The index writes zero into its 256 words, one word a cycle in all four ways.
+#. ``index_ready`` rises, and the ports open.
+#. The register file resends the configuration with enable clear. The engine stays idle until
+   software sets CTRL.enable again, with START_OFFSET naming a segment that no record before the
+   reset has used.
+
+
+Modes and the aged grade
+------------------------
+
+The grade is one Tcl file, sourced by every mode's constraints, so that the derates, the transition
+limits and the macro derates are written once. It only tightens the kit's figures.
+
+.. table:: Modes
+
+   ================ =============================== ================================== =========
+   mode             clocks                          derates                            corners
+   ================ =============================== ================================== =========
+   ``func``         clk 1.0 ns, hclk 4.0 ns         aged, see below                    SS, TT, FF
+   ``func_fresh``   as ``func``                     fresh, see below                   SS, FF
+   ``shift``        both 10 ns, ``scan_en`` and     aged                               SS, TT, FF
+                    ``test_mode`` at 1
+   ``shift_fresh``  as ``shift``                    fresh                              SS, FF
+   ================ =============================== ================================== =========
+
+.. table:: Derates
+
+   ============================= ======= =============================== ========== ===========
+   modes                         corner  late cell derate                early cell nets, late
+                                                                         derate     and early
+   ============================= ======= =============================== ========== ===========
+   ``func``, ``shift``           SS      +12.35% on every cell           -5%        +5%, -5%
+   ``func``, ``shift``           TT      +5%                             -5%        +5%, -5%
+   ``func``, ``shift``           FF      +12.35% on clock-network        -5%        +5%, -5%
+                                         cells, +5% on the others
+   ``func_fresh``,               SS, FF  +5%                             -5%        +5%, -5%
+   ``shift_fresh``
+   ============================= ======= =============================== ========== ===========
+
+Setup is checked at SS and hold at FF. The TT corner serves the power figures.
+
+The aged late derate is the product of the 5% on-chip variation and the 7% aging allowance, 1.05
+x 1.07 = 1.1235. At FF it is applied to clock-network cells alone, because gated branches age
+unevenly and hold must be met with the clock path slowed on one side only. The flow loads both
+corners in one session and takes the aged derates, which cover both aged cases. Macros have a
+typical view only and get a further 10% on their late and early derates at every corner.
+
+The maximum transition is 90 ps on signal nets and 50 ps on clock nets in every mode.
+
+
+Scan
+----
+
+Scan uses 16 chains, within 10% of each other in length, on ``scan_in[15:0]`` and
+``scan_out[15:0]``. The fabric-clock flops fill one chain of their own and the core flops the other
+fifteen. Synchronizers, reset synchronizers and macros are not scanned. The scan ports stand in the
+RTL with ``scan_out`` tied low until the chains are stitched after placement.
+
+With F fabric flops and C core flops, the core chains are C / 15 long. Keeping the fabric chain
+within 10% of them needs C / 15 / 1.1 <= F <= 1.1 x C / 15, which puts the fabric domain's share
+F / (C + F) between 5.7% and 6.8% of all scan flops, about one sixteenth. To that end the counters
+of slow events live in the register file on hclk, and the fast events are counted on clk.
+
+.. table:: Scan split, estimate
+
+   ======================= ==================== ======================
+   item                    ``TRACKER_ENTRIES``  flops
+   ======================= ==================== ======================
+   core flops, C           N                    6,100 + 75 N
+   core flops, C           56                   10,300
+   core chain length       56                   687
+   fabric flops, F                              about 700
+   fabric share            56                   6.4%
+   ======================= ==================== ======================
+
+The fabric chain stays within 10% of the core chains for N between 46 and 72, so the whole
+accepted range of 50 to 64 fits. The split is checked at the first synthesis and again once
+``TRACKER_ENTRIES`` is set.
+
+
+Power and clock gating
+----------------------
+
+Each clk-domain unit runs on its own gated clock from a root-level ``lovat_clock_gate`` in the top,
+and synthesis infers the fine gates below it. A unit drives ``clock_request`` as the OR of every
+input valid or pulse that can change its state and a registered busy flag. Busy is high whenever a
+flop of the unit would take a new value at the next edge without new input, for example while a
+pipeline stage or an output register is valid or a counter runs. The unit must behave identically
+with ``clock_request`` tied high, and the testbench checks this by comparison.
+
+With clocks running and no traffic, standard-cell power must stay at or below 15% of the sustained
+workload's. Both figures come from the testbench's idle and sustained runs, on the routed netlist,
+at the typical corner. SLVT cells are at most 25% of standard-cell instances, fill, tap and decap
+cells excluded.
+
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle 1.5 times as tall as it is wide, at 52% utilization. Utilization is the
+standard-cell area, without fill, tap and decap cells, plus the macro area, over the core area.
+
+.. table:: Macro sizes
+
+   =================== ===================== ====== ==================
+   macro               size, um              count  area, um2
+   =================== ===================== ====== ==================
+   ``fakeram_256x128`` 16.72 x 84.00         6      8,426.9
+   ``fakeram_256x64``  16.72 x 42.00         3      2,106.7
+   total                                     9      10,533.6
+   =================== ===================== ====== ==================
+
+The first estimate is 8,500 um2 of cells and 10,530 um2 of macros, 19,030 um2 in all. At 52% this
+needs 36,600 um2 of core, which at 1.5:1 is 156 um wide and 234 um tall. The height is rounded up to
+236 um, so that the two 84 um macro bands leave a central band of 68 um. The core is about 156 x
+236 um at 51.7% utilization. The cell area is an estimate, and the trial synthesis sets the figure.
+
+.. table:: Bands, south to north
+
+   ============= ======= ==========================================================================
+   band          height  contents
+   ============= ======= ==========================================================================
+   south         84 um   summary buffers and move queue at the south-west, register file and clock
+                         root at the south centre, staging pair at the south-east
+   central       68 um   the macro-free datapath from west to east, with the ingress slice at
+                         the west, CRC and offset assignment, the tracker at the centre below the
+                         index and the output slices at the east
+   north         84 um   the four index ways in a row, flush with the north core edge
+   ============= ======= ==========================================================================
+
+The macros' signal pins and supply straps are on horizontal M4 along one long edge, the west edge
+in orientation N. Macros are therefore placed in N or FN only, and no pin edge faces the die edge
+or another macro.
+
+.. table:: Macro placement
+
+   ============================ ============= ============ ======================================
+   macros                       band          orientation  pin edge faces
+   ============================ ============= ============ ======================================
+   index ways 0 and 2           north         FN           east, into a channel of index logic
+   index ways 1 and 3           north         N            west, into the same channels
+   summary buffers 0 and 1,     south-west    FN           east, into the summary and move-queue
+   stacked                                                 channel
+   move queue                   south-west    N            west, into the same channel
+   staging, low half            south-east    FN           east, into the compaction channel
+   staging, high half           south-east    N            west, into the same channel
+   ============================ ============= ============ ======================================
+
+From the west, the north band holds way 0, a channel, ways 1 and 2 back to back, a channel and way
+3. The two channels hold the index logic, so each way's 128-bit read and write buses stay within
+one channel. The staging pair faces across the channel of the compaction receive logic, which the
+return bus enters from the north.
+
+.. table:: Pins by edge
+
+   ====== ================================================= =====================================
+   edge   interfaces, north to south (west to east on the   signal pins
+          south edge)
+   ====== ================================================= =====================================
+   west   ``rc_`` just below the north band, ``host_`` in   74 + 295 + 67 + 67 = 503
+          the middle, ``mv_`` and ``sum_`` just above the
+          south band
+   east   ``pri_``, ``mir_`` and ``cpl_`` in the central    291 + 291 + 66 + 34 + 291 = 973
+          band, ``crq_`` and ``crt_`` just above the south
+          band
+   south  AHB-Lite and ``irq``, clocks and resets, scan     95 + 4 + 34 = 133
+   ====== ================================================= =====================================
+
+The 256-bit buses never cross a macro, and no port bus enters behind a macro's back. The return bus
+is 291 wires with ``crt_tuser``, and it enters the staging channel from the north rather than
+through the east staging macro.
+
+Signals route on M1 to M7. The supply grid uses M8 and M9 for its top straps, and the block's supply
+pins are on M9. Static IR drop is at most 2.5% on each rail, with 5 mW in each 256x128 and 3 mW in
+each 256x64 macro, 39 mW of macros in all. The macro figures are the specification's, since the
+typical-only views give no reliable current.
+
+The clock enters at the south centre. Its trunk, from the root to the six root-level gates, is built
+by the project's clock script on M5 to M7, and the tree builder makes the leaf trees below the gates.
+Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock pin of
+clk, at the slow corner. Every register on a port path must also lie within 50 ps of the mean
+arrival of its clock at every corner, so the clock script feeds the edge registers at equal depth
+and aims at 40 ps. The hclk tree serves the register file from the south centre.
+
+
+Sizes and margins
+-----------------
+
+Round trip
+~~~~~~~~~~
+
+The replica round trip of one output runs from the clock edge on which that output's header beat
+is accepted at the pins (``tvalid``, ``tready`` and ``tlast`` high) to the clock edge on which its
+completion is sampled at the completion pins. It must be at most 48 x 129 - 1 = 6,191 cycles.
+
+Tracker entries
+~~~~~~~~~~~~~~~
+
+A tracker entry lives from its offset assignment to its free.
+
+.. table:: Tracker entry lifetime
+
+   ==================================================================== ==========
+   step                                                                 cycles
+   ==================================================================== ==========
+   offset assignment to the first beat at the output pins               3
+   first beat to header beat at the pins                                128
+   round trip, at most                                                  6,191
+   completion pin to port register, port register to free               2
+   total                                                                6,324
+   ==================================================================== ==========
+
+One record per 129 cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,324 / 129) = 50. At the
+planned 48 entries the rate would be 6,324 / 48 = 131.8 cycles a record. The value is set at trial
+synthesis within 50 to 64, nearest the planned cell count. The package holds 56 until then, and the
+run record of the trial synthesis states the choice. At 56 entries a round trip of up to 56 x 129 -
+133 = 7,091 cycles still sustains the rate, which leaves 900 cycles of margin on the specified round
+trip.
+
+The search from the registered key to the registered match vector was estimated at about 580 ps at
+48 entries and 640 ps at 64, with RVT cells, before the aging derate. It is the tightest path and
+the main reason the count stays at or below 64.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The outputs carry one record every 129 cycles, 128 page beats and the header. At 1.0 GHz this is
+7.75 million records a second. The eviction rate of 200 Gb/s of 4 KiB pages is 6.10 million pages
+a second, one every 163.8 cycles, so host pages take 79% of the record slots and compaction can use
+the other 21%. Under a saturated host stream the arbiter's rule of four host records gives moved
+records at least 20%. The sustained rate is measured as ``cycles_per_record`` in the workload run,
+which streams host pages and move lists at full rate with round trips of 6,191 cycles, and must be
+at most 129.
+
+Read-check latency
+~~~~~~~~~~~~~~~~~~
+
+Without contention an answer is valid 6 cycles after the request handshake edge (`Read check`_),
+within the bound of 7. A directed run without contention prints ``read_check_cycles``, the longest
+latency seen, which must be at most 7. With contention the answer waits at most four more cycles.
+
+Segments and summary buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate a segment fills in 256 x 129 = 33,024 cycles. Its summary goes out once its last
+record has both completions, at most 6,324 cycles after that record's offset assignment, and the
+packet takes 257 beats, so a segment is delivered about 6,600 cycles after it closes. Two buffers
+therefore keep the append unit from waiting for a free buffer at full rate.
+
+Index and overflow list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With two summary buffers, at most two segments are undelivered, so at most 512 pages need an index
+entry at once, against 2,048 entries. For pages spread evenly over the 512 sets, the number per set
+is close to Poisson with mean 1, and a set overflows its four ways with probability 0.37%. About two
+sets overflow among 512 such pages, so the overflow list of 8 entries is rarely full. Pages that
+crowd into few sets fill it, which closes segments early and costs throughput but not correctness.
+
+Size estimate
+~~~~~~~~~~~~~
+
+.. table:: Size estimate at 56 tracker entries
+
+   ======================== ========== ===========
+   unit                     flops      cells
+   ======================== ========== ===========
+   append unit              2,600      12,000
+   tracker                  4,200      9,300
+   index and read check     1,700      7,000
+   compaction mover         1,500      9,000
+   summary                  300        1,500
+   register file            700        3,500
+   clock gates, buffers,               9,000
+   scan
+   total                    11,000     51,300
+   ======================== ========== ===========
+
+The figures are estimates from the plan, scaled for 56 entries. If the count is still off with the
+parameter set, the planned size is corrected here, and no function is added or cut to reach it.
+
+
+Decisions beyond the plan
+-------------------------
+
+.. list-table:: Decisions and their reasons
+   :header-rows: 1
+   :widths: 40 60
+
+   * - decision
+     - reason
+   * - Every entry of a move list carries one stamp, taken when the list's first beat is first
+       presented, even before it is accepted.
+     - The host's promise about applied summaries refers to the list's first beat. A stamp taken at
+       each entry's acceptance can be newer than a delivery that evicted a newer write of the page,
+       so an old record would pass the horizon check and be re-appended over the newer write
+       (second review, case 1).
+   * - The register file clears CTRL.enable when it sees a core reset.
+     - The plan kept the registers through a core reset but required a restart at a new segment.
+       With enable kept, the resent configuration would restart the engine at its old start offset
+       and reuse offsets of records sent before the reset (second review, case 2).
+   * - Once an index insert has read, no other insert reads or writes the index until it has
+       written.
+     - Two inserts into the two halves of one word would both read the old word, and the second
+       write would erase the first one's entry (second review, case 3).
+   * - The overflow list's match and offset are captured at the key edge and not masked.
+     - A retry can move a page from the overflow list into the index after the key edge. The index
+       was read before that write, so masking the removed overflow entry would make the read check
+       miss a logged page (second review, case 4).
+   * - Returns carry ``crt_tuser``, the requested offset echoed by the transport, and the mover
+       tells stale returns by it.
+     - Told by the header offset, a current return with one corrupted header offset would be taken
+       as stale and never retire its request, which stops compaction (second review, case 5).
+   * - A move dropped by the horizon is reported on the summary stream with its old offset.
+     - The horizon drop is conservative and can drop a live record. Without a report the host would
+       reclaim its segment and lose the page (second review, case 6).
+   * - A page that the overflow list holds stays there with each newer offset.
+     - If a newer record went into a freed index way instead, the stale overflow entry would shadow
+       it in read checks, and its later retry would overwrite the newer index offset.
+   * - When enable falls, the record in progress is finished and the head segment is closed early.
+     - The plan stopped at the next record boundary but left the open segment undelivered. Closing
+       it sends its summary, so the host sees every record sent.
+   * - The next offset is loaded from the start segment on each rise of enable, and start-offset
+       changes while enabled are ignored.
+     - A restart must begin at slot 0 of a segment that software chose, and a change in mid-stream
+       would break the offset order that the tracker relies on.
+   * - An ingress FIFO of 8 beats follows the host port register.
+     - The next page's offset assignment runs while the current record drains, so the outputs see
+       no gap between records.
+   * - The header layout, the CRC conventions and the treatment of malformed pages are fixed as in
+       `Records and offsets`_.
+     - The plan named the fields but not their positions or the CRC's bit order, which the
+       transport and the host must share.
+   * - The tracker's search port and the index port are granted together, one search slot a cycle.
+     - A read check samples both at one key edge, which rule 5 needs, and offset assignment's
+       priority then covers both ports at once.
+   * - A matching return whose header offset or CRC is wrong retires its request.
+     - The transport has answered the request, so waiting for another return would stop the mover.
+       The error is counted and raises the interrupt.
+   * - The reset synchronizers' outputs follow the pins while ``test_mode`` is high.
+     - Scan must control every reset directly, and the synchronizer flops are not scanned.
