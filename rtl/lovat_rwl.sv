@@ -298,6 +298,98 @@ module lovat_rwl
   //   oldest_undelivered_seg, sum_delivered, sum_delivered_seg, evt_read_check,
   //   evt_stale_completion, evt_protocol_error, evt_acknowledged
   // LOOKUP CLUSTER BEGIN
+  logic                 trk_search_valid;
+  logic [PAGE_W-1:0]    trk_search_page;
+  logic                 trk_search_hit;
+  logic [OFFSET_W-1:0]  trk_search_offset;
+  logic                 trk_alloc_pending;
+  logic                 trk_alloc_valid;
+  logic                 rc_lookup_valid;
+  logic [PAGE_W-1:0]    rc_lookup_page;
+  logic                 rc_lookup_grant;
+  logic                 idx_logged_hit;
+  logic [OFFSET_W-1:0]  idx_logged_offset;
+
+  lovat_tracker u_tracker (
+    .clk                  (clk_tracker),
+    .rst                  (core_reset),
+    .clock_request        (tracker_clock_request),
+    .index_ready          (index_ready),
+    .cpl_pri_valid        (cpl_pri_valid),
+    .cpl_pri_offset       (cpl_pri_offset),
+    .cpl_mir_valid        (cpl_mir_valid),
+    .cpl_mir_offset       (cpl_mir_offset),
+    .search_valid         (trk_search_valid),
+    .search_page          (trk_search_page),
+    .search_hit           (trk_search_hit),
+    .search_offset        (trk_search_offset),
+    .alloc_pending        (trk_alloc_pending),
+    .alloc_valid          (trk_alloc_valid),
+    .alloc_page           (oa_req_page),
+    .alloc_offset         (oa_req_offset),
+    .trk_full             (trk_full),
+    .trk_empty            (trk_empty),
+    .trk_count            (trk_count),
+    .trk_oldest_offset    (trk_oldest_offset),
+    .evt_acknowledged     (evt_acknowledged),
+    .evt_stale_completion (evt_stale_completion),
+    .evt_protocol_error   (evt_protocol_error)
+  );
+
+  lovat_index u_index (
+    .clk                    (clk_index),
+    .rst                    (core_reset),
+    .clock_request          (index_clock_request),
+    .index_ready            (index_ready),
+    .oa_req_valid           (oa_req_valid),
+    .oa_req_page            (oa_req_page),
+    .oa_req_offset          (oa_req_offset),
+    .oa_req_moved           (oa_req_moved),
+    .oa_req_old_offset      (oa_req_old_offset),
+    .oa_req_stamp           (oa_req_stamp),
+    .oa_rsp_valid           (oa_rsp_valid),
+    .oa_rsp_append          (oa_rsp_append),
+    .oa_rsp_drop_horizon    (oa_rsp_drop_horizon),
+    .oa_rsp_drop_overtaken  (oa_rsp_drop_overtaken),
+    .lookup_valid           (rc_lookup_valid),
+    .lookup_page            (rc_lookup_page),
+    .lookup_grant           (rc_lookup_grant),
+    .logged_hit             (idx_logged_hit),
+    .logged_offset          (idx_logged_offset),
+    .search_valid           (trk_search_valid),
+    .search_page            (trk_search_page),
+    .search_hit             (trk_search_hit),
+    .search_offset          (trk_search_offset),
+    .alloc_pending          (trk_alloc_pending),
+    .alloc_valid            (trk_alloc_valid),
+    .oldest_undelivered_seg (oldest_undelivered_seg),
+    .sum_delivered          (sum_delivered),
+    .ovf_full               (ovf_full),
+    .ovf_count              (ovf_count),
+    .horizon_valid          (horizon_valid)
+  );
+
+  lovat_read_check u_read_check (
+    .clk            (clk_read_check),
+    .rst            (core_reset),
+    .clock_request  (read_check_clock_request),
+    .index_ready    (index_ready),
+    .rc_req_valid   (rc_req_valid),
+    .rc_req_ready   (rc_req_ready),
+    .rc_req_page    (rc_req_page),
+    .rc_rsp_valid   (rc_rsp_valid),
+    .rc_rsp_ready   (rc_rsp_ready),
+    .rc_rsp_status  (rc_rsp_status),
+    .rc_rsp_offset  (rc_rsp_offset),
+    .lookup_valid   (rc_lookup_valid),
+    .lookup_page    (rc_lookup_page),
+    .lookup_grant   (rc_lookup_grant),
+    .logged_hit     (idx_logged_hit),
+    .logged_offset  (idx_logged_offset),
+    .search_hit     (trk_search_hit),
+    .search_offset  (trk_search_offset),
+    .evt_read_check (evt_read_check)
+  );
   // LOOKUP CLUSTER END
 
   // compaction mover
