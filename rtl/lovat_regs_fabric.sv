@@ -1,0 +1,393 @@
+module lovat_regs_fabric
+  import lovat_pkg::*;
+(
+  input  logic               hclk,
+  input  logic               fabric_reset,
+
+  // AHB-Lite slave
+  input  logic               hsel,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0]        haddr,
+  input  logic [1:0]         htrans,
+  input  logic               hwrite,
+  input  logic [2:0]         hsize,
+  input  logic [31:0]        hwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic               hready,
+  output logic [31:0]        hrdata,
+  output logic               hreadyout,
+  output logic               hresp,
+  output logic               irq,
+
+  // to the core half
+  output logic               fabric_in_reset,
+  output logic               cfg_toggle,
+  output logic [SEGMENT_W:0] cfg_hold,
+  output logic               snap_request,
+  output logic [5:0]         event_seen,
+  output logic [2:0]         flag_seen,
+
+  // from the core half
+  input  logic               core_in_reset,
+  input  logic               core_busy,
+  input  logic               cfg_seen,
+  input  logic               snap_done,
+  input  logic [268:0]       snap_copy,
+  input  logic [5:0]         event_toggle,
+  input  logic [2:0]         flag_toggle
+);
+
+  localparam int SLOW_EVENTS = 6;
+  localparam int IRQ_SOURCES = 3;
+  localparam int SNAP_WORDS = 8;
+  localparam int OCCUPANCY_W = 13;
+  localparam int SNAP_W = 32 * SNAP_WORDS + OCCUPANCY_W;
+  localparam logic [31:0] ID_VALUE = 32'h4C52_0100;
+
+  // word addresses
+  localparam logic [4:0] ADDR_ID = 5'h00;
+  localparam logic [4:0] ADDR_CTRL = 5'h01;
+  localparam logic [4:0] ADDR_START = 5'h02;
+  localparam logic [4:0] ADDR_STATUS = 5'h03;
+  localparam logic [4:0] ADDR_IRQ_STATUS = 5'h04;
+  localparam logic [4:0] ADDR_IRQ_ENABLE = 5'h05;
+  localparam logic [4:0] ADDR_SNAPSHOT = 5'h06;
+  localparam logic [4:0] ADDR_COUNTER = 5'h08;
+  localparam logic [4:0] ADDR_SNAP = 5'h10;
+  localparam logic [4:0] ADDR_SNAP_LAST = 5'h18;
+
+  // synchronizers
+  logic [1:0]                                   status_sync;
+  logic [SLOW_EVENTS+IRQ_SOURCES+1:0]           toggle_sync;
+  logic [SNAP_W-1:0]                            snap_copy_sync;
+  logic                                         core_reset_seen;
+  logic                                         core_busy_seen;
+  logic                                         cfg_ack;
+  logic                                         snap_done_sync;
+  logic [SLOW_EVENTS-1:0]                       event_sync;
+  logic [IRQ_SOURCES-1:0]                       flag_sync;
+
+  lovat_sync #(
+    .WIDTH (2)
+  ) u_status_sync (
+    .clk (hclk),
+    .d   ({core_busy, core_in_reset}),
+    .q   (status_sync)
+  );
+
+  lovat_sync #(
+    .WIDTH (SLOW_EVENTS + IRQ_SOURCES + 2)
+  ) u_toggle_sync (
+    .clk (hclk),
+    .d   ({flag_toggle, event_toggle, snap_done, cfg_seen}),
+    .q   (toggle_sync)
+  );
+
+  lovat_sync #(
+    .WIDTH (SNAP_W)
+  ) u_snap_sync (
+    .clk (hclk),
+    .d   (snap_copy),
+    .q   (snap_copy_sync)
+  );
+
+  assign core_reset_seen = status_sync[0];
+  assign core_busy_seen = status_sync[1];
+  assign cfg_ack = toggle_sync[0];
+  assign snap_done_sync = toggle_sync[1];
+  assign event_sync = toggle_sync[SLOW_EVENTS+1:2];
+  assign flag_sync = toggle_sync[SLOW_EVENTS+IRQ_SOURCES+1:SLOW_EVENTS+2];
+
+  // handshakes are abandoned while either side is in reset
+  logic handshake_reset;
+  logic joint_reset;
+
+  assign handshake_reset = fabric_reset || core_reset_seen;
+  assign joint_reset = fabric_reset && core_reset_seen;
+
+  always_ff @(posedge hclk) begin
+    fabric_in_reset <= fabric_reset;
+  end
+
+  // address phase
+  logic       address_phase;
+  logic [4:0] word_address;
+  logic       in_map;
+  logic       word_size;
+  logic       core_state;
+  logic       access_error;
+  logic       read_access;
+  logic       write_access;
+
+  assign address_phase = !fabric_reset && hsel && htrans[1] && hready;
+  assign word_address = haddr[6:2];
+  assign in_map = haddr[11:7] == 5'd0;
+  assign word_size = hsize == 3'b010;
+  assign core_state = hwrite ? (word_address == ADDR_SNAPSHOT) : ((word_address >= ADDR_SNAP) && (word_address <= ADDR_SNAP_LAST));
+  assign access_error = address_phase && in_map && word_size && core_state && core_busy_seen;
+  assign read_access = address_phase && !hwrite && !access_error;
+  assign write_access = address_phase && hwrite && in_map && word_size && !access_error;
+
+  // data phase of a write
+  logic       write_pending_q;
+  logic [4:0] write_address_q;
+  logic       write_ctrl;
+  logic       write_start;
+  logic       write_irq_status;
+  logic       write_irq_enable;
+  logic       write_snapshot;
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      write_pending_q <= 1'b0;
+    end else begin
+      write_pending_q <= write_access;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (write_access) begin
+      write_address_q <= word_address;
+    end
+  end
+
+  assign write_ctrl = write_pending_q && (write_address_q == ADDR_CTRL);
+  assign write_start = write_pending_q && (write_address_q == ADDR_START);
+  assign write_irq_status = write_pending_q && (write_address_q == ADDR_IRQ_STATUS);
+  assign write_irq_enable = write_pending_q && (write_address_q == ADDR_IRQ_ENABLE);
+  assign write_snapshot = write_pending_q && (write_address_q == ADDR_SNAPSHOT);
+
+  // arrivals from the core half
+  logic [SLOW_EVENTS-1:0] event_arrival;
+  logic [IRQ_SOURCES-1:0] flag_arrival;
+  logic                   snap_done_seen_q;
+  logic                   snap_arrival;
+
+  assign event_arrival = handshake_reset ? '0 : (event_sync ^ event_seen);
+  assign flag_arrival = handshake_reset ? '0 : (flag_sync ^ flag_seen);
+  assign snap_arrival = !handshake_reset && (snap_done_sync != snap_done_seen_q);
+
+  // receivers always follow their synchronizers and act only outside a reset
+  always_ff @(posedge hclk) begin
+    event_seen <= event_sync;
+    flag_seen <= flag_sync;
+    snap_done_seen_q <= snap_done_sync;
+  end
+
+  // register next values, also read back so that a read just after a write sees it
+  logic                   ctrl_enable_q;
+  logic                   ctrl_enable_next;
+  logic [SEGMENT_W-1:0]   start_segment_q;
+  logic [SEGMENT_W-1:0]   start_segment_next;
+  logic [IRQ_SOURCES-1:0] irq_status_q;
+  logic [IRQ_SOURCES-1:0] irq_status_next;
+  logic [IRQ_SOURCES-1:0] irq_enable_q;
+  logic [IRQ_SOURCES-1:0] irq_enable_next;
+  logic [31:0]            counter_q [SLOW_EVENTS];
+  logic [31:0]            counter_next [SLOW_EVENTS];
+  logic [31:0]            snap_q [SNAP_WORDS];
+  logic [31:0]            snap_next [SNAP_WORDS];
+  logic [OCCUPANCY_W-1:0] occupancy_q;
+  logic [OCCUPANCY_W-1:0] occupancy_next;
+  logic                   snap_busy_q;
+  logic                   snap_busy_next;
+  logic                   snap_capture_q;
+  logic                   snapshot_start;
+
+  assign snapshot_start = write_snapshot && !snap_busy_q && !handshake_reset;
+
+  always_comb begin
+    ctrl_enable_next = ctrl_enable_q;
+    if (write_ctrl) begin
+      ctrl_enable_next = hwdata[0];
+    end
+    if (core_reset_seen) begin
+      ctrl_enable_next = 1'b0;
+    end
+
+    start_segment_next = start_segment_q;
+    if (write_start) begin
+      start_segment_next = hwdata[31:8];
+    end
+
+    irq_enable_next = irq_enable_q;
+    if (write_irq_enable) begin
+      irq_enable_next = hwdata[IRQ_SOURCES-1:0];
+    end
+
+    irq_status_next = irq_status_q;
+    if (write_irq_status) begin
+      irq_status_next = irq_status_q & ~hwdata[IRQ_SOURCES-1:0];
+    end
+    irq_status_next = irq_status_next | flag_arrival;
+
+    for (int i = 0; i < SLOW_EVENTS; i++) begin
+      counter_next[i] = counter_q[i] + 32'(event_arrival[i]);
+    end
+
+    for (int k = 0; k < SNAP_WORDS; k++) begin
+      snap_next[k] = snap_capture_q ? snap_copy_sync[32*k +: 32] : snap_q[k];
+    end
+    occupancy_next = snap_capture_q ? snap_copy_sync[SNAP_W-1 -: OCCUPANCY_W] : occupancy_q;
+
+    snap_busy_next = snap_busy_q;
+    if (snapshot_start) begin
+      snap_busy_next = 1'b1;
+    end
+    if (snap_capture_q) begin
+      snap_busy_next = 1'b0;
+    end
+    if (core_reset_seen) begin
+      snap_busy_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      ctrl_enable_q <= 1'b0;
+      start_segment_q <= '0;
+      irq_status_q <= '0;
+      irq_enable_q <= '0;
+      occupancy_q <= '0;
+      snap_busy_q <= 1'b0;
+      for (int i = 0; i < SLOW_EVENTS; i++) begin
+        counter_q[i] <= '0;
+      end
+      for (int k = 0; k < SNAP_WORDS; k++) begin
+        snap_q[k] <= '0;
+      end
+    end else begin
+      ctrl_enable_q <= ctrl_enable_next;
+      start_segment_q <= start_segment_next;
+      irq_status_q <= irq_status_next;
+      irq_enable_q <= irq_enable_next;
+      occupancy_q <= occupancy_next;
+      snap_busy_q <= snap_busy_next;
+      for (int i = 0; i < SLOW_EVENTS; i++) begin
+        counter_q[i] <= counter_next[i];
+      end
+      for (int k = 0; k < SNAP_WORDS; k++) begin
+        snap_q[k] <= snap_next[k];
+      end
+    end
+  end
+
+  // snapshot request, copy taken one cycle after the done toggle so that the held copy has settled
+  always_ff @(posedge hclk) begin
+    if (joint_reset) begin
+      snap_request <= 1'b0;
+    end else if (snapshot_start) begin
+      snap_request <= !snap_request;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (handshake_reset) begin
+      snap_capture_q <= 1'b0;
+    end else begin
+      snap_capture_q <= snap_arrival && snap_busy_q;
+    end
+  end
+
+  // configuration transfer, hold register loaded one cycle before the toggle
+  logic cfg_dirty_q;
+  logic cfg_loading_q;
+  logic cfg_start;
+  logic cfg_in_sync;
+
+  assign cfg_start = !handshake_reset && cfg_dirty_q && !cfg_loading_q && (cfg_ack == cfg_toggle);
+  assign cfg_in_sync = !cfg_dirty_q && !cfg_loading_q && (cfg_ack == cfg_toggle) && !core_reset_seen;
+
+  always_ff @(posedge hclk) begin
+    if (handshake_reset) begin
+      cfg_dirty_q <= 1'b1;
+      cfg_loading_q <= 1'b0;
+    end else begin
+      cfg_dirty_q <= write_ctrl || write_start || (cfg_dirty_q && !cfg_start);
+      cfg_loading_q <= cfg_start;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (joint_reset) begin
+      cfg_toggle <= 1'b0;
+    end else if (cfg_loading_q && !handshake_reset) begin
+      cfg_toggle <= !cfg_toggle;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (cfg_start) begin
+      cfg_hold <= {ctrl_enable_q, start_segment_q};
+    end
+  end
+
+  // read data
+  logic [31:0] read_value;
+  logic [31:0] status_value;
+
+  assign status_value = {29'd0, snap_busy_next, cfg_in_sync, core_busy_seen};
+
+  always_comb begin
+    read_value = '0;
+    if (in_map && word_size) begin
+      case (word_address)
+        ADDR_ID: read_value = ID_VALUE;
+        ADDR_CTRL: read_value = {31'd0, ctrl_enable_next};
+        ADDR_START: read_value = {start_segment_next, 8'h00};
+        ADDR_STATUS: read_value = status_value;
+        ADDR_IRQ_STATUS: read_value = {29'd0, irq_status_next};
+        ADDR_IRQ_ENABLE: read_value = {29'd0, irq_enable_next};
+        ADDR_SNAPSHOT: read_value = {31'd0, snap_busy_next};
+        default: read_value = '0;
+      endcase
+      for (int i = 0; i < SLOW_EVENTS; i++) begin
+        if (word_address == ADDR_COUNTER + 5'(i)) begin
+          read_value = counter_next[i];
+        end
+      end
+      for (int k = 0; k < SNAP_WORDS; k++) begin
+        if (word_address == ADDR_SNAP + 5'(k)) begin
+          read_value = snap_next[k];
+        end
+      end
+      if (word_address == ADDR_SNAP_LAST) begin
+        read_value = {15'd0, occupancy_next[12], 4'd0, occupancy_next[11:0]};
+      end
+    end
+  end
+
+  // response, with the two-cycle error
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      hrdata <= '0;
+    end else if (read_access) begin
+      hrdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else if (access_error) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b1;
+    end else if (!hreadyout) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b1;
+    end else begin
+      hresp <= 1'b0;
+    end
+  end
+
+  // interrupt
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+endmodule
