@@ -58,7 +58,7 @@ module lovat_mover
   localparam logic [CRC_W-1:0] CRC_POLY = 32'h82F63B78;
   localparam logic [CRC_W-1:0] CRC_INIT = 32'hFFFFFFFF;
   localparam int QUEUE_LEVEL_W = 9;
-  localparam logic [QUEUE_LEVEL_W-1:0] QUEUE_OPEN_LIMIT = 9'd254;
+  localparam logic [QUEUE_LEVEL_W-1:0] QUEUE_OPEN_LIMIT = 9'd253;
   localparam logic [7:0] HEADER_INDEX = 8'd128;
   localparam logic [6:0] LAST_PAGE_BEAT = 7'd127;
 
@@ -122,7 +122,6 @@ module lovat_mover
   assign issue_busy = (page_state_q[0] == PAGE_ISSUE) || (page_state_q[1] == PAGE_ISSUE);
 
   // move list port
-  logic                 index_ready_q;
   logic                 mv_accept;
   logic                 mv_valid_q;
   logic [OFFSET_W-1:0]  mv_offset_q;
@@ -133,10 +132,8 @@ module lovat_mover
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      index_ready_q <= 1'b0;
       mv_valid_q <= 1'b0;
     end else begin
-      index_ready_q <= index_ready;
       mv_valid_q <= mv_accept;
     end
   end
@@ -163,10 +160,13 @@ module lovat_mover
   end
 
   // move queue, writes before pops
+  // mv_tready looks at the level before this cycle's write and pop, so it leaves room for the beat
+  // in the port register, one accepted now and one accepted next cycle
   logic [7:0]               write_pointer_q;
   logic [7:0]               read_pointer_q;
   logic [QUEUE_LEVEL_W-1:0] queue_level_q;
   logic [QUEUE_LEVEL_W-1:0] queue_level_next;
+  logic                     mv_tready_next;
   logic                     pop;
   logic                     pop_page;
   logic                     pop_q;
@@ -180,7 +180,8 @@ module lovat_mover
 
   assign pop = !mv_valid_q && (queue_level_q != '0) && (page_free_0 || page_free_1) && !issue_busy;
   assign pop_page = !page_free_0;
-  assign queue_level_next = queue_level_q + QUEUE_LEVEL_W'(mv_valid_q) - QUEUE_LEVEL_W'(pop);
+  assign queue_level_next = mv_valid_q ? (queue_level_q + 9'd1) : (pop ? (queue_level_q - 9'd1) : queue_level_q);
+  assign mv_tready_next = index_ready && (queue_level_q <= QUEUE_OPEN_LIMIT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,7 +199,7 @@ module lovat_mover
       end
       queue_level_q <= queue_level_next;
       pop_q <= pop;
-      mv_tready <= index_ready && (queue_level_next <= QUEUE_OPEN_LIMIT);
+      mv_tready <= mv_tready_next;
     end
   end
 
@@ -312,7 +313,7 @@ module lovat_mover
   assign beat_skip = !first_beat && return_skip_q;
   assign beat_kept = crt_valid_q && beat_match && !beat_skip;
   assign stage_write = beat_kept && (beat_index < HEADER_INDEX);
-  assign header_seen = beat_kept && (beat_index == HEADER_INDEX);
+  assign header_seen = crt_valid_q && !first_beat && return_match_q && !return_skip_q && (return_beat_q == HEADER_INDEX);
   assign short_return = stage_write && crt_last_q;
   assign stale_return = crt_valid_q && crt_last_q && !beat_match;
   assign retire = header_seen;
@@ -384,14 +385,15 @@ module lovat_mover
     end
   end
 
+  // the header is never a return's first beat, so its page is the registered one
   always_ff @(posedge clk) begin
     if (header_seen) begin
-      hdr_page_q <= beat_page;
+      hdr_page_q <= return_page_q;
       hdr_long_q <= !crt_last_q;
-      hdr_offset_ok_q <= crt_data_q[HDR_OFFSET_LSB +: OFFSET_W] == slot_offset_q[beat_page];
-      page_number_q[beat_page] <= crt_data_q[HDR_PAGE_LSB +: PAGE_W];
-      page_crc_q[beat_page] <= crt_data_q[HDR_CRC_LSB +: CRC_W];
-      page_malformed_q[beat_page] <= crt_data_q[HDR_MALFORMED_BIT];
+      hdr_offset_ok_q <= crt_data_q[HDR_OFFSET_LSB +: OFFSET_W] == slot_offset_q[return_page_q];
+      page_number_q[return_page_q] <= crt_data_q[HDR_PAGE_LSB +: PAGE_W];
+      page_crc_q[return_page_q] <= crt_data_q[HDR_CRC_LSB +: CRC_W];
+      page_malformed_q[return_page_q] <= crt_data_q[HDR_MALFORMED_BIT];
     end
   end
 
@@ -492,11 +494,15 @@ module lovat_mover
   end
 
   // returns wait while a re-append reads
+  logic crt_tready_next;
+
+  assign crt_tready_next = index_ready && !take && !(stream_active_q && !last_read);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       crt_tready <= 1'b0;
     end else begin
-      crt_tready <= index_ready && !take && !(stream_active_q && !last_read);
+      crt_tready <= crt_tready_next;
     end
   end
 
@@ -577,7 +583,7 @@ module lovat_mover
             end
           end
           PAGE_WAIT: begin
-            if (retire && (beat_page == PAGE)) begin
+            if (retire && (return_page_q == PAGE)) begin
               page_state_q[p] <= PAGE_CHECK;
             end
           end
@@ -618,11 +624,13 @@ module lovat_mover
 
   assign pop_pending = (queue_level_q != '0) && (page_free_0 || page_free_1) && !issue_busy;
   assign offer_pending = !mvr_valid && !stream_active_q && (page_ready_0 || page_ready_1);
-  assign busy = mv_valid_q || pop_pending || pop_q || crq_fire_q || crt_valid_q || data_term_valid_q
+  assign busy = mv_valid_q || pop_pending || pop_q || crq_valid || crq_fire_q || crt_valid_q || data_term_valid_q
              || hdr_valid_q || evt_stale_return || evt_header_error || evt_crc_error || offer_pending
-             || stream_active_q || read_q || skid_valid_q;
+             || stream_active_q || read_q || skid_valid_q || (mv_tready != mv_tready_next)
+             || (crt_tready != (index_ready && !stream_active_q));
 
-  assign clock_request = rst || busy || mv_tvalid || crt_tvalid || (crq_valid && crq_ready) || mvr_take || mvr_drop
-                      || beat_taken || (index_ready != index_ready_q);
+  // crq_ready is left out because crq_valid keeps the clock on, which keeps the late request port
+  // away from the clock gate
+  assign clock_request = rst || busy || mv_tvalid || crt_tvalid || mvr_take || mvr_drop || beat_taken;
 
 endmodule
