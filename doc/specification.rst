@@ -138,49 +138,79 @@ A single port cannot read and write in one cycle, so every unit arbitrates its o
 Append unit
 ~~~~~~~~~~~
 
-Host beats pass the port register and enter an ingress FIFO of 8 beats. The FIFO lets the host
-stream go on while the current record's header beat is sent and while the next page's offset
-assignment runs, so that the outputs see no gap between records. The host stream loses one cycle a
-record, for the header beat.
+Host beats pass the port register and a page writer into an ingress FIFO of 8 beats. The page
+writer pads a short page with zero beats and discards the beats of a long page after beat 128, and
+it marks the page's last FIFO beat malformed in either case. The FIFO lets the host stream go on
+while the current record's header beat is sent and while the next page's offset assignment runs.
+At full rate it stays full, and ``host_tready`` falls for one cycle a record, for the header beat.
 
-The record arbiter chooses at each record boundary. A host page whose first beat is in the FIFO
+The record arbiter chooses at each record boundary. A host page whose first beat has been accepted
 goes first, unless a staged moved record has waited for four host records. In that case the moved
 record goes. A moved record therefore gets at least one record slot in five when the host stream
-is saturated.
+is saturated. A moved record also waits while the drop-report FIFO is full.
 
 Host pages and moved records share one offset-assignment step, and only in that step does a record
 get its offset, its tracker entry, its index or overflow insert and its summary entry. Before the
-step starts, the append unit waits while the tracker is full, while the drop-report FIFO is full
-and, before the first record of a new segment, until a summary buffer is free. While the overflow
-list is full, it closes the head segment early if that segment holds a record, and waits.
+step starts, the append unit waits while the tracker is full and, before the first record of a new
+segment, until a summary buffer is free. While the overflow list is full, it closes the head segment
+early if that segment holds a record, and waits.
 
 The step is one request to the lookup cluster, held with stable fields until the cluster answers.
-For a host page the answer is always to append. The cluster has then, on one clock edge, allocated
+For a host page the answer is always to append. The cluster has then, on one clock edge W, allocated
 the tracker entry and written the index entry or overflow entry. The append unit writes the summary
-entry, sends the record and increments its next offset. A moved record is either appended in the
-same way, or dropped by the horizon or as overtaken, and a drop uses no offset. A horizon drop also
-queues a drop report (`Summary`_).
+entry in the next cycle, sends the record and increments its next offset. A moved record is either
+appended in the same way, or dropped by the horizon or as overtaken, and a drop uses no offset. A
+horizon drop also queues a drop report (`Summary`_).
 
-The CRC-32C unit takes 256 bits a cycle and finishes in the cycle after the last page beat. The
-header beat follows the last page beat directly. The primary and mirror slices hold two beats each
-and advance together when both have room, so the two outputs stay at most two beats apart. Every
-beat of a record carries its offset on ``pri_tuser`` and ``mir_tuser``.
+.. table:: Offset assignment of a host page
 
-When the enable bit falls, the append unit finishes the record in progress, takes no further host
-page or moved record, and closes the head segment early if it holds a record. Records already sent
-stay tracked, and their segment's summary is delivered as usual.
+   ======== ===================================================================
+   edge     step
+   ======== ===================================================================
+   A        first beat of the page accepted at the port
+   A+1      request to the lookup cluster
+   K = A+2  key edge, index read
+   W = K+4  tracker allocation, index or overflow write, answer
+   A+7      record ready to start at the next record boundary
+   ======== ===================================================================
+
+At full rate the FIFO holds the current page's last 8 beats at edge A. They leave the FIFO at A+1 to
+A+8 and the header follows, so the next record can start at A+9 and follows without a gap, with one
+cycle to spare. An insert that is
+still running when the request arrives delays it by up to four cycles, which opens a gap of up to
+three cycles. This happens only while overflow entries retry after a delivery.
+
+The CRC-32C unit takes 256 bits a cycle, and its result is written into the header beat as the beat
+enters the output slices. The primary and mirror slices hold two beats each and advance together
+when both have room, so the two outputs stay at most two beats apart. Every beat of a record
+carries its offset on ``pri_tuser`` and ``mir_tuser``. A record's first beat reaches the pins 4
+cycles after its allocation edge W, or later when it waits for the record ahead.
+
+When the enable bit falls, the append unit finishes the record whose offset assignment has started,
+takes no further record, and closes the head segment early if it holds a record. Records already
+sent stay tracked, and their segment's summary is delivered as usual. A page whose first beat was
+accepted but whose offset assignment has not started stays in the ingress FIFO until the engine is
+enabled again.
 
 
 Lookup cluster
 ~~~~~~~~~~~~~~
 
-The tracker, the index and the read check form the lookup cluster. It has one search slot a cycle,
-in which the tracker's search port and the index port are granted together to one lookup. Offset
-assignment has first use, read checks come next and overflow retries take the slots that neither
-uses. A retry that has waited 8 cycles takes the next slot.
+The tracker, the index and the read check form the lookup cluster. It has one lookup slot a cycle,
+in which the tracker's search port and the index port are granted together. The slot is granted in
+this order:
+
+#. the write of an insert in progress,
+#. offset assignment,
+#. an overflow retry that has waited 8 cycles,
+#. read checks,
+#. other overflow retries.
 
 A lookup presents its page as the key at a clock edge K. On that edge the tracker registers the key
-and the index macros register the set's word address. The tracker's search runs in three stages.
+and the index macros register the set's word address, and the four ways' words are valid in the
+next cycle. The index registers the tag compares of the page's half-word at K+1 and the answer at
+K+2. The tracker's search runs in three stages, with one copy of the key register for each group of
+16 entries to bound the key's fan-out.
 
 .. table:: Tracker search stages
 
@@ -194,18 +224,22 @@ and the index macros register the set's word address. The tracker's search runs 
 
 The first stage is one cycle from the registered key to the registered match vector, with the key
 fanning out to every entry. It is the block's tightest path (see `Sizes and margins`_). A slot that
-is freed or allocated after edge K is masked in the two later stages, so that a reused slot never
-answers for another page. The overflow list is searched at the same edge K, and its match and offset
+is freed after edge K is masked in every later stage, so that a reused slot never answers for
+another page. A slot allocated after K needs no mask, because its match bit was formed while it was
+invalid, and a slot is allocated again only after it has been freed. The overflow list is searched at the same edge K, and its match and offset
 are captured as they stood at K. A later removal or replacement of an overflow entry is not masked
 (`Decisions beyond the plan`_, case 4 of the second review).
 
 Pending tracker
 ^^^^^^^^^^^^^^^
 
-The tracker holds ``TRACKER_ENTRIES`` entries in flops, each with the page number, the offset and
-one acknowledge bit for each output. Entries form a FIFO in offset order. An entry is allocated at
-offset assignment and freed when both completions of its record are in. Both outputs complete in
-send order, so entries free oldest first, and at most one entry frees in a cycle.
+The tracker holds ``TRACKER_ENTRIES`` entries in flops, each with a valid bit, the page number and
+the offset. Entries form a FIFO in offset order. An acknowledge pointer for each output marks that
+output's oldest unacknowledged entry. An entry is allocated at offset assignment and freed when both
+completions of its record are in. Both outputs complete in send order, so entries free oldest
+first, and at most one entry frees in a cycle. A completion is registered at the port on the edge C
+on which it is sampled, advances its output's pointer at C+1 and, if it is the record's second,
+frees the entry at C+2.
 
 A completion is classified against the offsets in flight, from the oldest to the newest tracker
 entry.
@@ -222,7 +256,9 @@ entry.
                                                            otherwise ignored
    ======================================================= ===================================
 
-A stale completion is one left from before a core reset. Because the engine restarts in a new
+The window is taken in modular order from the oldest to the newest offset in flight. Stale and
+protocol-error events of both outputs queue and are counted one a cycle. A stale completion is one
+left from before a core reset. Because the engine restarts in a new
 segment, ahead of every record sent before the reset, such a completion lies outside the window of
 the new records.
 
@@ -247,10 +283,11 @@ two sets.
    half                set[0], bits 63:0 for even and 127:64 for odd sets
    =================== ====================================================
 
-An insert is a read-modify-write of the page's word in all four ways. Once an insert has read, no
-other insert may read or write the index until it has written. Read checks may still read in the
-meantime. Without this exclusion, two inserts into the two halves of one word would both read the
-old word, and the second write would erase the first one's entry.
+An insert is a read-modify-write of the page's word in all four ways. It reads at its key edge K,
+decides its way at K+2 and writes at K+3 for a retry or at K+4 for an offset assignment. Once an
+insert has read, no other insert may read or write the index until it has written. Read checks may
+still read in the free slots between. Without this exclusion, two inserts into the two halves of one
+word would both read the old word, and the second write would erase the first one's entry.
 
 The insert chooses its way in this order:
 
@@ -268,7 +305,8 @@ full when all 8 entries are used.
 After each summary delivery, every overflow entry retries its insert, oldest first, as a
 read-modify-write under the same exclusion. On success the overflow entry is removed on the edge
 after the index write, so that a lookup at any edge finds the page in the overflow list, in the
-index or in both with the same offset.
+index or in both with the same offset. A retry that finds no way keeps its entry and waits for the
+next delivery, unless a delivery came during the retry, in which case it tries again.
 
 The eviction horizon is the newest segment that has lost an index entry to eviction. It has a valid
 bit, which a core reset clears.
@@ -294,21 +332,34 @@ A read check answers with one of three states.
    2'b00      not indexed    zero
    ========== ============== ==================================================
 
-Answers leave in request order. The request slice registers the page on the request handshake
-edge R. The lookup takes the next search slot, so without contention its key edge K is R+1. The
-index read data is valid after K+1, its four tag compares are registered at K+2 and the hit offset
-is selected at K+3, in step with the tracker stages. The merge registers the answer at K+4, and the
-response register drives ``rc_rsp_valid`` from K+5. The answer is therefore valid 6 cycles after
-R, one cycle inside the bound of 7 cycles.
+Answers leave in request order. The read check's pipeline is as follows.
 
-Offset assignment uses at most four search slots a record, for the liveness lookup of a moved record
-and for the insert's read and write. A read check that meets an offset assignment therefore waits
-at most four more cycles, so a contended answer is valid at most 11 cycles after R.
+.. table:: Read-check stages
+
+   ======== =========================================================================
+   edge     step
+   ======== =========================================================================
+   R        request handshake, page into the two-entry request slice
+   K = R+1  key edge, tracker key and index address registered
+   K+1      tracker match vector, index tag compares and overflow match
+   K+2      tracker newest match, index and overflow answer
+   K+3      tracker offset, index answer held in the read check
+   K+4      merge into the response register, ``rc_rsp_valid`` high
+   ======== =========================================================================
+
+An uncontended answer is therefore valid 5 cycles after R, two cycles inside the bound of 7. When
+inserts compete for the slot, one blocks at most two slots in a row, its write and the read of the
+next insert, and then leaves at least two free. With one read check ahead in the request slice as
+well, a contended answer is valid at most 8 cycles after R. The specified contended bound is 11,
+the bound of 7 and four more cycles. A response queue of 7 entries behind the response register
+keeps answers in order while ``rc_rsp_ready`` is low, and the request slice stops accepting once 8
+requests are outstanding.
 
 Moved records
 ^^^^^^^^^^^^^
 
-At its offset assignment a moved record is judged in this order:
+At its offset assignment a moved record is judged in this order, with the tracker's newest offset
+and the overflow and index offsets of its own lookup:
 
 #. dropped by the horizon if a horizon exists and the record's stamp is not newer than it, because
    a newer write of its page may have been evicted,
@@ -327,29 +378,45 @@ carries that stamp. The queue holds 256 entries, each with the stamp in bits 55:
 offset in bits 31:0.
 
 The mover pops one entry at a time and requests its record on ``crq_offset``, with at most two
-requests outstanding, one for each free staging page. Returns carry the requested offset on
-``crt_tuser`` on every beat, echoed by the transport, and come in request order.
+requests outstanding, one for each free staging page. A queue write takes the macro before a pop.
+Returns carry the requested offset on ``crt_tuser``, echoed by the transport, and come in request
+order. The mover matches a return by ``crt_tuser`` on its first beat against the oldest outstanding
+request, stages beats 0 to 127 of a matching return, computes their CRC and takes beat 128 as the
+header.
 
-.. table:: Return checks, after the return's TLAST
+.. table:: Return checks
 
    ==================================================== ========================================
    condition                                            outcome
    ==================================================== ========================================
-   ``crt_tuser`` differs from the oldest outstanding    stale, discarded and counted, no
-   request                                              interrupt, the request stays outstanding
+   ``crt_tuser`` differs from the oldest outstanding    stale, discarded and counted at its
+   request                                              TLAST, no interrupt, the request stays
+                                                        outstanding
+   matching, TLAST before beat 128                      counted as stale, the request stays
+                                                        outstanding
+   matching, no TLAST on beat 128                       header error, later beats discarded up
+                                                        to TLAST
    header offset differs from the request               header error, dropped, counted,
                                                         interrupt, request retired
    header CRC differs from the CRC of the page beats    CRC error, dropped, counted, interrupt,
                                                         request retired
-   both match                                           staged record offered to the append unit
+   all match                                            staged record offered to the append unit
    ==================================================== ========================================
 
+A short return with a matching offset is the rest of a return cut off by a core reset, when the
+same offset has been requested again. Treating it as stale lets the full return that follows retire
+the request.
+
 The two staging macros hold the low and high halves of each beat, page p at addresses p * 128 +
-beat, so together they hold two pages. They are single-port, so a return beat is written only in a
-cycle in which no re-append reads, and ``crt_tready`` is low in the other cycles. A staged record
-is offered to the append unit with its page, old offset, CRC, malformed flag and stamp. When the
-append unit takes it, the mover streams its 128 page beats to the append unit, which builds a new
-header. When the append unit drops it, the staging page is freed.
+beat, so together they hold two pages. A staged record is offered to the append unit with its page,
+old offset, CRC, malformed flag and stamp. When the append unit takes it, the mover reads its 128
+page beats from the staging macros and streams them to the append unit, which builds a new header.
+When the append unit drops it, the staging page is freed.
+
+The staging macros are single-port, so returns and re-appends take turns. ``crt_tready`` falls on
+the edge after the take and stays low until the last staging read of the re-append. The first read
+waits one cycle after the take, so that a return beat accepted before ``crt_tready`` fell is written
+first. Reads pause while the append unit holds the stream back.
 
 
 Summary
@@ -388,8 +455,9 @@ The summary stream carries two kinds of packet, told apart by bit 63 of the firs
    horizon drop report   1       bit 63 = 1, bits 31:0 the dropped record's old offset, TLAST
    ===================== ======= =============================================================
 
-Drop reports wait in a FIFO of 8 and are sent between packets, never inside a segment summary. The
-append unit holds offset assignment while the FIFO is full. The oldest undelivered segment is the
+Drop reports wait in a FIFO of 8 and are sent between packets, never inside a segment summary. At a
+packet boundary a waiting drop report goes before a waiting segment summary. The append unit holds
+moved records back while the FIFO is full, since only they can add a report. The oldest undelivered segment is the
 oldest closed segment whose summary is undelivered, or, if there is none, the segment of the append
 unit's next offset.
 
@@ -403,10 +471,10 @@ clk and holds the counters of fast events and the handshake ends of every crossi
 
 Events that come at most once a record on average (records appended and moved, drops,
 acknowledgements and deliveries) are counted in the fabric domain. Each crosses from a core-side
-credit counter, one toggle per increment, acknowledged back. One increment takes at most 3 hclk
-and 3 clk cycles plus a launch edge on each side, about 17 ns, so a crossing carries one event in
-about 17 core cycles. The credit counter absorbs bursts, such as acknowledgements, which can come
-one a cycle for as many records as the tracker holds. Events that can come every cycle (read checks, stale
+credit counter, one toggle per increment, acknowledged back. One increment takes at most 4 clk and
+4 hclk cycles from toggle to toggle, 20 ns, so a crossing carries one event in 20 core cycles. The
+8-bit credit counter absorbs bursts, such as acknowledgements, which can come one a cycle for as
+many records as the tracker holds, and it holds its value rather than wrap when full. Events that can come every cycle (read checks, stale
 completions, protocol errors, stale returns, CRC errors and header errors) are counted by 32-bit
 counters in the core half and read through the snapshot. The snapshot copies the fast counters, the
 next offset, the oldest unacknowledged offset and the occupancy into the fabric domain on one
@@ -523,58 +591,76 @@ clk-domain ready and accept is gated by ``index_ready``, completions are ignored
 outputs are low. An AHB-Lite access to core state during the core reset or the sweep ends with an
 ERROR response.
 
-A handshake between the domains is abandoned when either side is in reset. While either side is in
-reset, each receiver reloads its last-seen toggle from its synchronizer, so that sender and
-receiver agree when the reset ends. After either reset ends, the fabric side sends the whole
-configuration again, so the core's copy always equals the registers within one configuration
-transfer.
+A handshake between the domains is abandoned when either side is in reset. Each receiver's
+last-seen register follows its synchronizer on every edge, and a receiver acts on a difference only
+while neither side is in reset, so sender and receiver agree when the reset ends. The toggles
+themselves are cleared only while both domains are in reset. After either reset ends, the fabric
+side sends the whole configuration again, so the core's copy always equals the registers within one
+configuration transfer.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each reset must last long enough for its own synchronizer, for the peer domain to see it through
-its synchronizer, and for every handshake it clears to settle. A two-flop synchronizer sees a level
-within three edges of its clock, one for the asynchronous alignment and possible metastability of
-the first flop and two for the flops. A reset's pin length maps onto the synchronized reset's
-length to within one edge of its clock, which the alignment term covers.
+its synchronizer, and for every handshake it clears to settle. A handshake has settled when the last
+toggle that the peer launched before it saw the reset has crossed into the domain in reset and has
+been taken into the receiver's last-seen register, while that domain is still in reset. Otherwise
+the toggle would act as a new request after the reset.
+
+A two-flop synchronizer passes a level within three edges of its clock, one for the asynchronous
+alignment and possible metastability of the first flop and two for the flops. A synchronized reset
+rises two or three edges after its pin falls and falls two or three edges after the pin rises, so
+it can be one cycle shorter than the pin's low time. Each side also registers its reset before
+sending it to the peer, and the receiver takes a toggle into its last-seen register one edge after
+the synchronizer passes it.
 
 .. table:: Minimum length of ``rst_n`` low
 
-   ===================================================== ========= ==========
-   term                                                  clk       hclk
-   ===================================================== ========= ==========
-   alignment of the pin in the core reset synchronizer   1
-   fabric side sees the core reset and stops toggling              3
-   last fabric toggle crosses the core synchronizer,     3
-   the core reloads it while still in reset
-   total                                                 4         3
-   ===================================================== ========= ==========
+   ========================================================== ========= ==========
+   term                                                       clk       hclk
+   ========================================================== ========= ==========
+   pin to ``core_reset``, the cycle it can lose                1
+   ``core_reset`` registered for the fabric side               1
+   fabric synchronizer, after which no fabric toggle starts              3
+   last fabric toggle through the core synchronizer            3
+   core takes it into its last-seen register                   1
+   total                                                       6         3
+   ========================================================== ========= ==========
 
 .. table:: Minimum length of ``hresetn`` low
 
-   ===================================================== ========= ==========
-   term                                                  hclk      clk
-   ===================================================== ========= ==========
-   alignment of the pin in the fabric reset synchronizer 1
-   core side sees the fabric reset and stops toggling              3
-   last core toggle crosses the fabric synchronizer,     3
-   the fabric reloads it while still in reset
-   total                                                 4         3
-   ===================================================== ========= ==========
+   ========================================================== ========= ==========
+   term                                                       hclk      clk
+   ========================================================== ========= ==========
+   pin to ``fabric_reset``, the cycle it can lose              1
+   ``fabric_reset`` registered for the core side               1
+   core synchronizer, after which no core toggle starts                  3
+   last core toggle through the fabric synchronizer            3
+   fabric takes it into its last-seen register                 1
+   total                                                       6         3
+   ========================================================== ========= ==========
 
-With the 1.0 ns clk and the 4.0 ns hclk, ``rst_n`` must be low for at least 4 x 1.0 + 3 x 4.0 =
-16 ns and ``hresetn`` for at least 4 x 4.0 + 3 x 1.0 = 19 ns. The figures in cycles hold for slower
-clocks. The sweep that follows a core reset keeps every clk-domain port closed for 256 more cycles,
-which covers the fabric side's trailing view of the reset (at most 3 hclk cycles, 12 core cycles)
-before any core event can start a new handshake. In scan shift the resets follow the pins, and no
-minimum length applies beyond one shift clock edge.
+With the 1.0 ns clk and the 4.0 ns hclk, ``rst_n`` must be low for at least 6 x 1.0 + 3 x 4.0 =
+18 ns and ``hresetn`` for at least 6 x 4.0 + 3 x 1.0 = 27 ns. The figures in cycles hold for slower
+clocks. At power-on both resets must be low together for at least the longer figure, 27 ns, because
+the toggles of the crossings are cleared only while both domains are in reset.
+
+For the core reset, the last fabric toggle is a configuration or snapshot request. Had it arrived
+after the reset, it would at worst load the configuration held before the reset during the sweep,
+which the resent configuration then replaces before any port opens. For the fabric reset, the last
+core toggle is an event or interrupt flag, which would otherwise be counted in the freshly cleared
+registers. The sweep also keeps every clk-domain port closed for 256 cycles after a core reset,
+which covers the fabric side's trailing view of the reset, at most 1 clk and 3 hclk cycles, before
+any core event can start a new handshake. In scan shift the resets follow the pins, and no minimum
+length applies beyond one shift clock edge.
 
 Sequence after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. ``core_reset`` falls two to three clk edges after ``rst_n`` rises.
-#. The index writes zero into its 256 words, one word a cycle in all four ways.
-#. ``index_ready`` rises, and the ports open.
+#. The index writes zero into its 256 words, one word a cycle in all four ways, on the 256 edges
+   after ``core_reset`` falls.
+#. ``index_ready`` rises on the 256th of those edges, and the ports open from the next edge on.
 #. The register file resends the configuration with enable clear. The engine stays idle until
    software sets CTRL.enable again, with START_OFFSET naming a segment that no record before the
    reset has used.
@@ -627,8 +713,9 @@ Scan
 ----
 
 Scan uses 16 chains, within 10% of each other in length, on ``scan_in[15:0]`` and
-``scan_out[15:0]``. The fabric-clock flops fill one chain of their own and the core flops the other
-fifteen. Synchronizers, reset synchronizers and macros are not scanned. The scan ports stand in the
+``scan_out[15:0]``. The fabric-clock flops fill chain 15 and the core flops chains 0 to 14. The
+layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location
+after the first global placement. Synchronizers, reset synchronizers and macros are not scanned. The scan ports stand in the
 RTL with ``scan_out`` tied low until the chains are stitched after placement.
 
 With F fabric flops and C core flops, the core chains are C / 15 long. Keeping the fabric chain
@@ -686,9 +773,11 @@ standard-cell area, without fill, tap and decap cells, plus the macro area, over
    =================== ===================== ====== ==================
 
 The first estimate is 8,500 um2 of cells and 10,530 um2 of macros, 19,030 um2 in all. At 52% this
-needs 36,600 um2 of core, which at 1.5:1 is 156 um wide and 234 um tall. The height is rounded up to
-236 um, so that the two 84 um macro bands leave a central band of 68 um. The core is about 156 x
-236 um at 51.7% utilization. The cell area is an estimate, and the trial synthesis sets the figure.
+needs 36,600 um2 of core, which at 1.5:1 is 156.2 um wide and 234.3 um tall. The outline script
+rounds the width to the 0.432 um step of sites and M5 tracks and the height to the 2.16 um step of
+rows and M4 tracks, which gives a core of 156.4 x 235.4 um, about 156 x 236 um, at 51.7%
+utilization. The two 84 um macro bands leave a central band of about 67 um. The cell area is an
+estimate, and the trial synthesis sets the figure.
 
 .. table:: Bands, south to north
 
@@ -697,7 +786,7 @@ needs 36,600 um2 of core, which at 1.5:1 is 156 um wide and 234 um tall. The hei
    ============= ======= ==========================================================================
    south         84 um   summary buffers and move queue at the south-west, register file and clock
                          root at the south centre, staging pair at the south-east
-   central       68 um   the macro-free datapath from west to east, with the ingress slice at
+   central       67 um   the macro-free datapath from west to east, with the ingress slice at
                          the west, CRC and offset assignment, the tracker at the centre below the
                          index and the output slices at the east
    north         84 um   the four index ways in a row, flush with the north core edge
@@ -715,38 +804,42 @@ or another macro.
    index ways 0 and 2           north         FN           east, into a channel of index logic
    index ways 1 and 3           north         N            west, into the same channels
    summary buffers 0 and 1,     south-west    FN           east, into the summary and move-queue
-   stacked                                                 channel
+   stacked at the west edge                                channel
    move queue                   south-west    N            west, into the same channel
-   staging, low half            south-east    FN           east, into the compaction channel
-   staging, high half           south-east    N            west, into the same channel
+   staging, high half           south-east    FN           east, into the staging channel
+   staging, low half, at the    south-east    N            west, into the same channel
+   east edge
    ============================ ============= ============ ======================================
 
 From the west, the north band holds way 0, a channel, ways 1 and 2 back to back, a channel and way
 3. The two channels hold the index logic, so each way's 128-bit read and write buses stay within
-one channel. The staging pair faces across the channel of the compaction receive logic, which the
-return bus enters from the north.
+one channel. The south-west summary channel is 20 um wide and the south-east staging channel 24 um.
+The staging pair faces across the channel of the compaction receive logic, which the return bus
+enters from the north. Every macro has a placement keep-out of 2 um around it.
 
 .. table:: Pins by edge
 
-   ====== ================================================= =====================================
-   edge   interfaces, north to south (west to east on the   signal pins
-          south edge)
-   ====== ================================================= =====================================
-   west   ``rc_`` just below the north band, ``host_`` in   74 + 295 + 67 + 67 = 503
-          the middle, ``mv_`` and ``sum_`` just above the
-          south band
-   east   ``pri_``, ``mir_`` and ``cpl_`` in the central    291 + 291 + 66 + 34 + 291 = 973
-          band, ``crq_`` and ``crt_`` just above the south
-          band
-   south  AHB-Lite and ``irq``, clocks and resets, scan     95 + 4 + 34 = 133
-   ====== ================================================= =====================================
+   ====== ================================================== ====================================
+   edge   interfaces in order                                signal pins
+   ====== ================================================== ====================================
+   west   ``rc_``, ``host_``, ``mv_``, ``sum_``, north to    74 + 295 + 67 + 67 = 503
+          south
+   east   ``pri_``, ``cpl_``, ``mir_``, ``crq_``, ``crt_``,  291 + 66 + 291 + 34 + 291 = 973
+          north to south
+   south  scan and test, clocks and resets, AHB-Lite and     34 + 4 + 95 = 133
+          ``irq``, west to east
+   ====== ================================================== ====================================
 
-The 256-bit buses never cross a macro, and no port bus enters behind a macro's back. The return bus
-is 291 wires with ``crt_tuser``, and it enters the staging channel from the north rather than
-through the east staging macro.
+The west and east pins lie in the central band only, so that no port bus enters behind a macro's
+back or crosses a macro, and the south pins lie in the gap between the south-west and south-east
+macros. Pins use M4 and M6 on the west and east edges. The central band leaves about 63 um of edge
+between the keep-outs, which gives 1,320 M4 and 990 M6 positions at 0.048 um and 0.064 um pitch, so
+the 973 east pins take 42% of them. The return bus is 291 wires with ``crt_tuser`` and enters the staging channel from the
+north, through the lowest part of the central band.
 
-Signals route on M1 to M7. The supply grid uses M8 and M9 for its top straps, and the block's supply
-pins are on M9. Static IR drop is at most 2.5% on each rail, with 5 mW in each 256x128 and 3 mW in
+Signals route on M1 to M7. The supply grid has rails on M1 and M2, a mesh on M5 and M6, straps on M7
+and its top straps on M8 and M9. The M9 straps are the block's supply pins. The macros' M4 supply
+bars connect to the M5 straps that pass over them. Static IR drop is at most 2.5% on each rail, with 5 mW in each 256x128 and 3 mW in
 each 256x64 macro, 39 mW of macros in all. The macro figures are the specification's, since the
 typical-only views give no reliable current.
 
@@ -771,26 +864,28 @@ completion is sampled at the completion pins. It must be at most 48 x 129 - 1 = 
 Tracker entries
 ~~~~~~~~~~~~~~~
 
-A tracker entry lives from its offset assignment to its free.
+A tracker entry lives from its allocation to its free.
 
 .. table:: Tracker entry lifetime
 
    ==================================================================== ==========
    step                                                                 cycles
    ==================================================================== ==========
-   offset assignment to the first beat at the output pins               3
+   allocation edge W to the first beat's handshake at the pins, at most 6
    first beat to header beat at the pins                                128
    round trip, at most                                                  6,191
-   completion pin to port register, port register to free               2
-   total                                                                6,324
+   completion at the pins to the free of the entry                      2
+   total                                                                6,327
    ==================================================================== ==========
 
-One record per 129 cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,324 / 129) = 50. At the
-planned 48 entries the rate would be 6,324 / 48 = 131.8 cycles a record. The value is set at trial
-synthesis within 50 to 64, nearest the planned cell count. The package holds 56 until then, and the
-run record of the trial synthesis states the choice. At 56 entries a round trip of up to 56 x 129 -
-133 = 7,091 cycles still sustains the rate, which leaves 900 cycles of margin on the specified round
-trip.
+The first step is 5 cycles when the record starts as soon as it has its offset, and 6 at full rate,
+when its offset assignment runs while the record ahead drains (`Append unit`_). One record per 129
+cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,327 / 129) = 50. The plan's estimate of 6,324
+cycles, with 3 cycles for the first step, gives the same count. At the planned 48 entries the rate
+would be 6,327 / 48 = 131.8 cycles a record. The value is set at trial synthesis within 50 to 64,
+nearest the planned cell count. The package holds 56 until then, and the run record of the trial
+synthesis states the choice. At 56 entries a round trip of up to 56 x 129 - 136 = 7,088 cycles
+still sustains the rate, which leaves 897 cycles of margin on the specified round trip.
 
 The search from the registered key to the registered match vector was estimated at about 580 ps at
 48 entries and 640 ps at 64, with RVT cells, before the aging derate. It is the tightest path and
@@ -810,15 +905,15 @@ at most 129.
 Read-check latency
 ~~~~~~~~~~~~~~~~~~
 
-Without contention an answer is valid 6 cycles after the request handshake edge (`Read check`_),
-within the bound of 7. A directed run without contention prints ``read_check_cycles``, the longest
-latency seen, which must be at most 7. With contention the answer waits at most four more cycles.
+The bound of 7 cycles covers the request slice, the key edge, the three search stages and the
+merge, which take 5 cycles (`Read check`_). A directed run without contention prints
+``read_check_cycles``, the longest latency seen, which must be at most 7.
 
 Segments and summary buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At full rate a segment fills in 256 x 129 = 33,024 cycles. Its summary goes out once its last
-record has both completions, at most 6,324 cycles after that record's offset assignment, and the
+record has both completions, at most 6,327 cycles after that record's offset assignment, and the
 packet takes 257 beats, so a segment is delivered about 6,600 cycles after it closes. Two buffers
 therefore keep the append unit from waiting for a free buffer at full rate.
 
@@ -911,5 +1006,12 @@ Decisions beyond the plan
    * - A matching return whose header offset or CRC is wrong retires its request.
      - The transport has answered the request, so waiting for another return would stop the mover.
        The error is counted and raises the interrupt.
+   * - The mover matches a return by ``crt_tuser`` on its first beat, and a matching return that
+       ends before beat 128 counts as stale without retiring the request.
+     - After a core reset the host may request the same old offset again, and the rest of the
+       return cut off by the reset then carries the same offset. Only a full return retires the
+       request, so the cut-off part cannot be taken for the record.
+   * - Only moved records wait while the drop-report FIFO is full.
+     - Only a moved record can add a report, so host pages need not stop.
    * - The reset synchronizers' outputs follow the pins while ``test_mode`` is high.
      - Scan must control every reset directly, and the synchronizer flops are not scanned.
