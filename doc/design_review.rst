@@ -1,0 +1,173 @@
+Lovat-RWL design review
+=======================
+
+The architecture plan was reviewed against the requirements before any design work, by working
+concrete cases through it step by step and recomputing its budgets. Findings R1 to R10 came from
+that review, and the plan was fixed as listed. A second review, of the plan together with the
+settled micro-architecture, found the six cases S1 to S6. The fixes are described in the Lovat-RWL
+specification, Decisions beyond the plan.
+
+Bench runs are named by their ``test`` argument. At this revision no run in the table has been
+made, so every entry is planned.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 9 27 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - A record holds its tracker entry for about 6,324 cycles when round trips are just under 48 x
+       129 cycles. With 48 entries the engine can then start a record only every 131.8 cycles, and
+       with 32 entries every 197.6, so the 129-cycle rate is missed.
+     - serious
+     - Round trip defined from header beat at the pins to completion at the pins.
+       ``TRACKER_ENTRIES`` >= 50, derived from the RTL's latencies (6,327 cycles), set within 50
+       to 64 at trial synthesis.
+     - ``test=workload`` with round trips of 6,191 cycles, ``cycles_per_record`` <= 129
+     - planned
+   * - R2
+     - Read checks arriving every cycle took the index port and the tracker's search port first.
+       The inserts of the next offset assignment never ran, and both outputs stopped.
+     - serious
+     - Offset assignment has first use of the lookup slot, and a retry that has waited 8 cycles
+       takes the next one. The contended read-check bound is 11 cycles.
+     - ``test=read_check`` with read checks every cycle during traffic, rate and contended
+       latency both checked
+     - planned
+   * - R3
+     - A read check matched page P in tracker slot 5. P's completion freed the slot and page Q was
+       allocated there before the offset stage, which then answered pending with Q's offset for P.
+     - serious
+     - Slots freed after the key edge are masked in the later search stages.
+     - ``test=read_check`` with a full tracker and read checks of the head page, pipeline model
+     - planned
+   * - R4
+     - A move waited in the queue while a newer write of its page was summarized, delivered and
+       evicted. Nothing held the page any more, so the old record was re-appended as the newest and
+       the real newest record was later dropped as overtaken.
+     - serious
+     - Each move list carries a stamp. The index keeps an eviction horizon, and a move whose stamp
+       is not newer than the horizon is dropped. The host applies every delivered summary before it
+       sends a move list.
+     - ``test=rewrite`` with a newer write evicted before its move is processed, message model with
+       eviction
+     - planned
+   * - R5
+     - A core reset came during a return and with completions outstanding. The rest of the old
+       return was taken for the next request's, and every later move failed its check. Stale
+       completions raised up to 96 interrupts and could free a new record early if offsets
+       restarted at the same base.
+     - serious
+     - Returns are matched by ``crt_tuser``, and short or foreign returns are discarded and counted
+       without retiring a request. Completions outside the offsets in flight are stale and raise no
+       interrupt. The engine restarts only when enabled, at a new segment.
+     - ``test=resets`` with a core reset during a return and during completions, the transport
+       going on, then a full move and append
+     - planned
+   * - R6
+     - After one domain's reset the crossing toggles disagreed. An even number of configuration
+       writes left the engine off while enabled, a cleared error toggle counted a phantom error, and
+       two errors in consecutive cycles cancelled before the fabric clock sampled them.
+     - serious
+     - Receivers follow their synchronizers and act only outside either reset, toggles are cleared
+       only while both domains are in reset, the configuration is resent after either reset, and
+       fast events are counted in the core.
+     - ``test=resets`` for each domain alone after odd and even write counts and in each cycle of
+       a transfer, ``test=errors`` with error bursts on consecutive cycles
+     - planned
+   * - R7
+     - The index valid bits live in the macros, which a short core reset did not clear. A read
+       check in the first cycle after the reset answered logged with an offset from before it, and
+       after power-on the answer was unknown.
+     - serious
+     - A 256-cycle sweep writes every index word invalid after the core reset, and every ready
+       stays low until it ends.
+     - ``test=resets`` with a read check and a page in the first cycle after the sweep from a
+       random start state, four-state simulation after reset
+     - planned
+   * - R8
+     - With (6,100 + 75 N) / 15 core flops a chain against about 700 fabric flops, the chains stay
+       within 10% only for N between 46 and 72, so the accepted range of 32 to 64 failed below 46.
+     - moderate
+     - Covered by the floor of 50 from R1. The counter split between the domains is checked again
+       once N is set.
+     - scan split check at trial synthesis, scan shift simulation through every chain
+     - planned
+   * - R9
+     - The 80 ps skew target allowed a port register 75 ps from its clock's mean arrival, while the
+       sign-off rule holds it within 50 ps at every corner.
+     - moderate
+     - Port registers within 50 ps of the mean arrival at every corner. The clock script feeds the
+       edge registers at equal depth and aims at 40 ps.
+     - clock report of the routed design at SS and FF, sign-off port-skew items
+     - planned
+   * - R10
+     - With the staging pair facing each other at the south-east, the east macro's back faced the
+       east edge, so the return bus from the lower east edge had to cross the macro or go about
+       200 um around it.
+     - moderate
+     - ``crq_`` and ``crt_`` pins on the east edge just above the south band, entering the staging
+       channel from the north. No port bus enters behind a macro's back.
+     - floorplan check of pin sides and macro orientation, placed picture
+     - planned
+   * - S1
+     - With a stamp taken as each move entry was accepted, a list held back by ``mv_tready`` got
+       later entries stamped after a newer write of their page had been delivered and evicted. Such
+       an entry passed the horizon check and its old record was re-appended over the newer write.
+     - serious
+     - One stamp for the whole list, taken when its first beat is first presented.
+     - ``test=review`` with a list held back across a delivery and eviction, message model with
+       per-entry stamps, which must fail
+     - planned
+   * - S2
+     - A core reset kept CTRL.enable set. The configuration resent after the reset restarted the
+       engine at its old start offset, reusing offsets of records sent before the reset.
+     - serious
+     - The register file clears CTRL.enable while it sees a core reset.
+     - ``test=resets`` with a core reset while enabled, ``test=ahb``
+     - planned
+   * - S3
+     - Inserts into sets 2k and 2k+1, which share one index word, both read the old word. The
+       second write put back the old half and erased the first insert's entry.
+     - serious
+     - Once an insert has read, no other insert reads or writes the index until it has written.
+     - ``test=review`` with back-to-back inserts into the two halves of one word, pipeline model
+     - planned
+   * - S4
+     - A retry moved page P from the overflow list into the index after a read check's key edge.
+       Masking the removed overflow entry left no hit, since the index had been read before the
+       write, and the read check answered not indexed for a logged page.
+     - serious
+     - Overflow matches are captured at the key edge and not masked, and a retried entry leaves the
+       list only on the edge after its index write.
+     - ``test=review`` with a read check of a page whose retry completes during the lookup,
+       pipeline model
+     - planned
+   * - S5
+     - A return whose header offset was corrupted looked like a stale return. It was discarded
+       without retiring its request, and the mover waited forever, which stopped compaction.
+     - serious
+     - The transport echoes the requested offset on ``crt_tuser``. A matching return with a bad
+       header offset is a header error and retires its request.
+     - ``test=errors`` with a corrupted header offset, followed by moves that complete
+     - planned
+   * - S6
+     - The horizon check drops a move whenever a newer write of its page may have been evicted,
+       which includes live records. The host was not told, reclaimed the segment and lost the page.
+     - serious
+     - A horizon drop sends a drop report with the old offset on the summary stream, and the host
+       resends that move before it reclaims the segment.
+     - ``test=compaction`` with a horizon drop of a live record, its report and the resent move
+     - planned
+
+The review also worked through cases that it found sound: the same page written twice in flight,
+two summary buffers at full rate, the staging capacity of two pages, area and pin counts per edge,
+the port budgets against edge registers, the one-cycle tracker search (about 580 ps at 48 entries
+and 640 ps at 64 with RVT cells, estimated), the west-to-east hops, the 1.0 ns bound on crossings,
+the insertion delay, static drop with M9 straps, and the aged hold derate at FF, which covers the
+fresh one.
