@@ -518,7 +518,7 @@ Completions
 A completion is one cycle of ``cpl_pri_valid`` or ``cpl_mir_valid`` with the record's offset. It
 has no ready and is always taken, except during a core reset and the sweep, when it is ignored and
 not counted. Each output's completions must come in the order in which its records were sent, at
-most one a cycle on each, and never before the record has its offset. A record's tracker entry is
+most one a cycle on each, and never before the record's header beat has been taken. A record's tracker entry is
 freed 2 cycles after the edge on which its second completion is sampled.
 
 .. table:: Completion outcomes
