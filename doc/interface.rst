@@ -5,9 +5,10 @@ Lovat-RWL meets host DMA on its west edge, the RDMA transport on its east edge a
 AHB-Lite bus, the clocks, the resets and the scan controller on its south edge. The host and
 transport interfaces belong to the core clock ``clk``, and the AHB-Lite slave and the interrupt to
 the fabric clock ``hclk``. Every port is registered at the block edge, and no ready depends
-combinationally on a valid of the same interface. A transfer on a valid/ready interface takes place on a rising clock edge at which both
-are high. A source that has raised its valid keeps it high, with its payload stable, until the
-transfer. The engine keeps this rule on all its outputs and expects it on all its inputs.
+combinationally on a valid of the same interface. A transfer on a valid/ready interface takes place
+on a rising clock edge at which both are high. A source that has raised its valid keeps it high,
+with its payload stable, until the transfer. The engine keeps this rule on all its outputs and
+expects it on all its inputs.
 
 Cycle counts in this document are clock edges of the port's clock. The behaviour inside the block
 is specified in the Lovat-RWL specification, which this document cites by section.
@@ -515,11 +516,11 @@ after at most two beats.
 Completions
 ~~~~~~~~~~~
 
-A completion is one cycle of ``cpl_pri_valid`` or ``cpl_mir_valid`` with the record's offset. It
-has no ready and is always taken, except during a core reset and the sweep, when it is ignored and
-not counted. Each output's completions must come in the order in which its records were sent, at
-most one a cycle on each, and never before the record's header beat has been taken. A record's tracker entry is
-freed 2 cycles after the edge on which its second completion is sampled.
+A completion is one cycle of ``cpl_pri_valid`` or ``cpl_mir_valid`` with the record's offset. It has
+no ready and is always taken, except during a core reset and the sweep, when it is ignored and not
+counted. Each output's completions must come in the order in which its records were sent, at most
+one a cycle on each, and never before the record's header beat has been taken. A record's tracker
+entry is freed 2 cycles after the edge on which its second completion is sampled.
 
 .. table:: Completion outcomes
 
@@ -567,9 +568,10 @@ to re-append. The engine stamps the whole list with the oldest undelivered segme
 which the list's first beat is first presented on ``mv_tvalid``, whether or not it is accepted in
 that cycle. The host must keep its move-list rule (Lovat-RWL integration notes, Host obligations).
 
-The move queue holds 256 entries. ``mv_tready`` is registered from the queue's level and falls
-while the queue holds more than 253 entries, which leaves room for the entries already in flight. Move lists are taken and compaction requests issued whether or not the engine is enabled.
-Re-appends wait for the engine to be enabled.
+The move queue holds 256 entries. ``mv_tready`` is registered from the queue's level and falls while
+the queue holds more than 253 entries, which leaves room for the entries already in flight. Move
+lists are taken and compaction requests issued whether or not the engine is enabled. Re-appends wait
+for the engine to be enabled.
 
 Compaction requests and returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ queries, re-appends the live records named on the host's move lists and reports 
 segment to the host.
 
 The block is one flat module, ``lovat_rwl``, on ASAP7 at a 1.0 GHz core clock, signed off at the
-aged grade. It holds about 51,000 standard-cell instances and nine single-port SRAM macros. The
+aged grade. It holds an estimated 51,000 standard-cell instances and nine single-port SRAM
+macros. The
 register file runs on the 250 MHz fabric clock, which is asynchronous to the core clock.
 
 This specification makes the architecture plan precise. Where it departs from the plan, the
@@ -176,9 +177,9 @@ horizon drop also queues a drop report (`Summary`_).
 
 At full rate the FIFO holds the current page's last 8 beats at edge A. They leave the FIFO at A+1 to
 A+8 and the header follows, so the next record can start at A+9 and follows without a gap, with one
-cycle to spare. An insert that is
-still running when the request arrives delays it by up to four cycles, which opens a gap of up to
-three cycles. This happens only while overflow entries retry after a delivery.
+cycle to spare. An insert that is still running when the request arrives delays it by up to four
+cycles, which opens a gap of up to three cycles. This happens only while overflow entries retry
+after a delivery.
 
 The CRC-32C unit takes 256 bits a cycle, and its result is written into the header beat as the beat
 enters the output slices. The primary and mirror slices hold two beats each and advance together
@@ -226,9 +227,10 @@ The first stage is one cycle from the registered key to the registered match vec
 fanning out to every entry. It is the block's tightest path (see `Sizes and margins`_). A slot that
 is freed after edge K is masked in every later stage, so that a reused slot never answers for
 another page. A slot allocated after K needs no mask, because its match bit was formed while it was
-invalid, and a slot is allocated again only after it has been freed. The overflow list is searched at the same edge K, and its match and offset
-are captured as they stood at K. A later removal or replacement of an overflow entry is not masked
-(`Decisions beyond the plan`_, case 4 of the second review).
+invalid, and a slot is allocated again only after it has been freed. The overflow list is searched
+at the same edge K, and its match and offset are captured as they stood at K. A later removal or
+replacement of an overflow entry is not masked (`Decisions beyond the plan`_, case 4 of the second
+review).
 
 Pending tracker
 ^^^^^^^^^^^^^^^
@@ -258,9 +260,8 @@ entry.
 
 The window is taken in modular order from the oldest to the newest offset in flight. Stale and
 protocol-error events of both outputs queue and are counted one a cycle. A stale completion is one
-left from before a core reset. Because the engine restarts in a new
-segment, ahead of every record sent before the reset, such a completion lies outside the window of
-the new records.
+left from before a core reset. Because the engine restarts in a new segment, ahead of every record
+sent before the reset, such a completion lies outside the window of the new records.
 
 Index
 ^^^^^
@@ -351,9 +352,9 @@ An uncontended answer is therefore valid 5 cycles after R, two cycles inside the
 inserts compete for the slot, one blocks at most two slots in a row, its write and the read of the
 next insert, and then leaves at least two free. With one read check ahead in the request slice as
 well, a contended answer is valid at most 8 cycles after R. The specified contended bound is 11,
-the bound of 7 and four more cycles. A response queue of 7 entries behind the response register
-keeps answers in order while ``rc_rsp_ready`` is low, and the request slice stops accepting once 8
-requests are outstanding.
+the bound of 7 and four more cycles. A response queue behind the response register keeps answers in
+order while ``rc_rsp_ready`` is low, and the request slice stops accepting once 8 requests are
+outstanding.
 
 Moved records
 ^^^^^^^^^^^^^
@@ -381,8 +382,8 @@ The mover pops one entry at a time and requests its record on ``crq_offset``, wi
 requests outstanding, one for each free staging page. A queue write takes the macro before a pop.
 Returns carry the requested offset on ``crt_tuser``, echoed by the transport, and come in request
 order. The mover matches a return by ``crt_tuser`` on its first beat against the oldest outstanding
-request, stages beats 0 to 127 of a matching return, computes their CRC and takes beat 128 as the
-header.
+request, stages the first 128 beats of a matching return, computes their CRC and takes the 129th
+beat as the header.
 
 .. table:: Return checks
 
@@ -392,9 +393,9 @@ header.
    ``crt_tuser`` differs from the oldest outstanding    stale, discarded and counted at its
    request                                              TLAST, no interrupt, the request stays
                                                         outstanding
-   matching, TLAST before beat 128                      counted as stale, the request stays
+   matching, TLAST before the 129th beat                counted as stale, the request stays
                                                         outstanding
-   matching, no TLAST on beat 128                       header error, later beats discarded up
+   matching, no TLAST on the 129th beat                 header error, later beats discarded up
                                                         to TLAST
    header offset differs from the request               header error, dropped, counted,
                                                         interrupt, request retired
@@ -407,11 +408,11 @@ A short return with a matching offset is the rest of a return cut off by a core 
 same offset has been requested again. Treating it as stale lets the full return that follows retire
 the request.
 
-The two staging macros hold the low and high halves of each beat, page p at addresses p * 128 +
-beat, so together they hold two pages. A staged record is offered to the append unit with its page,
-old offset, CRC, malformed flag and stamp. When the append unit takes it, the mover reads its 128
-page beats from the staging macros and streams them to the append unit, which builds a new header.
-When the append unit drops it, the staging page is freed.
+The two staging macros hold the low and high halves of each beat, beat b of page p at address p x
+128 + b, so together they hold two pages. A staged record is offered to the append unit with its
+page, old offset, CRC, malformed flag and stamp. When the append unit takes it, the mover reads its
+128 page beats from the staging macros and streams them to the append unit, which builds a new
+header. When the append unit drops it, the staging page is freed.
 
 The staging macros are single-port, so returns and re-appends take turns. ``crt_tready`` falls on
 the edge after the take and stays low until the last staging read of the re-append. The first read
@@ -457,9 +458,9 @@ The summary stream carries two kinds of packet, told apart by bit 63 of the firs
 
 Drop reports wait in a FIFO of 8 and are sent between packets, never inside a segment summary. At a
 packet boundary a waiting drop report goes before a waiting segment summary. The append unit holds
-moved records back while the FIFO is full, since only they can add a report. The oldest undelivered segment is the
-oldest closed segment whose summary is undelivered, or, if there is none, the segment of the append
-unit's next offset.
+moved records back while the FIFO is full, since only they can add a report. The oldest undelivered
+segment is the oldest closed segment whose summary is undelivered, or, if there is none, the segment
+of the append unit's next offset.
 
 
 Register file and crossings
@@ -471,14 +472,14 @@ clk and holds the counters of fast events and the handshake ends of every crossi
 
 Events that come at most once a record on average (records appended and moved, drops,
 acknowledgements and deliveries) are counted in the fabric domain. Each crosses from a core-side
-credit counter, one toggle per increment, acknowledged back. One increment takes at most 4 clk and
-4 hclk cycles from toggle to toggle, 20 ns, so a crossing carries one event in 20 core cycles. The
+credit counter, one toggle per increment, acknowledged back. One increment takes at most 4 clk and 4
+hclk cycles from toggle to toggle, 20 ns, so a crossing carries one event in 20 core cycles. The
 8-bit credit counter absorbs bursts, such as acknowledgements, which can come one a cycle for as
-many records as the tracker holds, and it holds its value rather than wrap when full. Events that can come every cycle (read checks, stale
-completions, protocol errors, stale returns, CRC errors and header errors) are counted by 32-bit
-counters in the core half and read through the snapshot. The snapshot copies the fast counters, the
-next offset, the oldest unacknowledged offset and the occupancy into the fabric domain on one
-request and acknowledge.
+many records as the tracker holds, and it holds its value rather than wrap when full. Events that
+can come every cycle (read checks, stale completions, protocol errors, stale returns, CRC errors and
+header errors) are counted by 32-bit counters in the core half and read through the snapshot. The
+snapshot copies the fast counters, the next offset, the oldest unacknowledged offset and the
+occupancy into the fabric domain on one request and acknowledge.
 
 .. table:: Crossings
 
@@ -513,7 +514,7 @@ The engine's main job is to keep five ordering rules. Each is kept as follows.
    * - 1. A page is pending from its offset assignment until both completions of that record are
        in.
      - The tracker entry is allocated on the offset-assignment edge and freed only after both
-       completions. The search masks slots freed or allocated after its key edge.
+       completions. The search masks slots freed after its key edge.
    * - 2. While a segment's summary is undelivered, the index and overflow list hold the latest
        offset of every page whose latest record lies in it.
      - The insert takes effect on the offset-assignment edge. A hit updates in place, a page in the
@@ -715,8 +716,9 @@ Scan
 Scan uses 16 chains, within 10% of each other in length, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The fabric-clock flops fill chain 15 and the core flops chains 0 to 14. The
 layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location
-after the first global placement. Synchronizers, reset synchronizers and macros are not scanned. The scan ports stand in the
-RTL with ``scan_out`` tied low until the chains are stitched after placement.
+after the first global placement. Synchronizers, reset synchronizers and macros are not scanned. The
+scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched after
+placement.
 
 With F fabric flops and C core flops, the core chains are C / 15 long. Keeping the fabric chain
 within 10% of them needs C / 15 / 1.1 <= F <= 1.1 x C / 15, which puts the fabric domain's share
@@ -834,19 +836,19 @@ The west and east pins lie in the central band only, so that no port bus enters 
 back or crosses a macro, and the south pins lie in the gap between the south-west and south-east
 macros. Pins use M4 and M6 on the west and east edges. The central band leaves about 63 um of edge
 between the keep-outs, which gives 1,320 M4 and 990 M6 positions at 0.048 um and 0.064 um pitch, so
-the 973 east pins take 42% of them. The return bus is 291 wires with ``crt_tuser`` and enters the staging channel from the
-north, through the lowest part of the central band.
+the 973 east pins take 42% of them. The return bus is 291 wires with ``crt_tuser`` and enters the
+staging channel from the north, through the lowest part of the central band.
 
 Signals route on M1 to M7. The supply grid has rails on M1 and M2, a mesh on M5 and M6, straps on M7
 and its top straps on M8 and M9. The M9 straps are the block's supply pins. The macros' M4 supply
-bars connect to the M5 straps that pass over them. Static IR drop is at most 2.5% on each rail, with 5 mW in each 256x128 and 3 mW in
-each 256x64 macro, 39 mW of macros in all. The macro figures are the specification's, since the
-typical-only views give no reliable current.
+bars connect to the M5 straps that pass over them. Static IR drop is at most 2.5% on each rail, with
+5 mW in each 256x128 and 3 mW in each 256x64 macro, 39 mW of macros in all. The macro figures are
+the specification's, since the typical-only views give no reliable current.
 
 The clock enters at the south centre. Its trunk, from the root to the six root-level gates, is built
-by the project's clock script on M5 to M7, and the tree builder makes the leaf trees below the gates.
-Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock pin of
-clk, at the slow corner. Every register on a port path must also lie within 50 ps of the mean
+by the project's clock script on M5 to M7, and the tree builder makes the leaf trees below the
+gates. Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock
+pin of clk, at the slow corner. Every register on a port path must also lie within 50 ps of the mean
 arrival of its clock at every corner, so the clock script feeds the edge registers at equal depth
 and aims at 40 ps. The hclk tree serves the register file from the south centre.
 
