@@ -117,37 +117,58 @@ module lovat_regs_core
     end
   end
 
-  // fast event counters
-  logic [FAST_EVENTS-1:0] fast_event;
-  logic [31:0]            fast_counter_q [FAST_EVENTS];
+  // fast event counters, pulses registered before the increment
+  // Each counter is two 16-bit halves with the upper one a cycle behind, which keeps the increment
+  // short at 1 GHz; the snapshot adds the pending carry, so it reads the exact count.
+  logic [FAST_EVENTS-1:0] fast_event_q;
+  logic [FAST_EVENTS-1:0] fast_carry_q;
+  logic [15:0]            fast_low_q [FAST_EVENTS];
+  logic [15:0]            fast_high_q [FAST_EVENTS];
 
-  assign fast_event = {evt_header_error, evt_crc_error, evt_stale_return, evt_protocol_error, evt_stale_completion, evt_read_check};
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fast_event_q <= '0;
+    end else begin
+      fast_event_q <= {evt_header_error, evt_crc_error, evt_stale_return, evt_protocol_error, evt_stale_completion, evt_read_check};
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FAST_EVENTS; i++) begin
       if (core_reset) begin
-        fast_counter_q[i] <= '0;
-      end else if (fast_event[i]) begin
-        fast_counter_q[i] <= fast_counter_q[i] + 32'd1;
+        fast_carry_q[i] <= 1'b0;
+        fast_low_q[i] <= '0;
+        fast_high_q[i] <= '0;
+      end else begin
+        fast_carry_q[i] <= fast_event_q[i] && (fast_low_q[i] == 16'hFFFF);
+        if (fast_event_q[i]) begin
+          fast_low_q[i] <= fast_low_q[i] + 16'd1;
+        end
+        if (fast_carry_q[i]) begin
+          fast_high_q[i] <= fast_high_q[i] + 16'd1;
+        end
       end
     end
   end
 
   // snapshot, held copy taken one cycle before the done toggle
   logic snap_request_seen_q;
+  logic snap_request_change;
   logic snap_arrival;
   logic snap_flip_q;
 
-  assign snap_arrival = !handshake_reset && (snap_request_sync != snap_request_seen_q);
+  assign snap_request_change = snap_request_sync != snap_request_seen_q;
+  assign snap_arrival = !handshake_reset && snap_request_change;
 
   always_ff @(posedge clk) begin
     snap_request_seen_q <= snap_request_sync;
   end
 
+  // the copy may also be taken in a reset, since only the done toggle tells the fabric to read it
   always_ff @(posedge clk) begin
-    if (snap_arrival) begin
+    if (snap_request_change) begin
       for (int i = 0; i < FAST_EVENTS; i++) begin
-        snap_copy[32*i +: 32] <= fast_counter_q[i];
+        snap_copy[32*i +: 32] <= {fast_high_q[i] + 16'(fast_carry_q[i]), fast_low_q[i]};
       end
       snap_copy[32*FAST_EVENTS +: 32] <= next_offset;
       snap_copy[32*FAST_EVENTS+32 +: 32] <= trk_oldest_offset;
