@@ -556,9 +556,8 @@ Answers leave in request order. The latency of a read check is counted from its 
 edge to the edge after which ``rc_rsp_valid`` is high. Without contention it is 5 cycles, and the
 specified bound is 7. When offset assignment or an overflow retry takes the lookup slot, or another
 read check waits ahead in the two-entry request slice, it is at most 8 cycles, within the contended
-bound of 11. At most 8 read checks are outstanding between request and answer
-handshakes. ``rc_rsp_ready`` low holds the answers back, and ``rc_req_ready`` falls once 8 are
-outstanding.
+bound of 11. At most 8 read checks are outstanding between request and answer handshakes.
+``rc_rsp_ready`` low holds the answers back, and ``rc_req_ready`` falls once 8 are outstanding.
 
 Move lists
 ~~~~~~~~~~
@@ -615,30 +614,9 @@ its 128 staging reads, which takes longer when the record outputs stall.
 Summary stream
 ~~~~~~~~~~~~~~
 
-The stream carries two kinds of packet, told apart by bit 63 of the first beat.
-
-.. table:: Summary packets
-
-   ===================== ======== =============================================================
-   packet                beats    content
-   ===================== ======== =============================================================
-   segment summary       1 + n    first beat with bit 63 = 0, bits 56:48 the record count n
-                                  (1 to 256) and bits 23:0 the segment number, then one entry
-                                  a record in slot order, TLAST on the last
-   horizon drop report   1        bit 63 = 1, bits 31:0 the dropped record's old offset,
-                                  TLAST
-   ===================== ======== =============================================================
-
-.. table:: Summary entry
-
-   ========= ==============================
-   bits      field
-   ========= ==============================
-   35:0      page number
-   43:36     slot
-   44        kind, 1 for a moved record
-   63:45     zero
-   ========= ==============================
+The stream carries segment summaries and horizon drop reports, told apart by bit 63 of a packet's
+first beat. Their formats and that of the summary entry are given in the Lovat-RWL specification,
+Summary.
 
 Unused bits of the first beats are zero. Segment summaries leave in segment order, each once every
 record of its segment has both completions. A summary is delivered when its last beat is taken.
@@ -758,8 +736,9 @@ same register in the next transfer returns the written value.
 
 The counters at 0x020 to 0x034 are 32 bits, wrap and live on ``hclk``. A fabric reset clears
 them, and a core reset leaves them. An event reaches its counter at most 2 clk and 4 hclk cycles
-(18 ns) after the engine registers it, and the crossing carries one event every 4 clk and 4 hclk
-cycles (20 ns) at most, so a burst is counted in full 20 ns an event later.
+(18 ns) after the engine registers it. The crossing carries one event every 4 clk and 4 hclk cycles
+(20 ns) at most, so a burst of n events is counted in full at most 18 + 20 (n - 1) ns after its
+first event.
 
 The counters at 0x040 to 0x054 are 32 bits, wrap and live on ``clk``. A core reset clears them.
 The registers at 0x040 to 0x060 show the values of the last snapshot, all taken on one clk edge. A
@@ -777,9 +756,8 @@ A write to CTRL or START_OFFSET is sent to the core by the configuration transfe
 the written value at most 2 hclk and 4 clk cycles (12 ns) after the write's data phase, or 6 hclk
 and 8 clk cycles (32 ns) if a transfer was already in flight. STATUS bit 1 reads 1 once the core's
 copy equals the registers and no transfer is in flight, at most 3 hclk cycles after the core took
-the last value. The engine
-loads its next offset from START_OFFSET on each rise of enable. Writes to START_OFFSET while the
-engine is enabled are stored but take effect only at the next rise.
+the last value. The engine loads its next offset from START_OFFSET on each rise of enable. Writes to
+START_OFFSET while the engine is enabled are stored but take effect only at the next rise.
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event that arrives in the cycle
 of the clearing write leaves its bit set. ``irq`` is high when any bit is set in both IRQ_STATUS
@@ -792,9 +770,8 @@ Resets at the ports
 
 Both resets are asserted asynchronously and released through two-flop synchronizers, so every
 effect below follows the pins by 2 or 3 edges of the clock concerned. Both clocks must run during
-either reset. The minimum lengths are 6 clk and 3 hclk cycles for ``rst_n`` (18 ns) and 6 hclk and
-3 clk cycles for ``hresetn`` (27 ns), derived in the Lovat-RWL specification, Resets. At power-on
-both resets must be low together for at least 27 ns.
+either reset. The minimum length of each reset, and of both together at power-on, is derived in the
+Lovat-RWL specification, Resets.
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1

@@ -243,20 +243,11 @@ first, and at most one entry frees in a cycle. A completion is registered at the
 on which it is sampled, advances its output's pointer at C+1 and, if it is the record's second,
 frees the entry at C+2.
 
-A completion is classified against the offsets in flight, from the oldest to the newest tracker
-entry.
-
-.. table:: Completion classes
-
-   ======================================================= ===================================
-   completion offset                                       outcome
-   ======================================================= ===================================
-   oldest unacknowledged offset of its output              acknowledge, free the entry when
-                                                           the other output is in too
-   outside the window, or tracker empty                    stale, counted, no interrupt
-   inside the window, not the oldest unacknowledged        protocol error, counted, interrupt,
-                                                           otherwise ignored
-   ======================================================= ===================================
+A completion that is its output's oldest unacknowledged offset is taken. Any other completion is
+classified against the offsets in flight, from the oldest to the newest tracker entry. Outside that
+window, or with the tracker empty, it is stale and is counted without an interrupt. Inside it, it is
+a protocol error, which is counted, raises the interrupt and is otherwise ignored. The counters and
+interrupt bits are given in the Lovat-RWL interface, Completions.
 
 The window is taken in modular order from the oldest to the newest offset in flight. Stale and
 protocol-error events of both outputs queue and are counted one a cycle. A stale completion is one
@@ -324,14 +315,16 @@ A read check answers with one of three states.
 
 .. table:: Read-check answers
 
-   ========== ============== ==================================================
-   status     name           offset
-   ========== ============== ==================================================
-   2'b01      pending        newest tracker offset of the page
-   2'b10      logged         overflow offset if the list holds the page, else
-                             the index offset
-   2'b00      not indexed    zero
-   ========== ============== ==================================================
+   ============== ==================================================
+   answer         offset
+   ============== ==================================================
+   pending        newest tracker offset of the page
+   logged         overflow offset if the list holds the page, else
+                  the index offset
+   not indexed    zero
+   ============== ==================================================
+
+The status codes are given in the Lovat-RWL interface, Read checks.
 
 Answers leave in request order. The read check's pipeline is as follows.
 
@@ -385,24 +378,12 @@ order. The mover matches a return by ``crt_tuser`` on its first beat against the
 request, stages the first 128 beats of a matching return, computes their CRC and takes the 129th
 beat as the header.
 
-.. table:: Return checks
-
-   ==================================================== ========================================
-   condition                                            outcome
-   ==================================================== ========================================
-   ``crt_tuser`` differs from the oldest outstanding    stale, discarded and counted at its
-   request                                              TLAST, no interrupt, the request stays
-                                                        outstanding
-   matching, TLAST before the 129th beat                counted as stale, the request stays
-                                                        outstanding
-   matching, no TLAST on the 129th beat                 header error, later beats discarded up
-                                                        to TLAST
-   header offset differs from the request               header error, dropped, counted,
-                                                        interrupt, request retired
-   header CRC differs from the CRC of the page beats    CRC error, dropped, counted, interrupt,
-                                                        request retired
-   all match                                            staged record offered to the append unit
-   ==================================================== ========================================
+A return is stale when its ``crt_tuser`` differs from the oldest outstanding request, and it is then
+discarded without retiring the request. A matching return that ends before its 129th beat is
+counted as stale too. A matching return retires its request after its 129th beat, and it is dropped
+as a header error when that beat lacks TLAST or holds another offset, and as a CRC error when the
+CRC differs. The counters and interrupt bits of each case are given in the Lovat-RWL interface,
+Compaction requests and returns.
 
 A short return with a matching offset is the rest of a return cut off by a core reset, when the
 same offset has been requested again. Treating it as stale lets the full return that follows retire
