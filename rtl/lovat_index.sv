@@ -125,6 +125,7 @@ module lovat_index
   logic [WAYS-1:0]      rmw_way;
   logic                 rmw_index_write;
   logic                 rmw_evict;
+  logic                 rmw_horizon_newer;
   logic [SEGMENT_W-1:0] rmw_evicted_segment;
   logic                 rmw_overflow_add;
   logic                 rmw_overflow_replace;
@@ -536,9 +537,15 @@ module lovat_index
     end
   end
 
-  // eviction horizon, the newest segment that lost an entry
-  assign horizon_update = rmw_phase4 && rmw_evict && (!rmw_oa || oa_commit)
-                       && (!horizon_valid || segment_after(rmw_evicted_segment, horizon));
+  // eviction horizon, the newest segment that lost an entry; no other insert can move it
+  // while this one runs, so its comparison is registered a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rmw_phase3) begin
+      rmw_horizon_newer <= !horizon_valid || segment_after(rmw_evicted_segment, horizon);
+    end
+  end
+
+  assign horizon_update = rmw_phase4 && rmw_evict && rmw_horizon_newer && (!rmw_oa || oa_commit);
 
   always_ff @(posedge clk) begin
     if (rst) begin

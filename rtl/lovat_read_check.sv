@@ -31,7 +31,8 @@ module lovat_read_check
 
   // answers that may be outstanding, from acceptance to the response handshake
   localparam int CAPACITY = 8;
-  localparam int STORE_DEPTH = CAPACITY - 1;
+  // seven entries are enough; eight keep the pointers plain
+  localparam int STORE_DEPTH = 8;
 
   // request slice
   logic [1:0]          queue_count;
@@ -65,6 +66,13 @@ module lovat_read_check
   logic                load_from_store;
   logic                load_from_result;
   logic                store_push;
+  logic                advance_valid;
+  logic [1:0]          advance_status;
+  logic [OFFSET_W-1:0] advance_offset;
+  logic [1:0]          free_status;
+  logic [OFFSET_W-1:0] free_offset;
+  logic [1:0]          held_status;
+  logic [OFFSET_W-1:0] held_offset;
   logic                rsp_valid_next;
 
   logic                busy;
@@ -80,7 +88,14 @@ module lovat_read_check
 
   assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, lookup_grant};
   assign outstanding_next = outstanding + {3'd0, accept} - {3'd0, deliver};
-  assign room_next = (queue_count_next != 2'd2) && (outstanding_next != 4'(CAPACITY));
+  // the port's valid and ready select among values prepared from the registers
+  always_comb begin
+    case ({accept, deliver})
+      2'b10: room_next = (queue_count_next != 2'd2) && (outstanding != 4'(CAPACITY - 1));
+      2'b01: room_next = queue_count_next != 2'd2;
+      default: room_next = (queue_count_next != 2'd2) && (outstanding != 4'(CAPACITY));
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,13 +111,14 @@ module lovat_read_check
     end
   end
 
+  // the free slot takes the port's page in every cycle, so that the late valid only counts
   always_ff @(posedge clk) begin
-    if (accept && ((queue_count == 2'd0) || ((queue_count == 2'd1) && lookup_grant))) begin
+    if ((queue_count == 2'd0) || ((queue_count == 2'd1) && lookup_grant)) begin
       queue_page[0] <= rc_req_page;
     end else if (lookup_grant) begin
       queue_page[0] <= queue_page[1];
     end
-    if (accept && (queue_count == 2'd1) && !lookup_grant) begin
+    if ((queue_count == 2'd1) && !lookup_grant) begin
       queue_page[1] <= rc_req_page;
     end
   end
@@ -143,29 +159,33 @@ module lovat_read_check
     end
   end
 
-  // response slice in request order
+  // response slice in request order; the port's ready selects only at the last level
+  assign advance_valid = (store_count != 3'd0) || pipe4;
+  assign advance_status = (store_count != 3'd0) ? store_status[store_read] : result_status;
+  assign advance_offset = (store_count != 3'd0) ? store_offset[store_read] : result_offset;
+  assign free_status = advance_valid ? advance_status : rc_rsp_status;
+  assign free_offset = advance_valid ? advance_offset : rc_rsp_offset;
+  assign held_status = rc_rsp_valid ? rc_rsp_status : free_status;
+  assign held_offset = rc_rsp_valid ? rc_rsp_offset : free_offset;
+
   assign output_free = !rc_rsp_valid || rc_rsp_ready;
   assign load_from_store = output_free && (store_count != 3'd0);
   assign load_from_result = output_free && (store_count == 3'd0) && pipe4;
   assign store_push = pipe4 && !load_from_result;
   assign store_count_next = store_count + {2'd0, store_push} - {2'd0, load_from_store};
-  assign rsp_valid_next = load_from_store || load_from_result || (rc_rsp_valid && !rc_rsp_ready);
+  assign rsp_valid_next = output_free ? advance_valid : 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rc_rsp_valid <= 1'b0;
-      rc_rsp_status <= RC_NOT_INDEXED;
-      rc_rsp_offset <= '0;
     end else begin
       rc_rsp_valid <= rsp_valid_next;
-      if (load_from_store) begin
-        rc_rsp_status <= store_status[store_read];
-        rc_rsp_offset <= store_offset[store_read];
-      end else if (load_from_result) begin
-        rc_rsp_status <= result_status;
-        rc_rsp_offset <= result_offset;
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rc_rsp_status <= rc_rsp_ready ? free_status : held_status;
+    rc_rsp_offset <= rc_rsp_ready ? free_offset : held_offset;
   end
 
   always_ff @(posedge clk) begin
@@ -176,16 +196,18 @@ module lovat_read_check
     end else begin
       store_count <= store_count_next;
       if (load_from_store) begin
-        store_read <= (store_read == 3'(STORE_DEPTH - 1)) ? 3'd0 : store_read + 3'd1;
+        store_read <= store_read + 3'd1;
       end
       if (store_push) begin
-        store_write <= (store_write == 3'(STORE_DEPTH - 1)) ? 3'd0 : store_write + 3'd1;
+        store_write <= store_write + 3'd1;
       end
     end
   end
 
+  // the slot at the write pointer is always free, so a result is written there whether or
+  // not it also passes straight to the port
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (pipe4) begin
       store_status[store_write] <= result_status;
       store_offset[store_write] <= result_offset;
     end

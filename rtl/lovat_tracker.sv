@@ -91,6 +91,7 @@ module lovat_tracker
   logic                primary_miss;
   logic                mirror_miss;
   logic                free;
+  logic                free_next;
 
   // stale and protocol-error classification
   logic                primary_check_valid;
@@ -145,13 +146,10 @@ module lovat_tracker
     end
   end
 
+  // the offsets load without an enable, which keeps the late port valids off their inputs
   always_ff @(posedge clk) begin
-    if (cpl_pri_valid) begin
-      primary_port_offset <= cpl_pri_offset;
-    end
-    if (cpl_mir_valid) begin
-      mirror_port_offset <= cpl_mir_offset;
-    end
+    primary_port_offset <= cpl_pri_offset;
+    mirror_port_offset <= cpl_mir_offset;
   end
 
   // offsets at the acknowledge pointers and after the head
@@ -173,11 +171,21 @@ module lovat_tracker
   assign mirror_ack = mirror_port_valid && (mirror_ahead != entry_count) && (mirror_port_offset == mirror_expected);
   assign primary_miss = primary_port_valid && !primary_ack;
   assign mirror_miss = mirror_port_valid && !mirror_ack;
-  assign free = (primary_ahead != 8'd0) && (mirror_ahead != 8'd0);
-
   assign entry_count_next = entry_count + {7'd0, alloc_valid} - {7'd0, free};
   assign primary_ahead_next = primary_ahead + {7'd0, primary_ack} - {7'd0, free};
   assign mirror_ahead_next = mirror_ahead + {7'd0, mirror_ack} - {7'd0, free};
+
+  // the head frees once both outputs are past it; the condition is kept in a flop of its
+  // own, because it masks the search stages
+  assign free_next = (primary_ahead_next != 8'd0) && (mirror_ahead_next != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free <= 1'b0;
+    end else begin
+      free <= free_next;
+    end
+  end
 
   // entry data loads in every commit cycle, since the tail slot is free whenever an
   // allocation can come; only the valid bit waits for the commit decision
@@ -257,23 +265,27 @@ module lovat_tracker
     end
   end
 
+  // loaded in every cycle, and read only in the cycle after a miss
   always_ff @(posedge clk) begin
-    if (primary_miss || mirror_miss) begin
-      check_empty <= entry_count == 8'd0;
-      check_span <= newest_offset - trk_oldest_offset;
-    end
-    if (primary_miss) begin
-      primary_distance <= primary_port_offset - trk_oldest_offset;
-    end
-    if (mirror_miss) begin
-      mirror_distance <= mirror_port_offset - trk_oldest_offset;
-    end
+    check_empty <= entry_count == 8'd0;
+    check_span <= newest_offset - trk_oldest_offset;
+    primary_distance <= primary_port_offset - trk_oldest_offset;
+    mirror_distance <= mirror_port_offset - trk_oldest_offset;
   end
 
-  assign primary_stale = primary_check_valid && (check_empty || (primary_distance > check_span));
-  assign mirror_stale = mirror_check_valid && (check_empty || (mirror_distance > check_span));
-  assign primary_protocol = primary_check_valid && !check_empty && (primary_distance <= check_span);
-  assign mirror_protocol = mirror_check_valid && !check_empty && (mirror_distance <= check_span);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      primary_stale <= 1'b0;
+      mirror_stale <= 1'b0;
+      primary_protocol <= 1'b0;
+      mirror_protocol <= 1'b0;
+    end else begin
+      primary_stale <= primary_check_valid && (check_empty || (primary_distance > check_span));
+      mirror_stale <= mirror_check_valid && (check_empty || (mirror_distance > check_span));
+      primary_protocol <= primary_check_valid && !check_empty && (primary_distance <= check_span);
+      mirror_protocol <= mirror_check_valid && !check_empty && (mirror_distance <= check_span);
+    end
+  end
 
   // both outputs can report in one cycle, so events queue and leave one a cycle
   assign stale_total = {1'b0, stale_backlog} + {8'd0, primary_stale} + {8'd0, mirror_stale};
@@ -363,10 +375,8 @@ module lovat_tracker
   // clock request
   assign busy_next = search_valid || key_valid || match_valid
                   || (cpl_pri_valid && index_ready) || (cpl_mir_valid && index_ready)
-                  || primary_miss || mirror_miss
-                  || ((primary_ahead_next != 8'd0) && (mirror_ahead_next != 8'd0))
-                  || free || stale_emit || protocol_emit
-                  || (stale_backlog_next != 8'd0) || (protocol_backlog_next != 8'd0);
+                  || primary_miss || mirror_miss || primary_check_valid || mirror_check_valid
+                  || free_next || free || stale_emit || protocol_emit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
