@@ -92,7 +92,7 @@ boundary, without touching records in flight. Software sets the configuration ag
 Test
 ----
 
-The block has 16 scan chains of about 690 flops each. Chain 15 holds the ``hclk`` flops and chains
+The block has 16 scan chains, of about 690 flops each by the present estimate. Chain 15 holds the ``hclk`` flops and chains
 0 to 14 the ``clk`` flops. Synchronizers, reset synchronizers and macros are outside the chains.
 
 .. table:: Test modes
@@ -115,7 +115,7 @@ Power
 -----
 
 The block's ``VDD`` and ``VSS`` pins are its top straps on M9, vertical, 1.6 um wide on a 21.6 um
-pitch. The chip's grid connects to them from above. Signals inside the block use M1 to M7 and the
+pitch. The chip's grid connects to these straps. Signals inside the block use M1 to M7 and the
 supply grid M1, M2 and M5 to M9.
 
 The block's static IR drop is at most 2.5% of the supply on each rail, measured from its M9 pins,

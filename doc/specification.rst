@@ -517,12 +517,12 @@ The engine's main job is to keep five ordering rules. Each is kept as follows.
 These rules are model-checked in Murphi before the RTL of the tracker, index, mover and arbiter is
 final. The message model covers appends, both completions, summary delivery, eviction, moves with
 their stamps, read checks and one core reset with stale completions and returns. It runs with three
-pages, one index set of two ways, two overflow entries, two tracker entries and segments of two
-slots, so that eviction and overflow both happen. It checks ownership of offsets, every read-check
-answer, order and deadlock. It also holds three known-bad variants, per-entry stamps, no horizon
-and a page shadowed in the overflow list, each of which must fail. The pipeline model follows the
-offset-assignment step, the index read-modify-write and the read-check stages cycle by cycle.
-Every counterexample becomes a testbench case.
+pages, one index set of two ways, a small overflow list, a tracker of two entries and short
+segments, so that eviction and overflow both happen. It checks ownership of offsets, every
+read-check answer, order and deadlock. It also holds three known-bad variants, per-entry stamps, no
+horizon and a page shadowed in the overflow list, each of which must fail. The pipeline model
+follows the offset-assignment step, the index read-modify-write and the read-check stages cycle by
+cycle. Every counterexample becomes a testbench case. No model result is recorded at this revision.
 
 
 Clocks
