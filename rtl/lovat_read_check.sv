@@ -88,6 +88,7 @@ module lovat_read_check
 
   assign queue_count_next = queue_count + {1'b0, accept} - {1'b0, lookup_grant};
   assign outstanding_next = outstanding + {3'd0, accept} - {3'd0, deliver};
+
   // the port's valid and ready select among values prepared from the registers
   always_comb begin
     case ({accept, deliver})

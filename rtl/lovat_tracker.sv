@@ -171,6 +171,7 @@ module lovat_tracker
   assign mirror_ack = mirror_port_valid && (mirror_ahead != entry_count) && (mirror_port_offset == mirror_expected);
   assign primary_miss = primary_port_valid && !primary_ack;
   assign mirror_miss = mirror_port_valid && !mirror_ack;
+
   assign entry_count_next = entry_count + {7'd0, alloc_valid} - {7'd0, free};
   assign primary_ahead_next = primary_ahead + {7'd0, primary_ack} - {7'd0, free};
   assign mirror_ahead_next = mirror_ahead + {7'd0, mirror_ack} - {7'd0, free};
