@@ -63,7 +63,8 @@ module lovat_mover
   localparam logic [6:0] LAST_PAGE_BEAT = 7'd127;
 
   // reflected crc register over one beat, tdata bit 0 first
-  function automatic logic [CRC_W-1:0] crc_advance(input logic [CRC_W-1:0] crc, input logic [BEAT_W-1:0] data);
+  function automatic logic [CRC_W-1:0] crc_advance(input logic [CRC_W-1:0] crc,
+                                                    input logic [BEAT_W-1:0] data);
     logic [CRC_W-1:0] value;
     value = crc;
     for (int i = 0; i < BEAT_W; i++) begin
@@ -180,7 +181,8 @@ module lovat_mover
 
   assign pop = !mv_valid_q && (queue_level_q != '0) && (page_free_0 || page_free_1) && !issue_busy;
   assign pop_page = !page_free_0;
-  assign queue_level_next = mv_valid_q ? (queue_level_q + 9'd1) : (pop ? (queue_level_q - 9'd1) : queue_level_q);
+  assign queue_level_next = mv_valid_q ? (queue_level_q + 9'd1)
+                          : (pop ? (queue_level_q - 9'd1) : queue_level_q);
   assign mv_tready_next = index_ready && (queue_level_q <= QUEUE_OPEN_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -313,7 +315,8 @@ module lovat_mover
   assign beat_skip = !first_beat && return_skip_q;
   assign beat_kept = crt_valid_q && beat_match && !beat_skip;
   assign stage_write = beat_kept && (beat_index < HEADER_INDEX);
-  assign header_seen = crt_valid_q && !first_beat && return_match_q && !return_skip_q && (return_beat_q == HEADER_INDEX);
+  assign header_seen = crt_valid_q && !first_beat && return_match_q && !return_skip_q
+                    && (return_beat_q == HEADER_INDEX);
   assign short_return = stage_write && crt_last_q;
   assign stale_return = crt_valid_q && crt_last_q && !beat_match;
   assign retire = header_seen;
@@ -624,9 +627,9 @@ module lovat_mover
 
   assign pop_pending = (queue_level_q != '0) && (page_free_0 || page_free_1) && !issue_busy;
   assign offer_pending = !mvr_valid && !stream_active_q && (page_ready_0 || page_ready_1);
-  assign busy = mv_valid_q || pop_pending || pop_q || crq_valid || crq_fire_q || crt_valid_q || data_term_valid_q
-             || hdr_valid_q || evt_stale_return || evt_header_error || evt_crc_error || offer_pending
-             || stream_active_q || read_q || skid_valid_q || (mv_tready != mv_tready_next)
+  assign busy = mv_valid_q || pop_pending || pop_q || crq_valid || crq_fire_q || crt_valid_q
+             || data_term_valid_q || hdr_valid_q || evt_stale_return || evt_header_error || evt_crc_error
+             || offer_pending || stream_active_q || read_q || skid_valid_q || (mv_tready != mv_tready_next)
              || (crt_tready != (index_ready && !stream_active_q));
 
   // crq_ready is left out because crq_valid keeps the clock on, which keeps the late request port

@@ -85,6 +85,8 @@ module lovat_regs_core
   assign flag_ack = toggle_sync[SLOW_EVENTS+IRQ_SOURCES+2:SLOW_EVENTS+3];
 
   // handshakes are abandoned while either side is in reset
+  // a sender clears its toggle only while both sides are in reset, where the receiver reloads too,
+  // so that a reset of one side alone never shows the other side a toggle that was not sent
   logic handshake_reset;
   logic joint_reset;
 
@@ -118,8 +120,8 @@ module lovat_regs_core
   end
 
   // fast event counters, pulses registered before the increment
-  // Each counter is two 16-bit halves with the upper one a cycle behind, which keeps the increment
-  // short at 1 GHz; the snapshot adds the pending carry, so it reads the exact count.
+  // each counter is two 16-bit halves with the upper one a cycle behind, to keep the increment short
+  // at 1 GHz, and the snapshot adds the pending carry so that it reads the exact count
   logic [FAST_EVENTS-1:0] fast_event_q;
   logic [FAST_EVENTS-1:0] fast_carry_q;
   logic [15:0]            fast_low_q [FAST_EVENTS];
@@ -129,7 +131,8 @@ module lovat_regs_core
     if (core_reset) begin
       fast_event_q <= '0;
     end else begin
-      fast_event_q <= {evt_header_error, evt_crc_error, evt_stale_return, evt_protocol_error, evt_stale_completion, evt_read_check};
+      fast_event_q <= {evt_header_error, evt_crc_error, evt_stale_return,
+                       evt_protocol_error, evt_stale_completion, evt_read_check};
     end
   end
 
@@ -193,7 +196,8 @@ module lovat_regs_core
   logic [SLOW_EVENTS-1:0] event_send;
   logic [CREDIT_W-1:0]    credit_q [SLOW_EVENTS];
 
-  assign slow_event = {evt_delivered, evt_acknowledged, evt_drop_horizon, evt_drop_overtaken, evt_moved, evt_appended};
+  assign slow_event = {evt_delivered, evt_acknowledged, evt_drop_horizon,
+                       evt_drop_overtaken, evt_moved, evt_appended};
 
   always_comb begin
     for (int i = 0; i < SLOW_EVENTS; i++) begin

@@ -99,6 +99,8 @@ module lovat_regs_fabric
   assign flag_sync = toggle_sync[SLOW_EVENTS+IRQ_SOURCES+1:SLOW_EVENTS+2];
 
   // handshakes are abandoned while either side is in reset
+  // a sender clears its toggle only while both sides are in reset, where the receiver reloads too,
+  // so that a reset of one side alone never shows the other side a toggle that was not sent
   logic handshake_reset;
   logic joint_reset;
 
@@ -123,7 +125,8 @@ module lovat_regs_fabric
   assign word_address = haddr[6:2];
   assign in_map = haddr[11:7] == 5'd0;
   assign word_size = hsize == 3'b010;
-  assign core_state = hwrite ? (word_address == ADDR_SNAPSHOT) : ((word_address >= ADDR_SNAP) && (word_address <= ADDR_SNAP_LAST));
+  assign core_state = hwrite ? (word_address == ADDR_SNAPSHOT)
+                             : ((word_address >= ADDR_SNAP) && (word_address <= ADDR_SNAP_LAST));
   assign access_error = address_phase && in_map && word_size && core_state && core_busy_seen;
   assign read_access = address_phase && !hwrite && !access_error;
   assign write_access = address_phase && hwrite && in_map && word_size && !access_error;
