@@ -152,19 +152,21 @@ module lovat_tracker
     mirror_port_offset <= cpl_mir_offset;
   end
 
-  // offsets at the acknowledge pointers and after the head
-  assign head_after = rotate(head_select);
-
+  // offsets at the acknowledge pointers
   always_comb begin
     primary_expected = '0;
     mirror_expected = '0;
-    next_head_offset = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       primary_expected = primary_expected | ({OFFSET_W{primary_select[i]}} & entry_offset[i]);
       mirror_expected = mirror_expected | ({OFFSET_W{mirror_select[i]}} & entry_offset[i]);
-      next_head_offset = next_head_offset | ({OFFSET_W{head_after[i]}} & entry_offset[i]);
     end
   end
+
+  // a free follows as soon as both outputs are past the head, so neither is ever two
+  // entries past it while the other is past it too; when the head frees, the output that
+  // is one entry past it points at the next head
+  assign head_after = rotate(head_select);
+  assign next_head_offset = (primary_ahead == 8'd1) ? primary_expected : mirror_expected;
 
   // acknowledge and free
   assign primary_ack = primary_port_valid && (primary_ahead != entry_count) && (primary_port_offset == primary_expected);
