@@ -442,7 +442,8 @@ module lovat_index
   // liveness of a moved record, with the tracker's newest offset
   assign overtaken_tracker = search_hit && (search_offset != oa_req_old_offset);
   assign drop_horizon = oa_req_moved && stamp_behind_horizon;
-  assign drop_overtaken = oa_req_moved && !stamp_behind_horizon && (overtaken_tracker || overtaken_overflow || overtaken_index);
+  assign drop_overtaken = oa_req_moved && !stamp_behind_horizon
+                       && (overtaken_tracker || overtaken_overflow || overtaken_index);
   assign oa_commit = !drop_horizon && !drop_overtaken;
 
   // tracker allocation, index or overflow write and the response share one edge

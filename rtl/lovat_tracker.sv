@@ -169,8 +169,10 @@ module lovat_tracker
   assign next_head_offset = (primary_ahead == 8'd1) ? primary_expected : mirror_expected;
 
   // acknowledge and free
-  assign primary_ack = primary_port_valid && (primary_ahead != entry_count) && (primary_port_offset == primary_expected);
-  assign mirror_ack = mirror_port_valid && (mirror_ahead != entry_count) && (mirror_port_offset == mirror_expected);
+  assign primary_ack = primary_port_valid && (primary_ahead != entry_count)
+                    && (primary_port_offset == primary_expected);
+  assign mirror_ack = mirror_port_valid && (mirror_ahead != entry_count)
+                   && (mirror_port_offset == mirror_expected);
   assign primary_miss = primary_port_valid && !primary_ack;
   assign mirror_miss = mirror_port_valid && !mirror_ack;
 
