@@ -1,0 +1,71 @@
+`timescale 1ns/1ps
+
+module lovat_read_check_driver
+  import lovat_tb_pkg::*;
+#(
+  parameter logic [63:0] SEED_SALT = 64'h7263_6368
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        rc_req_valid,
+  input  logic        rc_req_ready,
+  output logic [35:0] rc_req_page,
+  input  logic        rc_rsp_valid,
+  output logic        rc_rsp_ready,
+  input  logic [1:0]  rc_rsp_status,
+  input  logic [31:0] rc_rsp_offset
+);
+
+  int          response_ready_percent;
+  bit          continuous;
+  logic [35:0] pool[$];
+  logic [35:0] requests[$];
+  int          issued;
+  bit          hold_through_reset;
+  lovat_random random;
+
+  initial begin
+    response_ready_percent = 100;
+    continuous = 0;
+    issued = 0;
+    hold_through_reset = 0;
+    rc_req_valid = 0;
+    rc_req_page = '0;
+    rc_rsp_ready = 0;
+    random = new(SEED_SALT);
+  end
+
+  function automatic void reseed(logic [63:0] seed);
+    random = new(seed ^ SEED_SALT);
+  endfunction
+
+  function automatic void check_page(logic [35:0] page);
+    requests.push_back(page);
+  endfunction
+
+  function automatic bit idle();
+    return requests.size() == 0 && !rc_req_valid && !continuous;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n && !hold_through_reset) begin
+      requests.delete();
+      rc_req_valid <= 0;
+    end else begin
+      if (rc_req_valid && rc_req_ready) issued++;
+      if (rc_req_valid && !rc_req_ready) begin
+        // a presented request holds until it is taken
+      end else if (requests.size() > 0) begin
+        rc_req_valid <= 1;
+        rc_req_page <= requests.pop_front();
+      end else if (continuous && pool.size() > 0) begin
+        rc_req_valid <= 1;
+        rc_req_page <= pool[random.range(0, pool.size() - 1)];
+      end else begin
+        rc_req_valid <= 0;
+      end
+    end
+    rc_rsp_ready <= random.chance(response_ready_percent);
+  end
+
+endmodule

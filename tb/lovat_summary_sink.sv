@@ -1,0 +1,29 @@
+`timescale 1ns/1ps
+
+module lovat_summary_sink
+  import lovat_tb_pkg::*;
+#(
+  parameter logic [63:0] SEED_SALT = 64'h7375_6D6D
+) (
+  input  logic clk,
+  output logic sum_tready
+);
+
+  int          ready_percent;
+  lovat_random random;
+
+  initial begin
+    ready_percent = 100;
+    sum_tready = 0;
+    random = new(SEED_SALT);
+  end
+
+  function automatic void reseed(logic [63:0] seed);
+    random = new(seed ^ SEED_SALT);
+  endfunction
+
+  always @(posedge clk) begin
+    sum_tready <= random.chance(ready_percent);
+  end
+
+endmodule
