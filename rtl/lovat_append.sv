@@ -118,6 +118,8 @@ module lovat_append
   logic [7:0]        accept_index_next;
   logic              slice_early_last;
   logic              slice_early_last_next;
+  logic              early_possible;
+  logic              early_possible_next;
 
   assign host_accept = host_tvalid && host_tready;
   assign slice_valid_next = host_accept || (slice_valid && !slice_take);
@@ -133,7 +135,14 @@ module lovat_append
     end
   end
 
-  assign slice_early_last_next = host_accept ? (host_tlast && (accept_index < 8'd127)) : slice_early_last;
+  assign slice_early_last_next = host_accept ? (host_tlast && early_possible) : slice_early_last;
+
+  always_comb begin
+    early_possible_next = early_possible;
+    if (host_accept) begin
+      early_possible_next = host_tlast || (accept_index < 8'd126);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (host_accept) begin
@@ -167,15 +176,21 @@ module lovat_append
   logic              fifo_room;
   logic [BEAT_W-1:0] fifo_head_data;
   logic              fifo_head_malformed;
+  logic [CRC_W-1:0]  fifo_term [FIFO_DEPTH];
+  logic [CRC_W-1:0]  fifo_head_term;
+  logic [CRC_W-1:0]  slice_term;
 
   assign fifo_room = (fifo_count != FIFO_FULL) || fifo_pop;
   assign fifo_count_next = fifo_count + {3'd0, fifo_write} - {3'd0, fifo_pop};
   assign fifo_head_data = fifo_data[fifo_read_pointer];
   assign fifo_head_malformed = fifo_malformed[fifo_read_pointer];
+  assign fifo_head_term = fifo_term[fifo_read_pointer];
 
+  // each beat is stored with its crc term; a padding beat's term is zero
   always_ff @(posedge clk) begin
     if (fifo_write) begin
       fifo_data[fifo_write_pointer] <= fifo_write_zero ? '0 : slice_data;
+      fifo_term[fifo_write_pointer] <= fifo_write_zero ? '0 : slice_term;
       fifo_malformed[fifo_write_pointer] <= fifo_write_malformed;
     end
   end
@@ -262,14 +277,14 @@ module lovat_append
     stop_close = 1'b0;
     case (mode)
       MODE_STOPPED: begin
-        if (start_pending && cfg_enable) begin
+        if (start_pending && enable_q) begin
           start_apply = 1'b1;
           start_pending_next = 1'b0;
           mode_next = MODE_RUNNING;
         end
       end
       MODE_RUNNING: begin
-        if (!cfg_enable) begin
+        if (!enable_q) begin
           mode_next = MODE_STOPPING;
         end
       end
@@ -285,7 +300,7 @@ module lovat_append
     endcase
     if (enable_rise) begin
       start_pending_next = 1'b1;
-    end else if (!cfg_enable) begin
+    end else if (!enable_q) begin
       start_pending_next = 1'b0;
     end
   end
@@ -345,7 +360,7 @@ module lovat_append
 
   // a new segment needs a free summary buffer, read only once no write or close is in flight
   assign segment_ready = head_holds_record || (sum_open_ready && !sum_wr_valid && !seg_close);
-  assign assign_open = (mode == MODE_RUNNING) && cfg_enable && index_ready && (assign_state == ASSIGN_IDLE);
+  assign assign_open = (mode == MODE_RUNNING) && enable_q && index_ready && (assign_state == ASSIGN_IDLE);
   assign issue_allowed = assign_open && !trk_full && !ovf_full && segment_ready;
   assign issue_host = issue_allowed && choose_host;
   assign issue_moved = issue_allowed && choose_moved;
@@ -354,7 +369,7 @@ module lovat_append
 
   assign response_append = (assign_state == ASSIGN_REQUEST) && oa_rsp_valid && (!oa_req_moved || oa_rsp_append);
   assign response_drop = (assign_state == ASSIGN_REQUEST) && oa_rsp_valid && oa_req_moved && !oa_rsp_append;
-  assign close_after_next = response_append && (next_offset[SLOT_W-1:0] == LAST_SLOT);
+  assign close_after_next = response_append && last_slot;
   assign seg_close_next = close_after || segment_close;
 
   always_comb begin
@@ -389,14 +404,25 @@ module lovat_append
     end
   end
 
+  // both increments come from the register alone, ahead of the late selects
+  logic [SEGMENT_W-1:0] head_segment;
+  logic [SEGMENT_W-1:0] following_segment;
+  logic [SLOT_W-1:0]    following_slot;
+  logic                 last_slot;
+
+  assign head_segment = next_offset[OFFSET_W-1:SLOT_W];
+  assign following_segment = head_segment + 24'd1;
+  assign following_slot = next_offset[SLOT_W-1:0] + 8'd1;
+  assign last_slot = next_offset[SLOT_W-1:0] == LAST_SLOT;
+
   always_comb begin
     next_offset_next = next_offset;
     if (start_apply) begin
       next_offset_next = {start_segment, {SLOT_W{1'b0}}};
     end else if (response_append) begin
-      next_offset_next = next_offset + 32'd1;
+      next_offset_next = {last_slot ? following_segment : head_segment, following_slot};
     end else if (segment_close) begin
-      next_offset_next = {next_offset[OFFSET_W-1:SLOT_W] + 24'd1, {SLOT_W{1'b0}}};
+      next_offset_next = {following_segment, {SLOT_W{1'b0}}};
     end
   end
 
@@ -527,9 +553,11 @@ module lovat_append
   lovat_crc32c u_crc (
     .clk       (clk),
     .rst       (rst),
+    .beat      (slice_data),
+    .beat_term (slice_term),
     .advance   (advance),
     .load      (fifo_pop),
-    .data      (fifo_head_data),
+    .load_term (fifo_head_term),
     .restart   (header_step),
     .crc       (record_crc),
     .busy_next (crc_busy_next)
@@ -594,6 +622,7 @@ module lovat_append
                   || (write_state_next == WRITE_PAD)
                   || page_waiting_next
                   || (mode_next == MODE_STOPPING)
+                  || ((mode_next == MODE_RUNNING) && !cfg_enable)
                   || start_pending_next
                   || (assign_state_next != ASSIGN_IDLE)
                   || feed_active_next
@@ -619,6 +648,7 @@ module lovat_append
       slice_valid <= 1'b0;
       at_page_start <= 1'b1;
       accept_index <= '0;
+      early_possible <= 1'b1;
       slice_early_last <= 1'b0;
       host_tready <= 1'b0;
       page_waiting <= 1'b0;
@@ -655,6 +685,7 @@ module lovat_append
       slice_valid <= slice_valid_next;
       at_page_start <= at_page_start_next;
       accept_index <= accept_index_next;
+      early_possible <= early_possible_next;
       slice_early_last <= slice_early_last_next;
       host_tready <= host_tready_next;
       page_waiting <= page_waiting_next;

@@ -3,9 +3,15 @@ module lovat_crc32c
 (
   input  logic              clk,
   input  logic              rst,
+
+  // term of one beat, formed as the beat enters the ingress fifo
+  input  logic [BEAT_W-1:0] beat,
+  output logic [CRC_W-1:0]  beat_term,
+
+  // state loop, fed with the stored terms as the beats leave
   input  logic              advance,
   input  logic              load,
-  input  logic [BEAT_W-1:0] data,
+  input  logic [CRC_W-1:0]  load_term,
   input  logic              restart,
   output logic [CRC_W-1:0]  crc,
   output logic              busy_next
@@ -24,16 +30,52 @@ module lovat_crc32c
     return value;
   endfunction
 
+  // the step is linear, so each result bit is the parity of a fixed set of input bits
+  function automatic logic [CRC_W-1:0][BEAT_W-1:0] data_masks();
+    logic [CRC_W-1:0][BEAT_W-1:0] masks;
+    logic [CRC_W-1:0]             column;
+    for (int bit_index = 0; bit_index < BEAT_W; bit_index++) begin
+      column = crc_shift('0, BEAT_W'(1) << bit_index);
+      for (int result = 0; result < CRC_W; result++) begin
+        masks[result][bit_index] = column[result];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [CRC_W-1:0][CRC_W-1:0] state_masks();
+    logic [CRC_W-1:0][CRC_W-1:0] masks;
+    logic [CRC_W-1:0]            column;
+    for (int bit_index = 0; bit_index < CRC_W; bit_index++) begin
+      column = crc_shift(CRC_W'(1) << bit_index, '0);
+      for (int result = 0; result < CRC_W; result++) begin
+        masks[result][bit_index] = column[result];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [CRC_W-1:0][BEAT_W-1:0] DATA_MASK = data_masks();
+  localparam logic [CRC_W-1:0][CRC_W-1:0] STATE_MASK = state_masks();
+
   logic [CRC_W-1:0] partial;
   logic             partial_valid;
   logic             restart_pending;
   logic [CRC_W-1:0] state;
+  logic [CRC_W-1:0] state_next;
 
-  // the beat's own term is registered first, so that the loop below only
-  // folds the 32-bit state, which keeps each stage to one xor tree
+  // a beat's term and the state's advance are separate xor trees, so that
+  // neither shares a stage with the fifo or with the other
+  always_comb begin
+    for (int result = 0; result < CRC_W; result++) begin
+      beat_term[result] = ^(beat & DATA_MASK[result]);
+      state_next[result] = ^(state & STATE_MASK[result]) ^ partial[result];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      partial <= crc_shift('0, data);
+      partial <= load_term;
     end
   end
 
@@ -53,7 +95,7 @@ module lovat_crc32c
       state <= '1;
     end else if (advance) begin
       if (partial_valid) begin
-        state <= crc_shift(state, '0) ^ partial;
+        state <= state_next;
       end else if (restart_pending) begin
         state <= '1;
       end

@@ -312,37 +312,52 @@ module lovat_summary
 
   // oldest undelivered segment; an open segment counts too, because the next
   // offset moves on to the next segment a few cycles before the close arrives
-  logic                 head_held;
-  logic                 head_held_next;
-  logic [SEGMENT_W-1:0] oldest_now;
+  logic                 allocate;
+  logic                 oldest_buffer_next;
+  logic                 oldest_allocated;
+  logic                 oldest_held_next;
   logic [SEGMENT_W-1:0] oldest_next;
+  logic [SEGMENT_W-1:0] next_segment_q;
 
-  assign head_held = buffer_state[head_index] != BUFFER_FREE;
-  assign head_held_next = buffer_state_next[head_index_next] != BUFFER_FREE;
-  assign oldest_now = head_held ? buffer_segment[head_index] : segment_of(next_offset);
-  assign oldest_next = head_held_next ? buffer_segment_next[head_index_next] : segment_of(next_offset);
+  assign allocate = sum_wr_valid && !open_valid;
+  assign oldest_buffer_next = head_index ^ sum_delivered;
+  assign oldest_allocated = allocate && (alloc_index == oldest_buffer_next);
+  assign oldest_held_next = oldest_allocated || (buffer_state[oldest_buffer_next] != BUFFER_FREE);
 
-  // clock request
+  always_comb begin
+    if (oldest_allocated) begin
+      oldest_next = segment_of(sum_wr_offset);
+    end else if (oldest_held_next) begin
+      oldest_next = buffer_segment[oldest_buffer_next];
+    end else begin
+      oldest_next = segment_of(next_offset);
+    end
+  end
+
+  // clock request; the next offset's segment is watched against its copy,
+  // since a restart moves it without any pulse to this unit
   logic                 busy;
   logic                 busy_next;
 
+  // the output queue counts as busy until the cycle after it empties, which
+  // keeps sum_tready out of this sum
   assign busy_next = sum_wr_valid
                   || (buffer_state_next[0] == BUFFER_CLOSED)
                   || (buffer_state_next[0] == BUFFER_SENDING)
                   || (buffer_state_next[1] == BUFFER_CLOSED)
                   || (buffer_state_next[1] == BUFFER_SENDING)
                   || (report_count_next != 4'd0)
-                  || (out_valid_next != '0)
+                  || (out_valid != '0)
+                  || out_push
                   || read_issue
-                  || (send_state_next != SEND_IDLE)
-                  || delivered;
+                  || (send_state_next != SEND_IDLE);
 
   assign clock_request = rst
                       || busy
                       || sum_wr_valid
                       || seg_close
                       || report_valid
-                      || (oldest_now != oldest_undelivered_seg);
+                      || (segment_of(next_offset) != next_segment_q);
 
   // control registers
   always_ff @(posedge clk) begin
@@ -369,6 +384,7 @@ module lovat_summary
       report_full <= 1'b0;
       sum_delivered <= 1'b0;
       oldest_undelivered_seg <= '0;
+      next_segment_q <= '0;
       busy <= 1'b0;
     end else begin
       buffer_state <= buffer_state_next;
@@ -394,6 +410,7 @@ module lovat_summary
       report_full <= report_count_next == REPORT_FULL;
       sum_delivered <= delivered;
       oldest_undelivered_seg <= oldest_next;
+      next_segment_q <= segment_of(next_offset);
       busy <= busy_next;
     end
   end
