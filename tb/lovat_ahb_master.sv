@@ -47,8 +47,16 @@ module lovat_ahb_master (
     previous_error_first = 0;
   end
 
+  bit trace;
+
+  initial trace = $test$plusargs("trace_ahb");
+
   // an ERROR response takes two cycles, the first with hreadyout low
   always @(posedge hclk) begin
+    if (trace) begin
+      $display("ahb %0t: resetn %b hsel %b htrans %b haddr %03h hwrite %b hready %b | hreadyout %b hresp %b hrdata %08h",
+               $time, hresetn, hsel, htrans, haddr, hwrite, hready, hreadyout, hresp, hrdata);
+    end
     if (hresetn) begin
       if (hresp && hreadyout && !previous_error_first && !other_phase) begin
         protocol_errors++;

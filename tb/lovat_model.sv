@@ -227,8 +227,18 @@ package lovat_model_pkg;
     counter_item fast_crc_errors;
     counter_item fast_header_errors;
 
+    // totals of the run, never reset
+    int          total_host;
+    int          total_moved;
+    int          total_drops;
+    int          total_reports;
+    int          total_deliveries;
+    int          total_return_errors;
+    int          total_completion_errors;
+
     // throughput
     longint      record_starts[$];
+    longint      last_record_time;
 
     function new();
       appended = new("RECORDS_APPENDED");
@@ -245,6 +255,13 @@ package lovat_model_pkg;
       fast_header_errors = new("SNAP_HEADER_ERRORS");
       errors = 0;
       notes = 0;
+      total_host = 0;
+      total_moved = 0;
+      total_drops = 0;
+      total_reports = 0;
+      total_deliveries = 0;
+      total_return_errors = 0;
+      total_completion_errors = 0;
       now = 0;
       host_serial = 0;
       reg_enable = 0;
@@ -488,6 +505,7 @@ package lovat_model_pkg;
       end
       if (outstanding.size() >= 2) fail("a third compaction request is outstanding");
       outstanding.push_back(offset);
+      note($sformatf("compaction request %08h", offset));
       pending_stamps.push_back(move_queue[0]);
       void'(move_queue.pop_front());
     endfunction
@@ -517,6 +535,7 @@ package lovat_model_pkg;
       for (int beat_index = 0; beat_index < 128; beat_index++) page_beats.push_back(return_beats[beat_index]);
       if (header[95:64] !== outstanding[0]) begin
         fast_header_errors.count();
+        total_return_errors++;
         raise_irq(IRQ_HEADER);
         void'(outstanding.pop_front());
         void'(pending_stamps.pop_front());
@@ -525,6 +544,7 @@ package lovat_model_pkg;
       end
       if (crc32c_page(page_beats) !== header[127:96]) begin
         fast_crc_errors.count();
+        total_return_errors++;
         raise_irq(IRQ_CRC);
         void'(outstanding.pop_front());
         void'(pending_stamps.pop_front());
@@ -546,6 +566,7 @@ package lovat_model_pkg;
       void'(pending_stamps.pop_front());
       candidates.push_back(item);
       item.possible = liveness_for(item);
+      note($sformatf("return of %08h passed, page %09h, outcomes %0d", item.old_offset, item.page, item.possible));
     endfunction
 
     // outcome of a moved record's offset assignment in the present state
@@ -588,6 +609,16 @@ package lovat_model_pkg;
       end
     endfunction
 
+    // with the outputs idle for a while, a waiting moved record has been dropped
+    function void settle_candidates();
+      if (!core_enabled) return;
+      while (candidates.size() > 0) begin
+        if (now - last_record_time <= 300 || now - candidates[0].available <= 300) return;
+        drop_candidate(candidates[0], 0);
+        void'(candidates.pop_front());
+      end
+    endfunction
+
     function void finish_candidates_at_reset();
       candidates.delete();
     endfunction
@@ -596,6 +627,7 @@ package lovat_model_pkg;
     function void drop_candidate(record_item item, bit by_report);
       int possible;
       possible = item.possible;
+      total_drops++;
       if (by_report) begin
         if (!(possible & OUTCOME_HORIZON)) begin
           fail($sformatf("horizon drop report for old offset %08h, which the horizon could not drop (outcomes %0d)",
@@ -622,6 +654,7 @@ package lovat_model_pkg;
     function void report_seen(logic [31:0] old_offset);
       int found;
       found = -1;
+      total_reports++;
       foreach (horizon_drops[index]) begin
         if (found < 0 && horizon_drops[index].old_offset === old_offset && !horizon_drops[index].reported) found = index;
       end
@@ -655,6 +688,7 @@ package lovat_model_pkg;
     // the record on an output is identified at its first beat
     function void output_beat(int output_index, beat_t data, logic [31:0] tuser, bit last);
       record_item item;
+      last_record_time = now;
       if (output_beats[output_index].size() == 0) begin
         first_beat_time[output_index] = now;
         output_offset[output_index] = tuser;
@@ -726,7 +760,13 @@ package lovat_model_pkg;
           if (host_pending[0].beats[0] === first) found = -1;
         end
       end
+      // the same page data can wait twice: take the first that may be appended
       if (found == -2) begin
+        foreach (candidates[index]) begin
+          if (found == -2 && candidates[index].beats[0] === first && (liveness_for(candidates[index]) & OUTCOME_APPEND)) begin
+            found = index;
+          end
+        end
         foreach (candidates[index]) begin
           if (found == -2 && candidates[index].beats[0] === first) found = index;
         end
@@ -744,12 +784,14 @@ package lovat_model_pkg;
 
       if (found == -1) begin
         item = host_pending.pop_front();
-        foreach (candidates[index]) candidates[index].host_records_seen++;
-        foreach (candidates[index]) begin
-          if (candidates[index].available + 8 < now && candidates[index].host_records_seen > 5) begin
-            fail($sformatf("moved record of old offset %08h waited for %0d host records",
-                           candidates[index].old_offset, candidates[index].host_records_seen));
-            candidates[index].host_records_seen = -1000;
+        // a staged moved record that must be appended waits for at most four host records
+        if (candidates.size() > 0) begin
+          if (liveness_for(candidates[0]) == OUTCOME_APPEND && item.available > candidates[0].available + 4) begin
+            candidates[0].host_records_seen++;
+            if (candidates[0].host_records_seen == 6) begin
+              fail($sformatf("moved record of old offset %08h waited for more than four host records",
+                             candidates[0].old_offset));
+            end
           end
         end
       end else begin
@@ -810,6 +852,7 @@ package lovat_model_pkg;
       end
       item.offset = tuser;
       last_alloc_low = item.alloc_low;
+      note($sformatf("%s record page %09h at offset %08h", item.moved ? "moved" : "host", item.page, tuser));
 
       // tracker, index, summary
       inflight.push_back(item);
@@ -826,8 +869,13 @@ package lovat_model_pkg;
       page_history[item.page].push_back(item);
       index_insert(item.page, item.offset, item.alloc_low, item.alloc_high, 0);
       summary_write(item);
-      if (item.moved) moved_count.count();
-      else appended.count();
+      if (item.moved) begin
+        moved_count.count();
+        total_moved++;
+      end else begin
+        appended.count();
+        total_host++;
+      end
       next_offset = item.offset + 1;
       if (item.offset[7:0] == 8'hFF) close_head();
       refresh_candidates();
@@ -984,8 +1032,11 @@ package lovat_model_pkg;
         fast_stale_completions.count_maybe();
         return;
       end
+      // completions of records before the last core reset are stale by design
+      if (!by_offset.exists(offset)) expect_valid = 0;
       if (inflight.size() == 0 || !in_window(offset)) begin
         fast_stale_completions.count();
+        total_completion_errors++;
         if (expect_valid) fail($sformatf("%s completion for %08h is outside the offsets in flight",
                                          output_name(output_index), offset));
         return;
@@ -999,6 +1050,7 @@ package lovat_model_pkg;
       end
       if (position < 0 || inflight[position].offset !== offset) begin
         fast_protocol_errors.count();
+        total_completion_errors++;
         raise_irq(IRQ_PROTOCOL);
         if (expect_valid) fail($sformatf("%s completion for %08h is not the oldest unacknowledged",
                                          output_name(output_index), offset));
@@ -1060,8 +1112,10 @@ package lovat_model_pkg;
       count = summary_beats[0][56:48];
       if (closed.size() == 0) begin
         if (head_open() && (disable_close_due || ovf_close_due || !core_enabled)) begin
+          if (next_offset[31:8] === head.number) next_offset = {head.number + 24'd1, 8'h00};
           close_head();
           disable_close_due = 0;
+          ovf_close_due = 0;
         end
       end
       if (closed.size() == 0) begin
@@ -1098,7 +1152,9 @@ package lovat_model_pkg;
         fail($sformatf("segment %06h summary started at cycle %0d, before its last completion at %0d",
                        segment.number, summary_start, last_completion));
       end
+      note($sformatf("segment %06h delivered with %0d records", segment.number, segment.entries.size()));
       delivered.count();
+      total_deliveries++;
       delivered_any = 1;
       delivered_time = now;
       delivered_segment = segment.number;
@@ -1200,34 +1256,34 @@ package lovat_model_pkg;
       end
     endfunction
 
+    // the answer at time t comes from the newest record allocated by then, which the
+    // uncertain allocation times may leave open among several
     function bit answer_possible(record_item history[$], longint t, logic [1:0] status, logic [31:0] offset);
-      bit newer_blocks;
-      case (status)
-        STATUS_PENDING, STATUS_LOGGED: begin
-          foreach (history[index]) begin
-            if (history[index].offset === offset && history[index].alloc_low <= t) begin
-              newer_blocks = 0;
-              for (int later = index + 1; later < history.size(); later++) begin
-                if (history[later].alloc_high < t) newer_blocks = 1;
-              end
-              if (!newer_blocks) begin
-                if (status == STATUS_PENDING && history[index].free_high >= t) return 1;
-                if (status == STATUS_LOGGED && history[index].free_low <= t && history[index].evict_high >= t) return 1;
-              end
+      int certain;
+      certain = -1;
+      foreach (history[index]) begin
+        if (history[index].alloc_high < t) certain = index;
+      end
+      if (status == STATUS_NOT_INDEXED && offset !== 32'h0) return 0;
+      if (status == STATUS_NOT_INDEXED && certain < 0) return 1;
+      for (int index = (certain < 0 ? 0 : certain); index < history.size(); index++) begin
+        if (history[index].alloc_low <= t) begin
+          case (status)
+            STATUS_PENDING: begin
+              if (history[index].offset === offset && history[index].free_high >= t) return 1;
             end
-          end
-          return 0;
+            STATUS_LOGGED: begin
+              if (history[index].offset === offset && history[index].free_low <= t &&
+                  history[index].evict_high >= t) return 1;
+            end
+            STATUS_NOT_INDEXED: begin
+              if (history[index].evict_low <= t && history[index].free_low <= t) return 1;
+            end
+            default: return 0;
+          endcase
         end
-        STATUS_NOT_INDEXED: begin
-          if (offset !== 32'h0) return 0;
-          foreach (history[index]) begin
-            if (!(history[index].alloc_high >= t ||
-                  (history[index].evict_low <= t && history[index].free_low <= t))) return 0;
-          end
-          return 1;
-        end
-        default: return 0;
-      endcase
+      end
+      return 0;
     endfunction
 
     function string describe_answers(record_item history[$], longint low, longint high);

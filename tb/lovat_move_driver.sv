@@ -19,6 +19,7 @@ module lovat_move_driver
   int          entries_sent;
   int          present_limit;
   int          presented;
+  bit          presenting;
   lovat_random random;
 
   initial begin
@@ -26,6 +27,7 @@ module lovat_move_driver
     entries_sent = 0;
     present_limit = -1;
     presented = 0;
+    presenting = 0;
     mv_tdata = '0;
     mv_tlast = 0;
     mv_tvalid = 0;
@@ -46,22 +48,27 @@ module lovat_move_driver
   endfunction
 
   function automatic bit idle();
-    return entries.size() == 0 && !mv_tvalid;
+    return entries.size() == 0 && !presenting;
   endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
       entries.delete();
       lasts.delete();
+      presenting = 0;
       mv_tvalid <= 0;
       mv_tlast <= 0;
     end else begin
-      if (mv_tvalid && mv_tready) entries_sent++;
+      if (mv_tvalid && mv_tready) begin
+        entries_sent++;
+        presenting = 0;
+      end
       if (mv_tvalid && !mv_tready) begin
         // a presented beat holds until it is taken
       end else if (entries.size() > 0 && (present_limit < 0 || presented < present_limit) &&
                    random.chance(valid_percent)) begin
         presented++;
+        presenting = 1;
         mv_tvalid <= 1;
         mv_tdata <= {32'h0, entries.pop_front()};
         mv_tlast <= lasts.pop_front();

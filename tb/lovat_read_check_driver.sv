@@ -21,14 +21,14 @@ module lovat_read_check_driver
   logic [35:0] pool[$];
   logic [35:0] requests[$];
   int          issued;
-  bit          hold_through_reset;
+  bit          presenting;
   lovat_random random;
 
   initial begin
     response_ready_percent = 100;
     continuous = 0;
     issued = 0;
-    hold_through_reset = 0;
+    presenting = 0;
     rc_req_valid = 0;
     rc_req_page = '0;
     rc_rsp_ready = 0;
@@ -44,21 +44,27 @@ module lovat_read_check_driver
   endfunction
 
   function automatic bit idle();
-    return requests.size() == 0 && !rc_req_valid && !continuous;
+    return requests.size() == 0 && !presenting && !continuous;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n && !hold_through_reset) begin
+    if (!rst_n) begin
       requests.delete();
+      presenting = 0;
       rc_req_valid <= 0;
     end else begin
-      if (rc_req_valid && rc_req_ready) issued++;
+      if (rc_req_valid && rc_req_ready) begin
+        issued++;
+        presenting = 0;
+      end
       if (rc_req_valid && !rc_req_ready) begin
         // a presented request holds until it is taken
       end else if (requests.size() > 0) begin
+        presenting = 1;
         rc_req_valid <= 1;
         rc_req_page <= requests.pop_front();
       end else if (continuous && pool.size() > 0) begin
+        presenting = 1;
         rc_req_valid <= 1;
         rc_req_page <= pool[random.range(0, pool.size() - 1)];
       end else begin

@@ -25,8 +25,8 @@
         STEP_COUNTERS: do_check_counters();
         STEP_SNAPSHOT: do_check_snapshot();
         STEP_IRQ: do_check_irq_state();
-        STEP_CORE_RESET: do_core_reset(step_length);
-        STEP_FABRIC_RESET: do_fabric_reset(step_length);
+        STEP_CORE_RESET: do_core_reset(step_length, step_second != 0);
+        STEP_FABRIC_RESET: do_fabric_reset(step_length, step_second != 0);
         STEP_CORE_READY: do_wait_core_ready();
         STEP_CONFIG_SYNC: do_wait_config_sync();
         STEP_ENABLE: do_enable_engine(step_first);
@@ -65,13 +65,15 @@
     run_step(STEP_IRQ);
   endtask
 
-  task automatic core_reset(real length_ns = 0.0);
+  task automatic core_reset(real length_ns = 0.0, bit aligned = 1);
     step_length = length_ns;
+    step_second = aligned;
     run_step(STEP_CORE_RESET);
   endtask
 
-  task automatic fabric_reset(real length_ns = 0.0);
+  task automatic fabric_reset(real length_ns = 0.0, bit aligned = 1);
     step_length = length_ns;
+    step_second = aligned;
     run_step(STEP_FABRIC_RESET);
   endtask
 

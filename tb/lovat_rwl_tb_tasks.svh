@@ -216,8 +216,9 @@
     end
   end
 
-  // resets, asserted away from the clock edges
-  task automatic core_reset_begin();
+  // resets, asserted and released away from the clock edges unless a test sweeps the phase
+  task automatic core_reset_begin(bit aligned = 1);
+    if (aligned) @(posedge clk);
     #(0.37 * clk_period);
     rst_n = 0;
   endtask
@@ -228,13 +229,14 @@
     u_read_check.check_page({random.next32(), 4'h0} ^ 36'hA5A5_0000_0);
   endtask
 
-  task automatic do_core_reset(real length_ns = 0.0);
-    core_reset_begin();
+  task automatic do_core_reset(real length_ns = 0.0, bit aligned = 1);
+    core_reset_begin(aligned);
     #(length_ns > 0.0 ? length_ns : reset_minimum_ns(1));
     core_reset_end();
   endtask
 
-  task automatic do_fabric_reset(real length_ns = 0.0);
+  task automatic do_fabric_reset(real length_ns = 0.0, bit aligned = 1);
+    if (aligned) @(posedge hclk);
     #(0.29 * hclk_period);
     hresetn = 0;
     model.fabric_reset_assert();
@@ -296,14 +298,24 @@
   task automatic do_quiesce(int timeout = 30000, string what = "traffic");
     int count;
     count = 0;
+    @(negedge clk);
     while (!engine_quiet() && count < timeout) begin
-      @(posedge clk);
+      @(negedge clk);
+      model.settle_candidates();
       count++;
     end
+    if (model.verbose) begin
+      $display("quiesce after %0d cycles: move %b queue %0d outstanding %0d", count, u_move.idle(),
+               model.move_queue.size(), model.outstanding.size());
+    end
     if (!engine_quiet()) begin
-      bench_fail($sformatf("%s did not finish within %0d cycles (in flight %0d, host pages %0d, moved %0d, queue %0d)",
-                           what, timeout, model.inflight.size(), model.host_pending.size(), model.candidates.size(),
-                           model.move_queue.size()));
+      bench_fail({$sformatf("%s did not finish within %0d cycles (in flight %0d, host pages %0d, moved %0d, ",
+                            what, timeout, model.inflight.size(), model.host_pending.size(), model.candidates.size()),
+                  $sformatf("move queue %0d, requests %0d, drivers %b%b%b, outputs %b%b%b%b%b, transport %0d %0d %0d %b)",
+                            model.move_queue.size(), model.outstanding.size(), u_host.idle(), u_move.idle(),
+                            u_read_check.idle(), pri_tvalid, mir_tvalid, crq_valid, crt_tvalid, rc_rsp_valid,
+                            u_transport.due_primary_time.size(), u_transport.due_mirror_time.size(),
+                            u_transport.requests.size(), u_transport.returning)});
     end
     cycles(40);
   endtask
@@ -312,9 +324,10 @@
   task automatic do_quiesce_records(int timeout = 20000);
     int count;
     count = 0;
+    @(negedge clk);
     while (!(u_host.idle() && model.host_pending.size() == 0 && model.inflight.size() == 0 && !pri_tvalid &&
              !mir_tvalid) && count < timeout) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end
     if (model.inflight.size() != 0 || model.host_pending.size() != 0) begin
@@ -328,8 +341,9 @@
   task automatic do_wait_summaries(int timeout = 20000);
     int count;
     count = 0;
+    @(negedge clk);
     while ((model.closed.size() > 0 || sum_tvalid) && count < timeout) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end
     if (model.closed.size() > 0) bench_fail($sformatf("%0d closed segments not delivered", model.closed.size()));
@@ -350,7 +364,7 @@
     int waited;
     waited = 0;
     while (model.records.size() < count && waited < timeout) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (model.records.size() < count) bench_fail($sformatf("only %0d of %0d records sent", model.records.size(), count));
@@ -392,8 +406,9 @@
   task automatic finish_run();
     model.final_checks();
     $display("SIGNATURE %016h %016h", signature, fabric_signature);
-    $display("read checks %0d, records %0d, worst read-check latency %0d", model.rc_count, model.records.size(),
-             model.rc_worst);
+    $display("run totals: host records %0d, moved %0d, drops %0d, drop reports %0d, deliveries %0d, return errors %0d, completion errors %0d, read checks %0d (worst %0d cycles)",
+             model.total_host, model.total_moved, model.total_drops, model.total_reports, model.total_deliveries,
+             model.total_return_errors, model.total_completion_errors, model.rc_count, model.rc_worst);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin

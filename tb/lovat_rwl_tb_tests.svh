@@ -425,7 +425,7 @@
     int waited;
     watchdog_cycles = 60000;
     u_transport.round_trip_low = 200;
-    u_transport.round_trip_high = 300;
+    u_transport.round_trip_high = 900;
     u_transport.continue_after_reset = 1;
     power_up();
     enable_engine();
@@ -481,6 +481,7 @@
     model.fabric_reset_release();
     core_reset_end();
     first_cycle_write(REG_IRQ_ENABLE, 32'h5);
+    reg_expect(REG_IRQ_ENABLE, {29'h0, model.reg_irq_enable});
     page_waits_for_enable(page_in_set(95, 950));
     quiesce(4000);
     check_counters();
@@ -522,7 +523,7 @@
       reg_write(REG_START_OFFSET, {take_segment(), 8'h00});
       reg_write(REG_CTRL, 32'h1);
       #(phase * step);
-      core_reset();
+      core_reset(0.0, 0);
       page_waits_for_enable(page_in_set(130 + phase, 1300 + phase));
       quiesce(2000);
       disable_engine();
@@ -532,7 +533,7 @@
       reg_write(REG_START_OFFSET, {take_segment(), 8'h00});
       reg_write(REG_CTRL, phase % 2 == 0 ? 32'h1 : 32'h0);
       #(phase * step);
-      fabric_reset();
+      fabric_reset(0.0, 0);
       reg_expect(REG_CTRL, 32'h0);
       wait_config_sync();
       u_host.send_page(page_in_set(150 + phase, 1500 + phase));
@@ -546,10 +547,10 @@
       reg_write(REG_SNAPSHOT, 32'h1);
       #(phase * 2.0 * step);
       if (phase % 2 == 0) begin
-        core_reset();
+        core_reset(0.0, 0);
         wait_core_ready();
       end else begin
-        fabric_reset();
+        fabric_reset(0.0, 0);
       end
       wait_config_sync();
       check_snapshot();
@@ -817,10 +818,13 @@
       moves.push_back(model.records[count_before + 3].offset);
       moves.push_back(model.records[count_before].offset);
       u_move.send_list(moves);
+      cycles(3000);
+      u_read_check.continuous = 0;
       quiesce(12000, "a round of backpressure");
       disable_engine();
       cycles(100);
       enable_engine();
+      u_read_check.continuous = 1;
     end
     u_read_check.continuous = 0;
     disable_engine();

@@ -128,6 +128,8 @@ module lovat_transport
 
   function automatic void start_return();
     int corruption;
+    int beat_index;
+    int bit_index;
     logic [31:0] offset;
     offset = requests.pop_front();
     void'(request_time.pop_front());
@@ -139,10 +141,17 @@ module lovat_transport
       for (int beat_index = 0; beat_index < 129; beat_index++) return_data.push_back('0);
     end
     return_tuser = offset;
+    beat_index = random.range(0, 127);
+    bit_index = random.range(0, 255);
     case (corruption)
-      1: return_data[random.range(0, 127)][random.range(0, 255)] ^= 1'b1;
+      1: return_data[beat_index][bit_index] = !return_data[beat_index][bit_index];
       2: return_data[128][95:64] = offset ^ 32'h0000_0100;
-      3: return_tuser = offset ^ 32'h0001_0000;
+      3: begin
+        // a stale return with another offset, and the real one after it
+        return_tuser = offset ^ 32'h0001_0000;
+        requests.push_front(offset);
+        request_time.push_front(cycle);
+      end
       default: ;
     endcase
     returning = 1;
