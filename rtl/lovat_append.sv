@@ -452,7 +452,7 @@ module lovat_append
     end
   end
 
-  // record feeder: 128 page beats, then the header token
+  // record feeder: 128 page beats, then the header
   logic                feed_active;
   logic                feed_active_next;
   logic [7:0]          feed_count;
@@ -508,63 +508,32 @@ module lovat_append
     end
   end
 
-  // header beat, with the crc field filled in at the output for host pages
+  // header beat; a moved record keeps the crc that its return carried
   always_comb begin
     header_beat = '0;
     header_beat[HDR_PAGE_LSB +: PAGE_W] = feed_page;
     header_beat[HDR_OFFSET_LSB +: OFFSET_W] = feed_offset;
+    header_beat[HDR_CRC_LSB +: CRC_W] = feed_moved ? feed_crc : record_crc;
     header_beat[HDR_VERSION_LSB +: 8] = FORMAT_VERSION;
     header_beat[HDR_KIND_BIT] = feed_moved;
     header_beat[HDR_MALFORMED_BIT] = feed_malformed;
-    if (feed_moved) begin
-      header_beat[HDR_CRC_LSB +: CRC_W] = feed_crc;
-    end
-  end
-
-  // beat stage
-  logic                beat_valid;
-  logic                beat_valid_next;
-  logic [BEAT_W-1:0]   beat_data;
-  logic [OFFSET_W-1:0] beat_user;
-  logic                beat_last;
-  logic                beat_insert_crc;
-
-  assign beat_valid_next = advance ? beat_load : beat_valid;
-
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      beat_user <= feed_offset;
-      beat_last <= header_step;
-      beat_insert_crc <= header_step && !feed_moved;
-      if (header_step) begin
-        beat_data <= header_beat;
-      end else if (feed_moved) begin
-        beat_data <= mvr_beat_data;
-      end else begin
-        beat_data <= fifo_head_data;
-      end
-    end
   end
 
   // crc of the host page beats
   logic [CRC_W-1:0] record_crc;
-  logic             crc_busy_next;
 
   lovat_crc32c u_crc (
     .clk       (clk),
     .rst       (rst),
     .beat      (slice_data),
     .beat_term (slice_term),
-    .advance   (advance),
     .load      (fifo_pop),
     .load_term (fifo_head_term),
     .restart   (header_step),
-    .crc       (record_crc),
-    .busy_next (crc_busy_next)
+    .crc       (record_crc)
   );
 
   // primary and mirror slices, written together
-  logic              slice_write;
   logic [BEAT_W-1:0] slice_write_beat;
   logic              primary_room;
   logic              mirror_room;
@@ -572,12 +541,14 @@ module lovat_append
   logic              mirror_busy_next;
 
   assign advance = primary_room && mirror_room;
-  assign slice_write = advance && beat_valid;
 
   always_comb begin
-    slice_write_beat = beat_data;
-    if (beat_insert_crc) begin
-      slice_write_beat[HDR_CRC_LSB +: CRC_W] = record_crc;
+    if (header_step) begin
+      slice_write_beat = header_beat;
+    end else if (feed_moved) begin
+      slice_write_beat = mvr_beat_data;
+    end else begin
+      slice_write_beat = fifo_head_data;
     end
   end
 
@@ -586,9 +557,9 @@ module lovat_append
   ) u_primary_slice (
     .clk         (clk),
     .rst         (rst),
-    .write_valid (slice_write),
-    .write_data  ({beat_user, slice_write_beat}),
-    .write_last  (beat_last),
+    .write_valid (beat_load),
+    .write_data  ({feed_offset, slice_write_beat}),
+    .write_last  (header_step),
     .room        (primary_room),
     .busy_next   (primary_busy_next),
     .out_valid   (pri_tvalid),
@@ -602,9 +573,9 @@ module lovat_append
   ) u_mirror_slice (
     .clk         (clk),
     .rst         (rst),
-    .write_valid (slice_write),
-    .write_data  ({beat_user, slice_write_beat}),
-    .write_last  (beat_last),
+    .write_valid (beat_load),
+    .write_data  ({feed_offset, slice_write_beat}),
+    .write_last  (header_step),
     .room        (mirror_room),
     .busy_next   (mirror_busy_next),
     .out_valid   (mir_tvalid),
@@ -626,8 +597,6 @@ module lovat_append
                   || start_pending_next
                   || (assign_state_next != ASSIGN_IDLE)
                   || feed_active_next
-                  || beat_valid_next
-                  || crc_busy_next
                   || primary_busy_next
                   || mirror_busy_next
                   || response_append
@@ -669,7 +638,6 @@ module lovat_append
       feed_active <= 1'b0;
       feed_count <= '0;
       feed_moved <= 1'b0;
-      beat_valid <= 1'b0;
       sum_wr_valid <= 1'b0;
       mvr_take <= 1'b0;
       mvr_drop <= 1'b0;
@@ -714,7 +682,6 @@ module lovat_append
       if (feed_take) begin
         feed_moved <= oa_req_moved;
       end
-      beat_valid <= beat_valid_next;
       sum_wr_valid <= response_append;
       mvr_take <= response_append && oa_req_moved;
       mvr_drop <= response_drop;

@@ -8,24 +8,22 @@ module lovat_crc32c
   input  logic [BEAT_W-1:0] beat,
   output logic [CRC_W-1:0]  beat_term,
 
-  // state loop, fed with the stored terms as the beats leave
-  input  logic              advance,
+  // state, folded with the stored term as each beat leaves the fifo
   input  logic              load,
   input  logic [CRC_W-1:0]  load_term,
   input  logic              restart,
-  output logic [CRC_W-1:0]  crc,
-  output logic              busy_next
+  output logic [CRC_W-1:0]  crc
 );
 
   // reflected castagnoli polynomial
   localparam logic [CRC_W-1:0] POLYNOMIAL = 32'h82F6_3B78;
 
   // bytes in stream order, each least significant bit first
-  function automatic logic [CRC_W-1:0] crc_shift(input logic [CRC_W-1:0] state, input logic [BEAT_W-1:0] beat);
+  function automatic logic [CRC_W-1:0] crc_shift(input logic [CRC_W-1:0] start, input logic [BEAT_W-1:0] bits);
     logic [CRC_W-1:0] value;
-    value = state;
+    value = start;
     for (int bit_index = 0; bit_index < BEAT_W; bit_index++) begin
-      value = (value >> 1) ^ ((value[0] ^ beat[bit_index]) ? POLYNOMIAL : '0);
+      value = (value >> 1) ^ ((value[0] ^ bits[bit_index]) ? POLYNOMIAL : '0);
     end
     return value;
   endfunction
@@ -58,52 +56,27 @@ module lovat_crc32c
   localparam logic [CRC_W-1:0][BEAT_W-1:0] DATA_MASK = data_masks();
   localparam logic [CRC_W-1:0][CRC_W-1:0] STATE_MASK = state_masks();
 
-  logic [CRC_W-1:0] partial;
-  logic             partial_valid;
-  logic             restart_pending;
   logic [CRC_W-1:0] state;
   logic [CRC_W-1:0] state_next;
 
   // a beat's term and the state's advance are separate xor trees, so that
-  // neither shares a stage with the fifo or with the other
+  // neither shares a stage with the fifo's read or with the other
   always_comb begin
     for (int result = 0; result < CRC_W; result++) begin
       beat_term[result] = ^(beat & DATA_MASK[result]);
-      state_next[result] = ^(state & STATE_MASK[result]) ^ partial[result];
+      state_next[result] = ^(state & STATE_MASK[result]) ^ load_term[result];
     end
   end
 
+  // initial value again once the header has taken the result
   always_ff @(posedge clk) begin
-    if (load) begin
-      partial <= load_term;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      partial_valid <= 1'b0;
-      restart_pending <= 1'b0;
-    end else if (advance) begin
-      partial_valid <= load;
-      restart_pending <= restart;
-    end
-  end
-
-  // state loop, initial value after every header
-  always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart) begin
       state <= '1;
-    end else if (advance) begin
-      if (partial_valid) begin
-        state <= state_next;
-      end else if (restart_pending) begin
-        state <= '1;
-      end
+    end else if (load) begin
+      state <= state_next;
     end
   end
 
   assign crc = ~state;
-
-  assign busy_next = advance ? (load || restart) : (partial_valid || restart_pending);
 
 endmodule
