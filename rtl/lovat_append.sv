@@ -327,30 +327,34 @@ module lovat_append
                          && slice_free_next;
 
   // record arbiter and offset assignment
-  logic             host_candidate;
-  logic             moved_candidate;
-  logic             moved_allowed;
-  logic             choose_moved;
-  logic             choose_host;
-  logic             segment_ready;
-  logic             assign_open;
-  logic             issue_allowed;
-  logic             issue_host;
-  logic             issue_moved;
-  logic             overflow_close;
-  logic             segment_close;
-  logic             response_append;
-  logic             response_drop;
-  logic             close_after;
-  logic             close_after_next;
-  logic             seg_close_next;
-  logic [2:0]       moved_wait;
-  logic [2:0]       moved_wait_next;
-  logic [OFFSET_W-1:0] next_offset_next;
-  logic [OFFSET_W-1:0] assigned_offset;
-  logic [CRC_W-1:0] request_crc;
-  logic             request_malformed;
-  logic             feed_take;
+  logic                 host_candidate;
+  logic                 moved_candidate;
+  logic                 moved_allowed;
+  logic                 choose_moved;
+  logic                 choose_host;
+  logic                 segment_ready;
+  logic                 assign_open;
+  logic                 issue_allowed;
+  logic                 issue_host;
+  logic                 issue_moved;
+  logic                 overflow_close;
+  logic                 segment_close;
+  logic                 response_append;
+  logic                 response_drop;
+  logic                 close_after;
+  logic                 close_after_next;
+  logic                 seg_close_next;
+  logic [2:0]           moved_wait;
+  logic [2:0]           moved_wait_next;
+  logic [OFFSET_W-1:0]  next_offset_next;
+  logic [SEGMENT_W-1:0] head_segment;
+  logic [SEGMENT_W-1:0] following_segment;
+  logic [SLOT_W-1:0]    following_slot;
+  logic                 last_slot;
+  logic [OFFSET_W-1:0]  assigned_offset;
+  logic [CRC_W-1:0]     request_crc;
+  logic                 request_malformed;
+  logic                 feed_take;
 
   assign host_candidate = page_waiting;
   assign moved_candidate = mvr_valid && !mvr_take && !mvr_drop;
@@ -405,11 +409,6 @@ module lovat_append
   end
 
   // both increments come from the register alone, ahead of the late selects
-  logic [SEGMENT_W-1:0] head_segment;
-  logic [SEGMENT_W-1:0] following_segment;
-  logic [SLOT_W-1:0]    following_slot;
-  logic                 last_slot;
-
   assign head_segment = next_offset[OFFSET_W-1:SLOT_W];
   assign following_segment = head_segment + 24'd1;
   assign following_slot = next_offset[SLOT_W-1:0] + 8'd1;
@@ -469,6 +468,7 @@ module lovat_append
   logic                beat_load;
   logic                advance;
   logic [BEAT_W-1:0]   header_beat;
+  logic [CRC_W-1:0]    record_crc;
 
   assign feed_page_beats = feed_active && !feed_count[7];
   assign header_step = advance && feed_active && feed_count[7];
@@ -520,8 +520,6 @@ module lovat_append
   end
 
   // crc of the host page beats
-  logic [CRC_W-1:0] record_crc;
-
   lovat_crc32c u_crc (
     .clk       (clk),
     .rst       (rst),
