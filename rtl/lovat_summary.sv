@@ -63,8 +63,8 @@ module lovat_summary
   logic [8:0]           buffer_count_next [2];
   logic                 open_valid;
   logic                 open_valid_next;
-  logic                 alloc_index;
-  logic                 alloc_index_next;
+  logic                 spare_index;
+  logic                 spare_index_next;
   logic                 head_index;
   logic                 head_index_next;
   logic                 write_buffer;
@@ -139,15 +139,15 @@ module lovat_summary
   end
 
   // entry writes and segment closes
-  assign write_buffer = open_valid ? !alloc_index : alloc_index;
-  assign close_buffer = sum_wr_valid ? write_buffer : !alloc_index;
+  assign write_buffer = open_valid ? !spare_index : spare_index;
+  assign close_buffer = sum_wr_valid ? write_buffer : !spare_index;
 
   always_comb begin
     buffer_state_next = buffer_state;
     buffer_segment_next = buffer_segment;
     buffer_count_next = buffer_count;
     open_valid_next = open_valid;
-    alloc_index_next = alloc_index;
+    spare_index_next = spare_index;
     head_index_next = head_index;
     if (sum_wr_valid) begin
       if (open_valid) begin
@@ -156,7 +156,7 @@ module lovat_summary
         buffer_state_next[write_buffer] = BUFFER_OPEN;
         buffer_segment_next[write_buffer] = segment_of(sum_wr_offset);
         buffer_count_next[write_buffer] = 9'd1;
-        alloc_index_next = !alloc_index;
+        spare_index_next = !spare_index;
         open_valid_next = 1'b1;
       end
     end
@@ -321,7 +321,7 @@ module lovat_summary
 
   assign allocate = sum_wr_valid && !open_valid;
   assign oldest_buffer_next = head_index ^ sum_delivered;
-  assign oldest_allocated = allocate && (alloc_index == oldest_buffer_next);
+  assign oldest_allocated = allocate && (spare_index == oldest_buffer_next);
   assign oldest_held_next = oldest_allocated || (buffer_state[oldest_buffer_next] != BUFFER_FREE);
 
   always_comb begin
@@ -369,7 +369,7 @@ module lovat_summary
       buffer_count[0] <= '0;
       buffer_count[1] <= '0;
       open_valid <= 1'b0;
-      alloc_index <= 1'b0;
+      spare_index <= 1'b0;
       head_index <= 1'b0;
       entry_write_valid <= 1'b0;
       send_state <= SEND_IDLE;
@@ -391,7 +391,7 @@ module lovat_summary
       buffer_segment <= buffer_segment_next;
       buffer_count <= buffer_count_next;
       open_valid <= open_valid_next;
-      alloc_index <= alloc_index_next;
+      spare_index <= spare_index_next;
       head_index <= head_index_next;
       entry_write_valid <= sum_wr_valid;
       send_state <= send_state_next;
@@ -406,7 +406,7 @@ module lovat_summary
       end
       report_count <= report_count_next;
       trk_empty_q <= trk_empty;
-      sum_open_ready <= buffer_state_next[alloc_index_next] == BUFFER_FREE;
+      sum_open_ready <= buffer_state_next[spare_index_next] == BUFFER_FREE;
       report_full <= report_count_next == REPORT_FULL;
       sum_delivered <= delivered;
       oldest_undelivered_seg <= oldest_next;
