@@ -1,0 +1,57 @@
+PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+# design
+export DESIGN_NAME = lovat_rwl
+export DESIGN_NICKNAME = lovat_rwl
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/lovat_rwl.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/lovat_rwl.sdc
+export LOVAT_SDC = $(SDC_FILE)
+
+# libraries
+# The slow corner carries the aged derates, the fast one the hold checks. The SRAM views are
+# typical only, so both corners read the same file.
+export ASAP7_USE_VT = RVT LVT SLVT
+SRAM_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# cells
+# The platform sets this list after the design's, so the design's list overrides it. DFFHQx4 has
+# no scan twin, and the scan flops come only from the scan script.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export LOVAT_UTILIZATION = 52
+export LOVAT_ASPECT_RATIO = 1.5
+export LOVAT_CORE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export LOVAT_MACRO_HALO = 2.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+# The east edge carries about 970 pins in the central band alone, so pins take every track.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export LOVAT_SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.62
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

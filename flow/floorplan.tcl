@@ -1,0 +1,76 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# macros by unit
+set index_ways {}
+set staging {}
+set move_queue {}
+set summary_buffers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch -glob -- "$master $name" {
+        "fakeram_256x128 u_index*" { lappend index_ways $name }
+        "fakeram_256x128 u_mover*" { lappend staging $name }
+        "fakeram_256x64 u_mover*" { lappend move_queue $name }
+        "fakeram_256x64 u_summary*" { lappend summary_buffers $name }
+        "fakeram_*" { error "macro $name of $master belongs to no band of the floorplan" }
+    }
+}
+set index_ways [lsort $index_ways]
+set staging [lsort $staging]
+set summary_buffers [lsort $summary_buffers]
+if {[llength $index_ways] != 4 || [llength $staging] != 2 || [llength $move_queue] != 1 \
+        || [llength $summary_buffers] != 2} {
+    error "expected 4 index ways, 2 staging, 1 move queue and 2 summary macros"
+}
+
+set wide_width 16.72
+set wide_height 84.0
+set narrow_height 42.0
+set staging_channel 24.0
+set summary_channel 20.0
+
+# north band
+# Ways 0 and 1 face each other across the west channel, ways 2 and 3 across the east one. The
+# outer ways sit flush with the core corners, and ways 1 and 2 stand back to back.
+set north [expr {$core_top - $wide_height}]
+set channel [expr {($core_right - $core_left - 4 * $wide_width) / 2}]
+place_macro -macro_name [lindex $index_ways 0] -location [list $core_left $north] -orientation MY
+place_macro -macro_name [lindex $index_ways 1] -location [list [expr {$core_left + $wide_width + $channel}] $north] -orientation R0
+place_macro -macro_name [lindex $index_ways 2] -location [list [expr {$core_left + 2 * $wide_width + $channel}] $north] -orientation MY
+place_macro -macro_name [lindex $index_ways 3] -location [list [expr {$core_right - $wide_width}] $north] -orientation R0
+
+# south-west band
+# The summary buffers stand in a column at the west edge and face the move queue across the
+# summary channel.
+place_macro -macro_name [lindex $summary_buffers 0] -location [list $core_left $core_bottom] -orientation MY
+place_macro -macro_name [lindex $summary_buffers 1] -location [list $core_left [expr {$core_bottom + $narrow_height}]] -orientation MY
+place_macro -macro_name [lindex $move_queue 0] -location [list [expr {$core_left + $wide_width + $summary_channel}] $core_bottom] -orientation R0
+
+# south-east band
+# The staging pair faces each other across the staging channel, which opens to the north where
+# the return bus comes in.
+place_macro -macro_name [lindex $staging 1] -location [list [expr {$core_right - $wide_width}] $core_bottom] -orientation R0
+place_macro -macro_name [lindex $staging 0] -location [list [expr {$core_right - 2 * $wide_width - $staging_channel}] $core_bottom] -orientation MY
+
+# keep-outs
+# A hard placement blockage of the halo's width rings each macro, so that its pins keep room
+# for access and no cell sits against its edges.
+set halo $::env(LOVAT_MACRO_HALO)
+foreach name [concat $index_ways $staging $move_queue $summary_buffers] {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set left [expr {max($core_left, [$box xMin] / double($dbu) - $halo)}]
+    set bottom [expr {max($core_bottom, [$box yMin] / double($dbu) - $halo)}]
+    set right [expr {min($core_right, [$box xMax] / double($dbu) + $halo)}]
+    set top [expr {min($core_top, [$box yMax] / double($dbu) + $halo)}]
+    create_blockage -region [list $left $bottom $right $top] -inst $name
+    puts [format "macro %s %s at %.3f %.3f" $name [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
