@@ -609,7 +609,8 @@ module lovat_append
                       || (cfg_enable != enable_q)
                       || (index_ready != index_ready_q);
 
-  // control registers
+  // control registers; enable_q starts high, so that only a rise of the enable
+  // after the reset starts the engine, never a level left from before it
   always_ff @(posedge clk) begin
     if (rst) begin
       slice_valid <= 1'b0;
