@@ -22,11 +22,10 @@ module lovat_ahb_master (
   localparam logic [1:0] NONSEQ = 2'b10;
 
   // the bus ready is the engine's, except in the data phase of a transfer to another slave
-  logic other_phase;
-  logic other_ready;
-  int   wait_states;
-  int   protocol_errors;
-  logic previous_error_first;
+  logic other_phase = 0;
+  logic other_ready = 1;
+  int   protocol_errors = 0;
+  logic previous_error_first = 0;
 
   assign hready = other_phase ? other_ready : hreadyout;
 
@@ -40,11 +39,6 @@ module lovat_ahb_master (
     hprot = 4'b0011;
     hmastlock = 0;
     hwdata = '0;
-    other_phase = 0;
-    other_ready = 1;
-    wait_states = 0;
-    protocol_errors = 0;
-    previous_error_first = 0;
   end
 
   bit trace;

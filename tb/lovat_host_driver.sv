@@ -22,28 +22,22 @@ module lovat_host_driver
     logic [63:0] serial;
   } page_request_t;
 
-  int            valid_percent;
+  int            valid_percent = 100;
   page_request_t queue[$];
-  int            pages_sent;
-  logic [63:0]   next_serial;
+  int            pages_sent = 0;
+  logic [63:0]   next_serial = 64'h1;
 
   page_request_t current;
-  bit            sending;
-  int            position;
+  bit            sending = 0;
+  int            position = 0;
   beat_t         data;
   lovat_random   random;
 
   initial begin
-    valid_percent = 100;
-    pages_sent = 0;
-    next_serial = 64'h1;
-    sending = 0;
-    position = 0;
     host_tdata = '0;
     host_tuser = '0;
     host_tlast = 0;
     host_tvalid = 0;
-    random = new(SEED_SALT);
   end
 
   function automatic void reseed(logic [63:0] seed);

@@ -13,25 +13,19 @@ module lovat_move_driver
   input  logic        mv_tready
 );
 
-  int          valid_percent;
+  int          valid_percent = 100;
   logic [31:0] entries[$];
   bit          lasts[$];
-  int          entries_sent;
-  int          present_limit;
-  int          presented;
-  bit          presenting;
+  int          entries_sent = 0;
+  int          present_limit = -1;
+  int          presented = 0;
+  bit          presenting = 0;
   lovat_random random;
 
   initial begin
-    valid_percent = 100;
-    entries_sent = 0;
-    present_limit = -1;
-    presented = 0;
-    presenting = 0;
     mv_tdata = '0;
     mv_tlast = 0;
     mv_tvalid = 0;
-    random = new(SEED_SALT);
   end
 
   function automatic void reseed(logic [63:0] seed);

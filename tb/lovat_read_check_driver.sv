@@ -16,23 +16,18 @@ module lovat_read_check_driver
   input  logic [31:0] rc_rsp_offset
 );
 
-  int          response_ready_percent;
-  bit          continuous;
+  int          response_ready_percent = 100;
+  bit          continuous = 0;
   logic [35:0] pool[$];
   logic [35:0] requests[$];
-  int          issued;
-  bit          presenting;
+  int          issued = 0;
+  bit          presenting = 0;
   lovat_random random;
 
   initial begin
-    response_ready_percent = 100;
-    continuous = 0;
-    issued = 0;
-    presenting = 0;
     rc_req_valid = 0;
     rc_req_page = '0;
     rc_rsp_ready = 0;
-    random = new(SEED_SALT);
   end
 
   function automatic void reseed(logic [63:0] seed);

@@ -110,7 +110,7 @@
       remember_held();
 
       if (signature_on) begin
-        logic [1023:0] outputs;
+        bit [1023:0] outputs;
         outputs = {pri_tdata, mir_tdata, pri_tuser, mir_tuser, sum_tdata, rc_rsp_offset, crq_offset, pri_tlast,
                    pri_tvalid, mir_tlast, mir_tvalid, sum_tlast, sum_tvalid, rc_rsp_valid, rc_rsp_status, crq_valid,
                    host_tready, mv_tready, rc_req_ready, crt_tready, scan_out};
@@ -122,7 +122,9 @@
   always @(posedge hclk) begin
     last_hclk_edge = $realtime;
     if (signature_on) begin
-      fabric_signature = {fabric_signature[62:0], fabric_signature[63]} ^ {hrdata, 29'h0, hreadyout, hresp, irq};
+      bit [63:0] outputs;
+      outputs = {hrdata, 29'h0, hreadyout, hresp, irq};
+      fabric_signature = {fabric_signature[62:0], fabric_signature[63]} ^ outputs;
     end
   end
 

@@ -9,13 +9,11 @@ module lovat_summary_sink
   output logic sum_tready
 );
 
-  int          ready_percent;
+  int          ready_percent = 100;
   lovat_random random;
 
   initial begin
-    ready_percent = 100;
     sum_tready = 0;
-    random = new(SEED_SALT);
   end
 
   function automatic void reseed(logic [63:0] seed);

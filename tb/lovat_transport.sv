@@ -37,58 +37,42 @@ module lovat_transport
 );
 
   // knobs set by the tests
-  int          primary_ready_percent;
-  int          mirror_ready_percent;
-  int          round_trip_low;
-  int          round_trip_high;
-  bit          hold_completions;
-  bit          continue_after_reset;
-  int          request_ready_percent;
-  int          return_latency;
-  int          return_valid_percent;
+  int          primary_ready_percent = 100;
+  int          mirror_ready_percent = 100;
+  int          round_trip_low = 40;
+  int          round_trip_high = 40;
+  bit          hold_completions = 0;
+  bit          continue_after_reset = 0;
+  int          request_ready_percent = 100;
+  int          return_latency = 12;
+  int          return_valid_percent = 100;
   int          corrupt_next[$];
   logic [31:0] inject_primary[$];
   logic [31:0] inject_mirror[$];
 
   // what the transport has seen
-  longint      cycle;
+  longint      cycle = 0;
   beat_t       pool[logic [31:0]][$];
   beat_t       capture[$];
-  logic [31:0] capture_offset;
+  logic [31:0] capture_offset = '0;
   logic [31:0] due_primary_offset[$];
   longint      due_primary_time[$];
   logic [31:0] due_mirror_offset[$];
   longint      due_mirror_time[$];
   logic [31:0] requests[$];
   longint      request_time[$];
-  int          records_received;
-  int          returns_sent;
+  int          records_received = 0;
+  int          returns_sent = 0;
 
   // return in progress
-  bit          returning;
+  bit          returning = 0;
   beat_t       return_data[$];
-  int          return_position;
-  logic [31:0] return_tuser;
+  int          return_position = 0;
+  logic [31:0] return_tuser = '0;
 
   lovat_random random;
 
   initial begin
-    primary_ready_percent = 100;
-    mirror_ready_percent = 100;
-    round_trip_low = 40;
-    round_trip_high = 40;
-    hold_completions = 0;
-    continue_after_reset = 0;
-    request_ready_percent = 100;
-    return_latency = 12;
-    return_valid_percent = 100;
-    cycle = 0;
-    records_received = 0;
-    returns_sent = 0;
-    returning = 0;
-    return_position = 0;
-    return_tuser = '0;
-    capture_offset = '0;
     pri_tready = 0;
     mir_tready = 0;
     cpl_pri_valid = 0;
@@ -102,7 +86,6 @@ module lovat_transport
     crt_tuser = '0;
     crt_tlast = 0;
     crt_tvalid = 0;
-    random = new(SEED_SALT);
   end
 
   function automatic void reseed(logic [63:0] seed);
