@@ -10,7 +10,7 @@ package lovat_pkg;
   localparam int CRC_W = 32;
 
   // unit sizes
-  localparam int TRACKER_ENTRIES = 56;
+  localparam int TRACKER_ENTRIES = 50;
   localparam int OVERFLOW_ENTRIES = 8;
   localparam int INDEX_WAYS = 4;
   localparam int INDEX_SETS = 512;
