@@ -599,6 +599,14 @@
     u_transport.inject_mirror.push_back(model.inflight[3].offset);
     u_transport.inject_mirror.push_back(first - 32'd40);
     u_transport.inject_primary.push_back(model.inflight[$].offset + 32'd500);
+
+    // the edges of the window: the newest is inside, its successor and the oldest's predecessor outside
+    u_transport.inject_primary.push_back(model.inflight[$].offset);
+    u_transport.inject_mirror.push_back(model.inflight[$].offset);
+    u_transport.inject_primary.push_back(model.inflight[$].offset + 32'd1);
+    u_transport.inject_mirror.push_back(model.inflight[$].offset + 32'd1);
+    u_transport.inject_primary.push_back(first - 32'd1);
+    u_transport.inject_mirror.push_back(first - 32'd1);
     cycles(20);
     // the oldest completed by hand on pri, then once more
     void'(u_transport.due_primary_offset.pop_front());
