@@ -118,12 +118,6 @@ package lovat_model_pkg;
       high = in_flight;
     endfunction
 
-    // the core half's counters may or may not restart with the core
-    function void core_reset_either();
-      low = 0;
-      in_flight = 0;
-    endfunction
-
     function void confirm(longint value);
       low = value;
       high = value;
@@ -176,6 +170,7 @@ package lovat_model_pkg;
     beat_t       output_beats[2][$];
     logic [31:0] output_offset[2];
     longint      first_beat_time[2];
+    longint      first_valid_time[2];
 
     // index and overflow list
     bit          index_valid[512][4];
@@ -203,6 +198,7 @@ package lovat_model_pkg;
     move_item    pending_stamps[$];
     beat_t       return_beats[$];
     logic [31:0] return_tuser;
+    bit          return_discarding;
     record_item  candidates[$];
     record_item  horizon_drops[$];
 
@@ -305,6 +301,7 @@ package lovat_model_pkg;
       page_history.delete();
       last_alloc_low = 0;
       for (int output_index = 0; output_index < 2; output_index++) begin
+        first_valid_time[output_index] = -1;
         output_position[output_index] = 0;
         output_record[output_index] = null;
         output_beats[output_index].delete();
@@ -328,6 +325,7 @@ package lovat_model_pkg;
       outstanding.delete();
       pending_stamps.delete();
       return_beats.delete();
+      return_discarding = 0;
       candidates.delete();
       horizon_drops.delete();
       rc_open.delete();
@@ -348,12 +346,12 @@ package lovat_model_pkg;
       drops_horizon.core_reset();
       acknowledged.core_reset();
       delivered.core_reset();
-      fast_read_checks.core_reset_either();
-      fast_stale_completions.core_reset_either();
-      fast_protocol_errors.core_reset_either();
-      fast_stale_returns.core_reset_either();
-      fast_crc_errors.core_reset_either();
-      fast_header_errors.core_reset_either();
+      fast_read_checks.confirm(0);
+      fast_stale_completions.confirm(0);
+      fast_protocol_errors.confirm(0);
+      fast_stale_returns.confirm(0);
+      fast_crc_errors.confirm(0);
+      fast_header_errors.confirm(0);
       summary_start = -1;
     endfunction
 
@@ -510,9 +508,26 @@ package lovat_model_pkg;
       void'(move_queue.pop_front());
     endfunction
 
+    // a return is known by crt_tuser on its first beat; one without TLAST on its 129th beat is a
+    // header error when current, and its further beats are discarded up to TLAST
     function void return_beat(beat_t data, logic [31:0] tuser, bit last);
+      if (return_discarding) begin
+        if (last) return_discarding = 0;
+        return;
+      end
+      if (return_beats.size() == 0) return_tuser = tuser;
       return_beats.push_back(data);
-      return_tuser = tuser;
+      if (!last && return_beats.size() == 129 && outstanding.size() > 0 && outstanding[0] === return_tuser) begin
+        fast_header_errors.count();
+        total_return_errors++;
+        raise_irq(IRQ_HEADER);
+        void'(outstanding.pop_front());
+        void'(pending_stamps.pop_front());
+        note("return without TLAST on its header beat");
+        return_beats.delete();
+        return_discarding = 1;
+        return;
+      end
       if (!last) return;
       classify_return();
       return_beats.delete();
@@ -528,7 +543,8 @@ package lovat_model_pkg;
         return;
       end
       if (return_beats.size() != 129) begin
-        fail($sformatf("compaction return of %0d beats accepted", return_beats.size()));
+        fast_stale_returns.count();
+        note($sformatf("short return of %0d beats", return_beats.size()));
         return;
       end
       header = return_beats[128];
@@ -686,6 +702,13 @@ package lovat_model_pkg;
     endfunction
 
     // the record on an output is identified at its first beat
+    // the first beat of a record shows on an output before it is taken
+    function void output_valid(int output_index);
+      if (output_beats[output_index].size() == 0 && first_valid_time[output_index] < 0) begin
+        first_valid_time[output_index] = now;
+      end
+    endfunction
+
     function void output_beat(int output_index, beat_t data, logic [31:0] tuser, bit last);
       record_item item;
       last_record_time = now;
@@ -718,6 +741,7 @@ package lovat_model_pkg;
       end
       if (last || output_beats[output_index].size() == 129) begin
         compare_record(output_index, output_record[output_index]);
+        first_valid_time[output_index] = -1;
         output_beats[output_index].delete();
         output_record[output_index] = null;
         output_position[output_index]++;
@@ -816,7 +840,10 @@ package lovat_model_pkg;
 
       // expected offset
       item.alloc_low = item.available > last_alloc_low ? item.available : last_alloc_low;
-      item.alloc_high = now - 1;
+      // a read check accepted on the edge that loads the first beat already sees the record
+      item.alloc_high = now - 2;
+      if (first_valid_time[0] >= 0 && first_valid_time[0] - 2 < item.alloc_high) item.alloc_high = first_valid_time[0] - 2;
+      if (first_valid_time[1] >= 0 && first_valid_time[1] - 2 < item.alloc_high) item.alloc_high = first_valid_time[1] - 2;
       if (item.alloc_high < item.alloc_low) item.alloc_high = item.alloc_low;
       if (enable_rise_due) begin
         close_head();
@@ -1023,15 +1050,8 @@ package lovat_model_pkg;
     function void completion(int output_index, logic [31:0] offset, bit expect_valid);
       record_item oldest;
       int position;
-      if (!core_up) begin
-        // ignored in reset and sweep, except near the edges of the window
-        if (now - reset_time <= 3) fast_stale_completions.count_maybe();
-        return;
-      end
-      if (now - ready_time <= 3) begin
-        fast_stale_completions.count_maybe();
-        return;
-      end
+      // ignored in reset and in the sweep
+      if (!core_up) return;
       // completions of records before the last core reset are stale by design
       if (!by_offset.exists(offset)) expect_valid = 0;
       if (inflight.size() == 0 || !in_window(offset)) begin

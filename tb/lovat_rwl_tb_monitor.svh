@@ -136,6 +136,8 @@
     if (mv_tvalid && mv_tready) model.move_beat(mv_tdata, mv_tlast);
     if (crq_valid && crq_ready) model.compaction_request(crq_offset);
     if (crt_tvalid && crt_tready) model.return_beat(crt_tdata, crt_tuser, crt_tlast);
+    if (pri_tvalid) model.output_valid(0);
+    if (mir_tvalid) model.output_valid(1);
     if (pri_tvalid && pri_tready) model.output_beat(0, pri_tdata, pri_tuser, pri_tlast);
     if (mir_tvalid && mir_tready) model.output_beat(1, mir_tdata, mir_tuser, mir_tlast);
     if (sum_tvalid) model.summary_valid();

@@ -206,11 +206,16 @@
     end
   endtask
 
-  // irq rises only for an enabled source that the model has seen
+  // irq rises only for an enabled source that the model has seen, and follows one within 25 ns
   always @(posedge hclk) begin
-    if (edge_check && hresetn === 1'b1 && irq === 1'b1 && model != null) begin
-      if ((model.reg_irq_status & model.reg_irq_enable) == 3'b000 && $realtime - model.irq_changed_ns > 20.0 * hclk_period) begin
+    if (edge_check && hresetn === 1'b1 && model != null && $realtime - model.irq_changed_ns > 40.0) begin
+      if (irq === 1'b1 && (model.reg_irq_status & model.reg_irq_enable) == 3'b000) begin
         bench_fail("irq is high with no enabled interrupt source set");
+        model.irq_changed_ns = $realtime;
+      end
+      if (irq !== 1'b1 && (model.reg_irq_status & model.reg_irq_enable) != 3'b000) begin
+        bench_fail($sformatf("irq is low 40 ns after IRQ_STATUS %03b met IRQ_ENABLE %03b", model.reg_irq_status,
+                             model.reg_irq_enable));
         model.irq_changed_ns = $realtime;
       end
     end

@@ -300,7 +300,7 @@
     power_up();
     enable_engine();
 
-    for (int index = 0; index < 8; index++) pages.push_back(page_in_set(200 + index, 400 + index));
+    for (int index = 0; index < 10; index++) pages.push_back(page_in_set(200 + index, 400 + index));
     foreach (pages[index]) u_host.send_page(pages[index]);
     quiesce(4000);
     foreach (pages[index]) offsets.push_back(offset_of_page(pages[index]));
@@ -338,6 +338,15 @@
     send_moves(offsets[6]);
     quiesce(3000);
     if (offset_of_page(pages[6]) == offsets[6]) bench_fail("the record behind a stale return was not re-appended");
+
+    // a current return cut short by TLAST is discarded; one that runs past its header is a header error
+    u_transport.corrupt_next.push_back(4);
+    send_moves(offsets[8]);
+    quiesce(3000);
+    if (offset_of_page(pages[8]) == offsets[8]) bench_fail("the record behind a short return was not re-appended");
+    u_transport.corrupt_next.push_back(5);
+    send_moves(offsets[9]);
+    quiesce(3000);
     check_counters();
     check_snapshot();
     disable_engine();
@@ -698,6 +707,8 @@
     if (error || second_error || second !== 32'h0000_7700) begin
       bench_fail($sformatf("read after a back-to-back write gives %08h, expected 00007700", second));
     end
+    bus_transfer(0, REG_ID, 32'h0, 3'b000, value, error, waits);
+    if (error || value !== 32'h0) bench_fail($sformatf("byte read of ID gives %08h, expected 0 with OKAY", value));
     u_ahb.transfer_pair(0, REG_ID, 32'h0, 1, REG_IRQ_ENABLE, 32'h3, value, error, second, second_error);
     model_write(REG_IRQ_ENABLE, 32'h3);
     if (value !== ID_VALUE) bench_fail("ID read back to back with a write is wrong");
@@ -712,6 +723,11 @@
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
     // core state refuses access during the core reset and the sweep; the rest answers
+    // a second SNAPSHOT write while the first is busy completes and is ignored
+    u_ahb.transfer_pair(1, REG_SNAPSHOT, 32'h1, 1, REG_SNAPSHOT, 32'h1, value, error, second, second_error);
+    if (error || second_error) bench_fail("SNAPSHOT written while busy ended with ERROR");
+    take_snapshot();
+
     core_reset_begin();
     cycles(20);
     reg_settles(REG_STATUS, 32'h1, 32'h1);

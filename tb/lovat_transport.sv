@@ -135,6 +135,16 @@ module lovat_transport
         requests.push_front(offset);
         request_time.push_front(cycle);
       end
+      4: begin
+        // a return cut short by TLAST, and the real one after it
+        while (return_data.size() > 100) void'(return_data.pop_back());
+        requests.push_front(offset);
+        request_time.push_front(cycle);
+      end
+      5: begin
+        // a return that runs past its header beat
+        for (int extra = 0; extra < 6; extra++) return_data.push_back(random.beat());
+      end
       default: ;
     endcase
     returning = 1;
@@ -205,7 +215,7 @@ module lovat_transport
     // compaction returns, 129 beats in request order
     if (crt_tvalid && crt_tready) begin
       return_position++;
-      if (return_position == 129) begin
+      if (return_position == return_data.size()) begin
         returning = 0;
         returns_sent++;
       end
@@ -219,7 +229,7 @@ module lovat_transport
       crt_tvalid <= 1;
       crt_tdata <= return_data[return_position];
       crt_tuser <= return_tuser;
-      crt_tlast <= (return_position == 128);
+      crt_tlast <= (return_position == return_data.size() - 1);
     end else begin
       crt_tvalid <= 0;
       crt_tlast <= 0;
