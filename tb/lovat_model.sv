@@ -842,8 +842,12 @@ package lovat_model_pkg;
       item.alloc_low = item.available > last_alloc_low ? item.available : last_alloc_low;
       // a read check accepted on the edge that loads the first beat already sees the record
       item.alloc_high = now - 2;
-      if (first_valid_time[0] >= 0 && first_valid_time[0] - 2 < item.alloc_high) item.alloc_high = first_valid_time[0] - 2;
-      if (first_valid_time[1] >= 0 && first_valid_time[1] - 2 < item.alloc_high) item.alloc_high = first_valid_time[1] - 2;
+      for (int shown = 0; shown < 2; shown++) begin
+        if (output_position[shown] == records.size() && first_valid_time[shown] >= 0 &&
+            first_valid_time[shown] - 2 < item.alloc_high) begin
+          item.alloc_high = first_valid_time[shown] - 2;
+        end
+      end
       if (item.alloc_high < item.alloc_low) item.alloc_high = item.alloc_low;
       if (enable_rise_due) begin
         close_head();

@@ -254,6 +254,17 @@
     quiesce(6000);
     $display("FIGURE loaded_read_check_cycles %0d", model.rc_worst);
 
+    // a page checked as soon as its record's first beat shows at the outputs answers pending
+    for (int index = 0; index < 16; index++) begin
+      int count_before;
+      count_before = model.records.size();
+      u_host.send_page(page_in_set(index, index % 2 == 0 ? 7000 + index : 7200 + index));
+      while (!(model.host_pending.size() > 0 && (pri_tvalid || mir_tvalid))) @(negedge clk);
+      u_read_check.check_page(page_in_set(index, index % 2 == 0 ? 7000 + index : 7200 + index));
+      wait_records(count_before + 1);
+      quiesce(2000);
+    end
+
     // full tracker: the head page is checked while its slot is freed and reused
     u_transport.hold_completions = 1;
     head_page = page_in_set(100, 8000);
