@@ -115,10 +115,9 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max $core_half $test_controls
 set_input_delay {*}$core -min 0 $test_controls
 if {$mode eq "flow"} {
-    # Layout leaves the controls free so that it repairs the shift paths. Their own paths get
-    # ten core cycles there, as the 10 ns shift clock gives them; sign-off holds them constant.
-    set_multicycle_path -setup 10 -from $test_controls
-    set_multicycle_path -hold 9 -from $test_controls
+    # Layout leaves the controls free so that it repairs the shift paths. Their own paths, into
+    # either clock's flops, get the 10 ns of the shift clock there; sign-off holds them constant.
+    set_max_delay 10000 -from $test_controls
 }
 
 # asynchronous resets
