@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-"""Holds a placed lovat_rwl and the flow's settings to the floorplan and scan targets."""
-
 import argparse
 import re
 import sys
 from collections import defaultdict
 
-# targets of the specification
+# floorplan and scan targets
 UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
 SCAN_CHAINS = 16
@@ -17,8 +15,11 @@ FABRIC_CHAIN = 15
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYER = "M9"
+
+# free width that a macro's pin edge must face
 CHANNEL = 10.0
 
+# pin sides and their order from north to south
 WEST = ("rc_", "host_", "mv_", "sum_")
 EAST = ("pri_", "mir_", "cpl_", "crq_", "crt_")
 SOUTH = ("hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock", "hwdata",
@@ -394,7 +395,8 @@ def check_chains(design, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Holds a placed lovat_rwl and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)

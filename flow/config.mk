@@ -28,8 +28,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
 
 # floorplan
+# Synthesis has sized the netlist for the layout tool, and global placement rebuilds its buffer
+# trees, so the floorplan step drops the buffers instead of repairing timing without wires.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export LOVAT_UTILIZATION = 52
+# Placement rebuilds the buffer trees for the 90 ps slew limit and buffers every port; on this
+# netlist that added 21% to the synthesized cell area, so the core is sized for the grown area.
+export LOVAT_CELL_GROWTH = 1.20
 export LOVAT_ASPECT_RATIO = 1.5
 export LOVAT_CORE_MARGIN = 2.16
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -44,8 +50,6 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-# The east edge carries about 970 pins in the central band alone, so pins take every track.
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

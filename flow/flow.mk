@@ -3,8 +3,6 @@ include tools/tools.mk
 FLOW_DIR ?= $(CURDIR)/build/flow
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/lovat_rwl/base
 ORFS_LOGS = $(FLOW_DIR)/orfs/logs/asap7/lovat_rwl/base
-ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/lovat_rwl/base
-ORFS_OBJECTS = $(FLOW_DIR)/orfs/objects/asap7/lovat_rwl/base
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -13,7 +11,8 @@ LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_2
 SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard constraints/*) $(TOOL_SCRIPTS)
 FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth flow/config.mk flow/outline.tcl flow/scan_swap.tcl \
 	flow/floorplan.tcl flow/pdn.tcl $(wildcard constraints/*) $(TOOL_SCRIPTS)
-PLACE_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl flow/check_layout.tcl
+GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl
 
 # Runs stage $(1) unless the content of its inputs $(2), the stage before included, hashes as it
 # did when the stage last ended well and its outputs $(3) are still there.
@@ -31,18 +30,21 @@ define stage
 	fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place
+.PHONY: flow-synth flow-floorplan flow-global flow-place
 flow-synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_DIR)/synth/lovat_rwl.v)
 
 flow-floorplan: flow-synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def)
 
-flow-place: flow-floorplan
+flow-global: flow-floorplan
+	$(call stage,global,$(GLOBAL_INPUTS),$(FLOW_DIR)/global.odb $(FLOW_DIR)/global.def)
+
+flow-place: flow-global
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def)
 
 # synthesis
-.PHONY: flow-synth-run flow-floorplan-run flow-place-run
+.PHONY: flow-synth-run flow-floorplan-run flow-global-run flow-place-run
 flow-synth-run:
 	rm -rf $(FLOW_DIR)/synth
 	mkdir -p $(FLOW_DIR)/synth
@@ -52,7 +54,7 @@ flow-synth-run:
 # The netlist and a constraint file that sources the committed one stand in for the ORFS
 # synthesis step, which this flow does not run.
 flow-floorplan-run:
-	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/placed.*
+	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/global.* $(FLOW_DIR)/placed.*
 	mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_DIR)/synth/lovat_rwl.v $(ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/constraints/lovat_rwl.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -61,11 +63,17 @@ flow-floorplan-run:
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/floorplan.odb
 	$(call write_views,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/floorplan)
 
-# scan stitching, pins, global and detailed placement, and the checks on the result
+# first global placement and scan stitching, pins, global placement with timing
+flow-global-run:
+	rm -f $(FLOW_DIR)/global.* $(FLOW_DIR)/placed.*
+	$(orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/global.odb
+	$(call write_views,$(FLOW_DIR)/global.odb,$(FLOW_DIR)/global)
+
+# repair of slew and load, detailed placement, and the checks on the result
 flow-place-run:
 	rm -f $(FLOW_DIR)/placed.*
-	$(orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
-	    do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(check_layout)
 	cp $(ORFS_LOGS)/3_checks.log $(FLOW_DIR)/placed.checks.log
 	cp $(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/placed.odb
@@ -83,7 +91,7 @@ flow-equivalence: flow-place
 	$(call equivalence,$(FLOW_DIR)/placed.v,$(realpath $(FLOW_DIR))/equivalence)
 
 flow-early: flow-place
-	signoff run signoff/lovat_rwl.toml --early $(FLOW_DIR)/placed.def
+	signoff run signoff/lovat_rwl.toml --early $(FLOW_DIR)/placed.def -j 4
 
 flow-picture: flow-place
 	LEF_FILES="$(LEF_FILES)" DEF=$(FLOW_DIR)/placed.def IMAGE=$(FLOW_DIR)/placed.png QT_QPA_PLATFORM=offscreen \

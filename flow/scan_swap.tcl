@@ -6,7 +6,7 @@ set db [ord::get_db]
 # lovat_sync or lovat_reset_sync; these stay plain flops.
 set synchronizers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(.*)\.first_stage(\[\d+\])?\$} [$inst getName] -> parent]} {
+    if {[regexp {^(.*)\.first_stage(\\?\[\d+\\?\])?\$} [$inst getName] -> parent]} {
         dict set synchronizers $parent 1
     }
 }
