@@ -165,11 +165,11 @@ def check(design, masters, settings):
     for name, target in (("LOVAT_UTILIZATION", UTILIZATION), ("LOVAT_ASPECT_RATIO", ASPECT_RATIO),
                          ("LOVAT_SCAN_CHAINS", SCAN_CHAINS)):
         if float(setting(settings, name)) != target:
-            faults.append("setting %s is %s, the target %s" % (name, setting(settings, name), target))
+            faults.append(("settings", "setting %s is %s, the target %s" % (name, setting(settings, name), target)))
     layers = [int(setting(settings, name).lstrip("M")) for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER")]
     if layers[0] < 1 or layers[1] != TOP_SIGNAL_LAYER:
-        faults.append("signal routing on M%d to M%d, not within M1 to M%d up to M%d"
-                      % (layers[0], layers[1], TOP_SIGNAL_LAYER, TOP_SIGNAL_LAYER))
+        faults.append(("settings", "signal routing on M%d to M%d, not within M1 to M%d up to M%d"
+                       % (layers[0], layers[1], TOP_SIGNAL_LAYER, TOP_SIGNAL_LAYER)))
     margin = float(setting(settings, "LOVAT_CORE_MARGIN"))
     halo = float(setting(settings, "LOVAT_MACRO_HALO"))
 
@@ -179,11 +179,11 @@ def check(design, masters, settings):
     width, height = core[2] - core[0], core[3] - core[1]
     for x, y, length in design["rows"]:
         if x < core[0] - near or y < core[1] - near or x + length > core[2] + near or y > core[3] + near:
-            faults.append("row at %.3f %.3f lies outside the core" % (x, y))
+            faults.append(("outline", "row at %.3f %.3f lies outside the core" % (x, y)))
             break
     aspect = height / width
     if abs(aspect - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
-        faults.append("core %.3f x %.3f um has aspect ratio %.3f, not %.2f" % (width, height, aspect, ASPECT_RATIO))
+        faults.append(("outline", "core %.3f x %.3f um has aspect ratio %.3f, not %.2f" % (width, height, aspect, ASPECT_RATIO)))
 
     # utilization, taps, fill and decap excluded
     cell_area = macro_area = 0.0
@@ -193,7 +193,7 @@ def check(design, masters, settings):
         if master is None:
             fail("no LEF for master %s" % component["master"])
         if component["status"] == "UNPLACED":
-            faults.append("instance %s is not placed" % name)
+            faults.append(("outline", "instance %s is not placed" % name))
             continue
         area = master["width"] * master["height"]
         if master["class"] == "BLOCK":
@@ -203,7 +203,7 @@ def check(design, masters, settings):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append("utilization %.2f%%, outside %.0f%% +- %.0f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
+        faults.append(("utilization", "utilization %.2f%%, outside %.0f%% +- %.0f" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE)))
 
     # macros: orientation, bands, pin edges and keep-outs
     boxes = {name: box_of(component, masters) for name, component in macros.items()}
@@ -217,31 +217,31 @@ def check(design, masters, settings):
         role = "%s %s" % (component["master"], name.split(".")[0])
         found[role] += 1
         if component["orient"] not in ("N", "FN"):
-            faults.append("macro %s has orientation %s, not N or FN" % (name, component["orient"]))
+            faults.append(("macros", "macro %s has orientation %s, not N or FN" % (name, component["orient"])))
             continue
         if role == "fakeram_256x128 u_index" and abs(box[3] - core[3]) > near:
-            faults.append("index way %s is not flush with the north core edge" % name)
+            faults.append(("macros", "index way %s is not flush with the north core edge" % name))
         if role == "fakeram_256x128 u_mover" and (box[1] > core[1] + near or box[0] < middle):
-            faults.append("staging macro %s is not in the south-east band" % name)
+            faults.append(("macros", "staging macro %s is not in the south-east band" % name))
         if role in ("fakeram_256x64 u_mover", "fakeram_256x64 u_summary") and (box[3] > south_band or box[2] > middle):
-            faults.append("macro %s is not in the south-west band" % name)
+            faults.append(("macros", "macro %s is not in the south-west band" % name))
         pin_x = box[0] if component["orient"] == "N" else box[2]
         step = -CHANNEL if component["orient"] == "N" else CHANNEL
         channel = [min(pin_x, pin_x + step), box[1], max(pin_x, pin_x + step), box[3]]
         if channel[0] < core[0] - near or channel[2] > core[2] + near:
-            faults.append("macro %s faces the die edge with its pins" % name)
+            faults.append(("macros", "macro %s faces the die edge with its pins" % name))
         for other, other_box in boxes.items():
             if other != name and overlaps(channel, other_box):
-                faults.append("macro %s faces macro %s with its pins" % (name, other))
+                faults.append(("macros", "macro %s faces macro %s with its pins" % (name, other)))
         keepout = [max(core[0], box[0] - halo), max(core[1], box[1] - halo),
                    min(core[2], box[2] + halo), min(core[3], box[3] + halo)]
         if not any(all(abs(a - b) <= near for a, b in zip(keepout, rect)) for rect in design["blockages"].get(name, [])):
-            faults.append("macro %s has no placement blockage of %.1f um round it" % (name, halo))
+            faults.append(("keepouts", "macro %s has no placement blockage of %.1f um round it" % (name, halo)))
     for role, count in expected.items():
         if found[role] != count:
-            faults.append("%d macros of %s, expected %d" % (found[role], role, count))
+            faults.append(("macros", "%d macros of %s, expected %d" % (found[role], role, count)))
     if len(macros) != sum(expected.values()):
-        faults.append("%d macros, expected %d" % (len(macros), sum(expected.values())))
+        faults.append(("macros", "%d macros, expected %d" % (len(macros), sum(expected.values()))))
     keepouts = [[max(core[0], b[0] - halo), max(core[1], b[1] - halo), min(core[2], b[2] + halo), min(core[3], b[3] + halo)]
                 for b in boxes.values()]
     intruders = 0
@@ -253,7 +253,7 @@ def check(design, masters, settings):
         if any(overlaps(box, keepout) for keepout in keepouts):
             intruders += 1
     if intruders:
-        faults.append("%d cells stand in the keep-outs round the macros" % intruders)
+        faults.append(("keepouts", "%d cells stand in the keep-outs round the macros" % intruders))
 
     # pins: sides, bands and layers
     blocked = {"W": [], "E": [], "S": [], "N": []}
@@ -272,22 +272,22 @@ def check(design, masters, settings):
             continue
         signal_pins += 1
         if pin["x"] is None:
-            faults.append("pin %s is not placed" % name)
+            faults.append(("pins", "pin %s is not placed" % name))
             continue
         for layer in pin["layers"]:
             if int(layer.lstrip("M")) > TOP_SIGNAL_LAYER:
-                faults.append("pin %s is on %s, above M%d" % (name, layer, TOP_SIGNAL_LAYER))
+                faults.append(("pins", "pin %s is on %s, above M%d" % (name, layer, TOP_SIGNAL_LAYER)))
         box = pin["box"]
         side = ("W" if abs(box[0] - die[0]) <= near else "E" if abs(box[2] - die[2]) <= near
                 else "S" if abs(box[1] - die[1]) <= near else "N" if abs(box[3] - die[3]) <= near else "?")
         want = "W" if name.startswith(WEST) else "E" if name.startswith(EAST) else "S" if name.startswith(SOUTH) else "?"
         if want == "?":
-            faults.append("pin %s belongs to no interface" % name)
+            faults.append(("pins", "pin %s belongs to no interface" % name))
         elif side != want:
-            faults.append("pin %s is on side %s, not %s" % (name, side, want))
+            faults.append(("pins", "pin %s is on side %s, not %s" % (name, side, want)))
         along = pin["y"] if side in "WE" else pin["x"]
         if any(low < along < high for low, high in blocked.get(side, [])):
-            faults.append("pin %s enters behind a macro" % name)
+            faults.append(("pins", "pin %s enters behind a macro" % name))
     if not signal_pins:
         fail("the DEF has no signal pins")
     prefixes = defaultdict(list)
@@ -301,17 +301,17 @@ def check(design, masters, settings):
             upper_low = min(y for prefix in upper for y in prefixes[prefix])
             lower_high = max(y for prefix in lower for y in prefixes[prefix])
             if lower_high > upper_low:
-                faults.append("pins %s do not all lie below pins %s" % ("/".join(lower), "/".join(upper)))
+                faults.append(("pins", "pins %s do not all lie below pins %s" % ("/".join(lower), "/".join(upper))))
 
     # supplies
     for net in ("VDD", "VSS"):
         if net not in design["supply_layers"]:
-            faults.append("supply net %s has no wires" % net)
+            faults.append(("supplies", "supply net %s has no wires" % net))
         elif not SUPPLY_LAYERS <= design["supply_layers"][net]:
-            faults.append("supply net %s has no straps on %s" % (net, " and ".join(sorted(SUPPLY_LAYERS))))
+            faults.append(("supplies", "supply net %s has no straps on %s" % (net, " and ".join(sorted(SUPPLY_LAYERS)))))
         pin = design["pins"].get(net)
         if pin is None or set(pin["layers"]) != {SUPPLY_PIN_LAYER}:
-            faults.append("supply pin %s is not on %s alone" % (net, SUPPLY_PIN_LAYER))
+            faults.append(("supplies", "supply pin %s is not on %s alone" % (net, SUPPLY_PIN_LAYER)))
 
     # scan chains
     faults += check_chains(design, masters)
@@ -353,22 +353,22 @@ def check_chains(design, masters):
     for chain in range(SCAN_CHAINS):
         start = pin_net.get(("PIN", "scan_in[%d]" % chain))
         if start is None:
-            faults.append("scan_in[%d] drives nothing" % chain)
+            faults.append(("scan_chains", "scan_in[%d] drives nothing" % chain))
             lengths.append(0)
             continue
         net, length, fabric = start, 0, 0
         while True:
             targets = next_flop(net, set())
             if len(targets) != 1:
-                faults.append("chain %d forks or breaks after %d flops" % (chain, length))
+                faults.append(("scan_chains", "chain %d forks or breaks after %d flops" % (chain, length)))
                 break
             owner, pin = targets[0]
             if owner == "PIN":
                 if pin != "scan_out[%d]" % chain:
-                    faults.append("chain %d ends at %s" % (chain, pin))
+                    faults.append(("scan_chains", "chain %d ends at %s" % (chain, pin)))
                 break
             if owner in chained:
-                faults.append("chain %d meets flop %s twice" % (chain, owner))
+                faults.append(("scan_chains", "chain %d meets flop %s twice" % (chain, owner)))
                 break
             chained.add(owner)
             length += 1
@@ -376,22 +376,36 @@ def check_chains(design, masters):
             net = pin_net.get((owner, "QN"))
         lengths.append(length)
         if chain == FABRIC_CHAIN and fabric != length:
-            faults.append("chain %d holds %d flops that are not on hclk" % (chain, length - fabric))
+            faults.append(("scan_chains", "chain %d holds %d flops that are not on hclk" % (chain, length - fabric)))
         if chain != FABRIC_CHAIN and fabric:
-            faults.append("chain %d holds %d flops on hclk" % (chain, fabric))
+            faults.append(("scan_chains", "chain %d holds %d flops on hclk" % (chain, fabric)))
     if hclk_net is None:
-        faults.append("no hclk pin or net")
+        faults.append(("scan_chains", "no hclk pin or net"))
     if set(flops) - chained:
-        faults.append("%d scan flops are on no chain" % len(set(flops) - chained))
+        faults.append(("scan_chains", "%d scan flops are on no chain" % len(set(flops) - chained)))
     plain = [name for name, component in components.items() if re.match(r"DFF", component["master"])]
     for name in plain:
         if not re.search(r"\.(first_stage|second_stage|q)(\\\[\d+\\\])?\$", name):
-            faults.append("flop %s is neither scanned nor a synchronizer stage" % name)
+            faults.append(("scan_chains", "flop %s is neither scanned nor a synchronizer stage" % name))
     if lengths and min(lengths) < (1 - CHAIN_SPREAD) * max(lengths):
-        faults.append("chain lengths %d to %d differ by more than %.0f%%"
-                      % (min(lengths), max(lengths), 100 * CHAIN_SPREAD))
+        faults.append(("scan_chains", "chain lengths %d to %d differ by more than %.0f%%"
+                       % (min(lengths), max(lengths), 100 * CHAIN_SPREAD)))
     print("scan chains: %s" % " ".join(str(length) for length in lengths))
     return faults
+
+
+def read_pending(path):
+    """Keys of the project's own pending rows that name this check."""
+    keys = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0].startswith("floorplan_") and ":" not in words[0]:
+                    keys.add(words[0])
+    except FileNotFoundError:
+        pass
+    return keys
 
 
 def main():
@@ -400,21 +414,37 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     try:
         settings = read_config(arguments.config)
         masters = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
         faults, figures = check(design, masters, settings)
+        pending = read_pending(arguments.pending)
     except (Fault, OSError, KeyError, ValueError) as error:
         print("floorplan check could not run: %s" % error)
         return 2
     print("core %.3f x %.3f um, aspect %.3f, utilization %.2f%%"
           % (figures["width"], figures["height"], figures["aspect"], figures["utilization"]))
-    for fault in faults:
-        print("FAULT %s" % fault)
-    print("floorplan check: %s" % ("%d faults" % len(faults) if faults else "clean"))
-    return 1 if faults else 0
+
+    # A miss whose key stands in the pending list is printed but does not fail the check, and a
+    # pending row that covers no miss does.
+    failed = 0
+    for key, fault in faults:
+        listed = "floorplan_" + key in pending
+        print("%s floorplan_%s: %s" % ("PENDING" if listed else "FAULT", key, fault))
+        failed += not listed
+    for key in sorted(pending - {"floorplan_" + key for key, _ in faults}):
+        print("FAULT pending row %s covers no miss" % key)
+        failed += 1
+    if failed:
+        print("floorplan check: %d faults" % failed)
+    elif faults:
+        print("floorplan check: %d pending misses and no other fault" % len(faults))
+    else:
+        print("floorplan check: clean")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
