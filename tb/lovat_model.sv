@@ -24,7 +24,6 @@ package lovat_model_pkg;
     logic [31:0] old_offset;
     logic [23:0] stamp_low;
     logic [23:0] stamp_high;
-    int          serial;
     longint      available;
     longint      alloc_low;
     longint      alloc_high;
@@ -143,8 +142,6 @@ package lovat_model_pkg;
     // core view
     bit          core_up;
     bit          core_enabled;
-    longint      ready_time;
-    longint      reset_time;
     bit          enable_rise_due;
     logic [31:0] start_due;
     bit          disable_close_due;
@@ -159,7 +156,6 @@ package lovat_model_pkg;
     record_item  building;
     int          building_beats;
     bit          discarding;
-    int          host_serial;
     record_item  records[$];
     record_item  by_offset[logic [31:0]];
     record_item  inflight[$];
@@ -169,7 +165,6 @@ package lovat_model_pkg;
     record_item  output_record[2];
     beat_t       output_beats[2][$];
     logic [31:0] output_offset[2];
-    longint      first_beat_time[2];
     longint      first_valid_time[2];
 
     // index and overflow list
@@ -259,7 +254,6 @@ package lovat_model_pkg;
       total_return_errors = 0;
       total_completion_errors = 0;
       now = 0;
-      host_serial = 0;
       reg_enable = 0;
       reg_start = 0;
       reg_irq_status = 0;
@@ -338,7 +332,6 @@ package lovat_model_pkg;
       flush_read_checks(1);
       finish_candidates_at_reset();
       clear_core();
-      reset_time = now;
       reg_enable = 0;
       appended.core_reset();
       moved_count.core_reset();
@@ -355,11 +348,8 @@ package lovat_model_pkg;
       summary_start = -1;
     endfunction
 
-    function void core_ready(longint time_seen);
-      if (!core_up) begin
-        core_up = 1;
-        ready_time = time_seen;
-      end
+    function void core_ready();
+      core_up = 1;
     endfunction
 
     function void fabric_reset_assert();
@@ -449,7 +439,6 @@ package lovat_model_pkg;
         building.page = page;
         building.moved = 0;
         building.available = now + 1;
-        building.serial = host_serial++;
         building_beats = 0;
         host_pending.push_back(building);
       end
@@ -713,7 +702,6 @@ package lovat_model_pkg;
       record_item item;
       last_record_time = now;
       if (output_beats[output_index].size() == 0) begin
-        first_beat_time[output_index] = now;
         output_offset[output_index] = tuser;
         if (output_position[output_index] < records.size()) begin
           item = records[output_position[output_index]];
@@ -774,7 +762,6 @@ package lovat_model_pkg;
       int found;
       bit close_required;
       bit close_allowed;
-      logic [31:0] plain;
       logic [31:0] after_close;
 
       // which record is it
@@ -866,7 +853,6 @@ package lovat_model_pkg;
         if (ovf_relieved == NEVER || ovf_relieved > item.alloc_low + 2) close_required = 1;
         else close_allowed = 1;
       end
-      plain = next_offset;
       after_close = {next_offset[31:8] + 24'd1, 8'h00};
       if (close_required) begin
         close_head();
@@ -955,11 +941,8 @@ package lovat_model_pkg;
     function bit index_insert(logic [35:0] page, logic [31:0] offset, longint time_low, longint time_high,
                               bit retry);
       int set;
-      int way;
       int overflow_index;
-      logic [26:0] tag;
       set = page[8:0];
-      tag = page[35:9];
 
       // a page in the overflow list stays there
       if (!retry) begin
@@ -971,7 +954,7 @@ package lovat_model_pkg;
         end
       end
 
-      if (!retry) check_delivery_ambiguity(set, time_low, time_high);
+      if (!retry) check_delivery_ambiguity(set, time_low);
 
       for (int candidate = 0; candidate < 4; candidate++) begin
         if (index_valid[set][candidate] && index_page[set][candidate] === page) begin
@@ -1032,7 +1015,7 @@ package lovat_model_pkg;
     endfunction
 
     // an insert near a delivery can see the delivered segment either way
-    function void check_delivery_ambiguity(int set, longint time_low, longint time_high);
+    function void check_delivery_ambiguity(int set, longint time_low);
       bit full;
       if (!delivered_any) return;
       if (delivered_time + (overflow.size() > 0 ? RETRY_SLACK : DELIVERY_SLACK) < time_low) return;
@@ -1276,7 +1259,7 @@ package lovat_model_pkg;
       if (!ok) begin
         fail($sformatf("read check of page %09h (cycles %0d to %0d) answered status %02b offset %08h, expected %s",
                        item.page, item.accepted, item.valid_seen, item.status, item.offset,
-                       describe_answers(history, item.accepted, item.valid_seen)));
+                       describe_answers(history)));
       end
     endfunction
 
@@ -1310,7 +1293,7 @@ package lovat_model_pkg;
       return 0;
     endfunction
 
-    function string describe_answers(record_item history[$], longint low, longint high);
+    function string describe_answers(record_item history[$]);
       string text;
       text = "";
       if (history.size() == 0) return "not indexed";

@@ -1,4 +1,4 @@
-  // port monitor: feeds the model with every transfer, on the clock edge that takes it
+  // port monitor
 
   longint cycle = 0;
   bit     core_in_reset = 0;
@@ -93,7 +93,7 @@
                                    cycle - release_cycle));
           end
           sweeping = 0;
-          model.core_ready(cycle);
+          model.core_ready();
         end else begin
           check_closed("in the sweep");
           if (rc_req_valid && cycle > release_cycle + 256 + 40 && !open_failure_shown) begin

@@ -1,4 +1,4 @@
-  // the longer steps run in one process, so that a test's call stays small
+  // longer steps, run in one process so that each call site stays small
 
   typedef enum int {
     STEP_COUNTERS, STEP_SNAPSHOT, STEP_IRQ, STEP_CORE_RESET, STEP_FABRIC_RESET, STEP_CORE_READY,

@@ -1,4 +1,4 @@
-  // common steps of the tests
+  // common steps
 
   longint watchdog_cycles = 200000;
   real    idle_start_ns = 0;
@@ -131,8 +131,6 @@
   // a counter of the fabric domain: it reaches the model's count, or rests within its range
   task automatic counter_settles(logic [11:0] address, counter_item counter, int polls = 40);
     logic [31:0] value;
-    logic [31:0] previous;
-    previous = 32'hFFFF_FFFF;
     for (int poll = 0; poll < polls; poll++) begin
       reg_read(address, value);
       if (value == counter.high) begin
@@ -140,7 +138,6 @@
         return;
       end
       if (value > counter.high) break;
-      previous = value;
     end
     if (value >= counter.low && value <= counter.high) begin
       counter.confirm(value);
@@ -180,7 +177,6 @@
   endtask
 
   task automatic do_check_snapshot();
-    logic [31:0] value;
     logic [31:0] occupancy;
     take_snapshot();
     snapshot_counter(REG_SNAP_READ_CHECKS, model.fast_read_checks);

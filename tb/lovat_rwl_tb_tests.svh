@@ -1,4 +1,4 @@
-  // test selection and the runs
+  // test selection
 
   initial begin
     logic [63:0] seed_value;
@@ -139,7 +139,6 @@
   // uncontended read checks, answered within 7 cycles
   task automatic test_read_check_latency();
     logic [35:0] pages[$];
-    logic [31:0] value;
     watchdog_cycles = 30000;
     u_transport.round_trip_low = 60;
     u_transport.round_trip_high = 60;
@@ -210,7 +209,6 @@
     if (model.rc_worst > 7) bench_fail($sformatf("read-check latency %0d cycles, more than 7", model.rc_worst));
     enable_engine();
     check_snapshot();
-    reg_read(REG_STATUS, value);
   endtask
 
   // read checks on every cycle during a workload, and a full tracker with checks of its head
@@ -288,8 +286,6 @@
     check_snapshot();
   endtask
 
-
-
   task automatic send_moves(logic [31:0] first, logic [31:0] second = 32'hFFFF_FFFF);
     logic [31:0] moves[$];
     moves.push_back(first);
@@ -297,6 +293,7 @@
     u_move.send_list(moves);
   endtask
 
+  // live, overtaken and corrupted returns, stale returns, and horizon drops with their reports
   task automatic test_compaction();
     logic [35:0] pages[$];
     logic [31:0] offsets[$];
@@ -438,9 +435,8 @@
     end
   endtask
 
-
+  // each reset alone in mid-traffic, both together, and after odd and even configuration writes
   task automatic test_resets();
-    logic [31:0] value;
     int count_before;
     int waited;
     watchdog_cycles = 60000;
@@ -533,7 +529,6 @@
   // resets in each cycle of a configuration transfer and of a snapshot transfer
   task automatic test_reset_phases();
     real step;
-    logic [31:0] value;
     watchdog_cycles = 40000;
     u_transport.round_trip_low = 30;
     u_transport.round_trip_high = 30;
@@ -870,9 +865,6 @@
 
   // a set that overflows, the early close, retries after the delivery, and a segment of 256 records
   task automatic test_overflow();
-    logic [35:0] pages[$];
-    logic [31:0] value;
-    int count_before;
     watchdog_cycles = 90000;
     u_transport.round_trip_low = 100;
     u_transport.round_trip_high = 100;
@@ -886,7 +878,6 @@
     u_host.send_page(page_in_set(20, 7));
     u_host.send_page(page_in_set(20, 12));
     u_host.send_page(page_in_set(21, 99));
-    count_before = model.records.size();
     wait_records(14, 6000);
     cycles(600);
     if (model.records.size() != 14) bench_fail("a record was sent while the overflow list was full");
