@@ -14,7 +14,7 @@ module lovat_host_driver
   input  logic         host_tready
 );
 
-  // one page to send: its beats, and the beat that carries TLAST
+  // one page to send, with its beat count and the beat that carries TLAST
   typedef struct {
     logic [35:0] page;
     int          beats;
@@ -44,7 +44,7 @@ module lovat_host_driver
     random = new(seed ^ SEED_SALT);
   endfunction
 
-  // beats: how many are sent; last_beat: which carries TLAST (beats - 1 for a normal page)
+  // a normal page has 128 beats and TLAST on the last, other counts make malformed pages
   function automatic void send_page(logic [35:0] page, int beats = 128, int last_beat = -1);
     page_request_t request;
     request.page = page;

@@ -667,7 +667,7 @@ package lovat_model_pkg;
         horizon_drops[found].reported = 1;
         drops_horizon.count();
         if (horizon_drops[found].possible & OUTCOME_OVERTAKEN) begin
-          // decided now: it was not an overtaken drop
+          // now known not to be an overtaken drop
           drops_overtaken.high -= 1;
           drops_overtaken.in_flight -= 1;
         end
@@ -771,7 +771,7 @@ package lovat_model_pkg;
           if (host_pending[0].beats[0] === first) found = -1;
         end
       end
-      // the same page data can wait twice: take the first that may be appended
+      // the same page data can wait twice, so take the first that may be appended
       if (found == -2) begin
         foreach (candidates[index]) begin
           if (found == -2 && candidates[index].beats[0] === first && (liveness_for(candidates[index]) & OUTCOME_APPEND)) begin
@@ -873,9 +873,9 @@ package lovat_model_pkg;
 
       // tracker, index, summary
       inflight.push_back(item);
-      if (inflight.size() > lovat_pkg::TRACKER_ENTRIES) begin
-        fail($sformatf("%0d records in flight, more than the tracker's %0d entries", inflight.size(),
-                       lovat_pkg::TRACKER_ENTRIES));
+      if (inflight.size() > TRACKER_MAXIMUM) begin
+        fail($sformatf("%0d records in flight, more than the largest tracker of %0d entries", inflight.size(),
+                       TRACKER_MAXIMUM));
       end
       records.push_back(item);
       by_offset[item.offset] = item;
@@ -1080,12 +1080,6 @@ package lovat_model_pkg;
       span = inflight[$].offset - inflight[0].offset;
       distance = offset - inflight[0].offset;
       return distance <= span;
-    endfunction
-
-    // a completion to inject: true if the model reckons it stale or out of order as meant
-    function bit offset_in_window(logic [31:0] offset);
-      if (inflight.size() == 0) return 0;
-      return in_window(offset);
     endfunction
 
     // summary stream, one accepted beat
@@ -1305,7 +1299,7 @@ package lovat_model_pkg;
       return text;
     endfunction
 
-    // end of a run: everything outstanding must have been resolved
+    // end of a run, with everything outstanding resolved
     function void final_checks();
       flush_read_checks(1);
       foreach (candidates[index]) begin

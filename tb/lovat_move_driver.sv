@@ -33,7 +33,7 @@ module lovat_move_driver
   endfunction
 
   // present_limit, when not negative, stops the stream after that many beats in all
-  // a list of old offsets, TLAST on the last; bits 63:32 are reserved and sent as zero
+  // a list of old offsets with TLAST on the last, bits 63:32 sent as zero
   function automatic void send_list(logic [31:0] offsets[$]);
     foreach (offsets[index]) begin
       entries.push_back(offsets[index]);

@@ -191,7 +191,7 @@
     held_rsp_offset = rc_rsp_offset;
   endtask
 
-  // every output is registered: it may change only on an edge of its own clock
+  // registered outputs change only on an edge of their own clock
   always @(pri_tdata or pri_tuser or pri_tlast or pri_tvalid or mir_tdata or mir_tuser or mir_tlast or mir_tvalid or
            sum_tdata or sum_tlast or sum_tvalid or rc_rsp_valid or rc_rsp_status or rc_rsp_offset or crq_valid or
            crq_offset or host_tready or mv_tready or rc_req_ready or crt_tready) begin

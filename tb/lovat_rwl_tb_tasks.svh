@@ -118,7 +118,7 @@
     end
   endtask
 
-  // a register that follows the core after a crossing: poll until it holds the value
+  // a register that follows the core after a crossing, polled until it holds the value
   task automatic do_reg_settles(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, int polls = 60);
     logic [31:0] value;
     for (int poll = 0; poll < polls; poll++) begin
@@ -128,7 +128,7 @@
     bench_fail($sformatf("register %03h stays at %08h, expected %08h (mask %08h)", address, value, expected, mask));
   endtask
 
-  // a counter of the fabric domain: it reaches the model's count, or rests within its range
+  // a counter of the fabric domain reaches the model's count, or rests within its range
   task automatic counter_settles(logic [11:0] address, counter_item counter, int polls = 40);
     logic [31:0] value;
     for (int poll = 0; poll < polls; poll++) begin
@@ -272,7 +272,7 @@
     cycles(8);
   endtask
 
-  // power-up: both resets, then the sweep
+  // power-up with both resets, then the sweep
   task automatic do_power_up();
     rst_n = 0;
     hresetn = 0;

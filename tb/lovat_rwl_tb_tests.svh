@@ -70,7 +70,7 @@
     return real'(last - first) / real'(count - 1);
   endfunction
 
-  // sustained workload: idle, then host pages at full rate with move lists
+  // sustained workload, idle and then host pages at full rate with move lists
   task automatic test_workload();
     logic [31:0] moves[$];
     int host_pages;
@@ -96,7 +96,7 @@
       else u_host.send_page(page_in_set(index, 5000 + index));
     end
 
-    // move lists while the host stream runs: a live record and one that a rewrite overtook
+    // move lists while the host stream runs, each with a live record and one that a rewrite overtook
     fork
       begin
         for (int list = 0; list < 7; list++) begin
@@ -221,6 +221,7 @@
     longint host_done;
     logic [31:0] moves[$];
     logic [35:0] head_page;
+    int quiet;
     watchdog_cycles = 60000;
     u_transport.round_trip_low = 150;
     u_transport.round_trip_high = 150;
@@ -263,14 +264,19 @@
       quiesce(2000);
     end
 
-    // full tracker: the head page is checked while its slot is freed and reused
+    // full tracker, with the head page checked while its slot is freed and reused
+    // The engine stops at the tracker's size, which lies between 50 and 64 entries.
     u_transport.hold_completions = 1;
     head_page = page_in_set(100, 8000);
     u_host.send_page(head_page);
-    for (int index = 1; index < lovat_pkg::TRACKER_ENTRIES + 3; index++) u_host.send_page(page_in_set(100 + index, 8000 + index));
-    while (model.inflight.size() < lovat_pkg::TRACKER_ENTRIES) @(posedge clk);
-    cycles(300);
-    if (model.inflight.size() != lovat_pkg::TRACKER_ENTRIES) begin
+    for (int index = 1; index < TRACKER_MAXIMUM + 3; index++) u_host.send_page(page_in_set(100 + index, 8000 + index));
+    quiet = 0;
+    while (quiet < 400) begin
+      @(negedge clk);
+      quiet = (pri_tvalid || mir_tvalid) ? 0 : quiet + 1;
+    end
+    $display("read_check_load: the tracker holds %0d records", model.inflight.size());
+    if (model.inflight.size() < TRACKER_MINIMUM || model.inflight.size() > TRACKER_MAXIMUM) begin
       bench_fail($sformatf("%0d records in flight with the tracker full", model.inflight.size()));
     end
     u_read_check.pool.delete();
@@ -360,7 +366,7 @@
     disable_engine();
     wait_summaries();
 
-    // a newer write evicted before its move is processed: dropped by the horizon and reported
+    // a newer write evicted before its move is processed, so the move is dropped by the horizon and reported
     fill_set_and_deliver(300, 10, horizon_page, horizon_offset);
     enable_engine();
     u_transport.request_ready_percent = 0;
@@ -422,7 +428,7 @@
     check_snapshot();
   endtask
 
-  // an access in the first hclk cycle after the fabric reset: it takes effect, or ends with ERROR
+  // an access in the first hclk cycle after the fabric reset takes effect or ends with ERROR
   task automatic first_cycle_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] unused;
     bit error;
@@ -468,7 +474,7 @@
     check_counters();
     check_snapshot();
 
-    // fabric reset in mid-traffic: the engine stops at a record boundary and drops nothing
+    // fabric reset in mid-traffic, after which the engine stops at a record boundary and drops nothing
     queue_pages(8, 80, 800);
     wait_records(model.records.size() + 3);
     fabric_reset();
@@ -602,7 +608,7 @@
     end
     cycles(30);
 
-    // completions held: out of order, repeated, and outside the window
+    // completions held, then out of order, repeated and outside the window
     u_transport.hold_completions = 1;
     count_before = model.records.size();
     queue_pages(6, 20, 200);
@@ -615,7 +621,7 @@
     u_transport.inject_mirror.push_back(first - 32'd40);
     u_transport.inject_primary.push_back(model.inflight[$].offset + 32'd500);
 
-    // the edges of the window: the newest is inside, its successor and the oldest's predecessor outside
+    // edges of the window, with the newest inside and its successor and the oldest's predecessor outside
     u_transport.inject_primary.push_back(model.inflight[$].offset);
     u_transport.inject_mirror.push_back(model.inflight[$].offset);
     u_transport.inject_primary.push_back(model.inflight[$].offset + 32'd1);

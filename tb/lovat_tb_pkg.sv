@@ -8,6 +8,10 @@ package lovat_tb_pkg;
   localparam int RECORD_BEATS = 129;
   localparam int ROUND_TRIP_MAX = 48 * 129 - 1;
 
+  // the tracker's size lies in this range; the bench reads no constant of the design
+  localparam int TRACKER_MINIMUM = 50;
+  localparam int TRACKER_MAXIMUM = 64;
+
   // read-check status codes
   localparam logic [1:0] STATUS_NOT_INDEXED = 2'b00;
   localparam logic [1:0] STATUS_PENDING = 2'b01;
