@@ -91,7 +91,8 @@ module lovat_host_driver
       end else if (sending && random.chance(valid_percent)) begin
         host_tvalid <= 1;
         host_tdata <= make_beat(position);
-        host_tuser <= current.page;
+        // the page number counts on the first beat alone
+        host_tuser <= (position == 0) ? current.page : 36'(random.beat());
         host_tlast <= (position == current.last_beat);
       end else begin
         host_tvalid <= 0;

@@ -202,6 +202,17 @@
     end
   endtask
 
+  realtime fabric_reset_since = 0;
+
+  always @(negedge hresetn) fabric_reset_since = $realtime;
+
+  // irq is low while the register file is in reset
+  always @(posedge hclk) begin
+    if (edge_check && hresetn === 1'b0 && $realtime - fabric_reset_since > 3.0 * hclk_period && irq !== 1'b0) begin
+      bench_fail("irq is not low during the fabric reset");
+    end
+  end
+
   // irq rises only for an enabled source that the model has seen, and follows one within 25 ns
   always @(posedge hclk) begin
     if (edge_check && hresetn === 1'b1 && model != null && $realtime - model.irq_changed_ns > 40.0) begin

@@ -871,6 +871,7 @@
 
   // a set that overflows, the early close, retries after the delivery, and a segment of 256 records
   task automatic test_overflow();
+    int count_before;
     watchdog_cycles = 90000;
     u_transport.round_trip_low = 100;
     u_transport.round_trip_high = 100;
@@ -909,6 +910,30 @@
     cycles(40);
     check_snapshot();
     send_moves(offset_of_page(page_in_set(20, 12)));
+    quiesce(3000);
+    disable_engine();
+    wait_summaries();
+
+    // both summary buffers held, so that a third segment waits for a delivery; a set filled in
+    // the older held segment sends the next segment's page of that set to the overflow list
+    u_summary.ready_percent = 0;
+    enable_engine();
+    for (int tag = 1; tag <= 4; tag++) u_host.send_page(page_in_set(230, tag));
+    quiesce_records(3000);
+    disable_engine();
+    enable_engine();
+    u_host.send_page(page_in_set(230, 5));
+    u_host.send_page(page_in_set(230, 6));
+    quiesce_records(3000);
+    for (int tag = 1; tag <= 6; tag++) u_read_check.check_page(page_in_set(230, tag));
+    cycles(40);
+    disable_engine();
+    enable_engine();
+    count_before = model.records.size();
+    u_host.send_page(page_in_set(224, 2240));
+    cycles(600);
+    if (model.records.size() != count_before) bench_fail("a third segment opened while both summary buffers were held");
+    u_summary.ready_percent = 100;
     quiesce(3000);
     disable_engine();
     wait_summaries();
