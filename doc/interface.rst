@@ -743,7 +743,7 @@ first event.
 The counters at 0x040 to 0x054 are 32 bits, wrap and live on ``clk``. A core reset clears them.
 The registers at 0x040 to 0x060 show the values of the last snapshot, all taken on one clk edge. A
 write to SNAPSHOT sets the busy bit, requests the copy and clears the busy bit when the copy has
-arrived, at most 5 clk and 5 hclk cycles (25 ns) after the write's data phase. The copy is taken 3
+arrived, at most 5 clk and 4 hclk cycles (21 ns) after the write's data phase. The copy is taken 3
 or 4 clk cycles after the data phase and includes every event counted up to then. A write to
 SNAPSHOT while busy completes OKAY and is ignored.
 

@@ -469,16 +469,24 @@ occupancy into the fabric domain on one request and acknowledge.
    ================================= =========== ===============================================
    enable and start offset           hclk to clk toggle request with a data hold register,
                                                  acknowledged back
-   snapshot                          both        request toggle to clk, acknowledge toggle with
-                                                 a held copy back to hclk
+   snapshot                          both        request toggle to clk, acknowledge toggle back,
+                                                 held copy captured on hclk
    slow events                       clk to hclk one toggle per credit, acknowledged back
    interrupt sources                 clk to hclk sticky flags, crossed as events
    core reset and readiness          clk to hclk level through ``lovat_sync``
    fabric reset                      hclk to clk level through ``lovat_sync``
    ================================= =========== ===============================================
 
-Every crossing bit passes a two-flop ``lovat_sync``. A crossing is bounded by a maximum delay of
-1.0 ns without clock latency, and its hold check is false.
+Every crossing bit passes a two-flop ``lovat_sync``, except the snapshot copy. The core half loads
+the copy when a request arrives and holds it until the next request, which the fabric half sends only
+after it has taken the copy or after a reset. The fabric half takes the copy into its snapshot
+registers on the hclk edge after the synchronizer passes the acknowledge, with no synchronizer of
+its own. The copy is loaded one clk cycle before the acknowledge toggles, so it is steady at the two
+hclk edges that pass the toggle and at the capture edge. It changes again no earlier than the third
+clk edge after the next request, which leaves on an hclk edge after the capture. A metastable
+synchronizer only widens both margins. A crossing is bounded by a maximum delay of 1.0 ns without
+clock latency, which also keeps the copy within the cycle before its toggle, and its hold check is
+false.
 
 
 Ordering rules

@@ -154,7 +154,9 @@ module lovat_regs_core
     end
   end
 
-  // snapshot, held copy taken one cycle before the done toggle
+  // snapshot, copy held from one request to the next
+  // The fabric half captures the copy without a synchronizer, so it is loaded only when a request
+  // arrives, and the fabric sends the next request only after its capture or after a reset.
   logic snap_request_seen_q;
   logic snap_request_change;
   logic snap_arrival;

@@ -59,7 +59,6 @@ module lovat_regs_fabric
   // synchronizers
   logic [1:0]                                   status_sync;
   logic [SLOW_EVENTS+IRQ_SOURCES+1:0]           toggle_sync;
-  logic [SNAP_W-1:0]                            snap_copy_sync;
   logic                                         core_reset_seen;
   logic                                         core_busy_seen;
   logic                                         cfg_ack;
@@ -81,14 +80,6 @@ module lovat_regs_fabric
     .clk (hclk),
     .d   ({flag_toggle, event_toggle, snap_done, cfg_seen}),
     .q   (toggle_sync)
-  );
-
-  lovat_sync #(
-    .WIDTH (SNAP_W)
-  ) u_snap_sync (
-    .clk (hclk),
-    .d   (snap_copy),
-    .q   (snap_copy_sync)
   );
 
   assign core_reset_seen = status_sync[0];
@@ -193,11 +184,13 @@ module lovat_regs_fabric
   logic [OCCUPANCY_W-1:0] occupancy_q;
   logic [OCCUPANCY_W-1:0] occupancy_next;
   logic                   snap_busy_q;
+  logic                   snap_busy_view;
   logic                   snap_busy_next;
-  logic                   snap_capture_q;
+  logic                   snap_capture;
   logic                   snapshot_start;
 
   assign snapshot_start = write_snapshot && !snap_busy_q && !handshake_reset;
+  assign snap_capture = snap_arrival && snap_busy_q;
 
   always_comb begin
     ctrl_enable_next = ctrl_enable_q;
@@ -228,21 +221,26 @@ module lovat_regs_fabric
       counter_next[i] = counter_q[i] + 32'(event_arrival[i]);
     end
 
+    // held snapshot, captured without a synchronizer
+    // The copy must be steady at the capture edge. The core loads it one clk cycle before it toggles
+    // done, and the 1.0 ns crossing bound brings it here within that cycle, so it is steady at the two
+    // hclk edges that pass the toggle through the synchronizer and at this one. It changes again only
+    // on the third clk edge after the next request toggle, which leaves on the following hclk edge at
+    // the earliest.
     for (int k = 0; k < SNAP_WORDS; k++) begin
-      snap_next[k] = snap_capture_q ? snap_copy_sync[32*k +: 32] : snap_q[k];
+      snap_next[k] = snap_capture ? snap_copy[32*k +: 32] : snap_q[k];
     end
-    occupancy_next = snap_capture_q ? snap_copy_sync[SNAP_W-1 -: OCCUPANCY_W] : occupancy_q;
+    occupancy_next = snap_capture ? snap_copy[SNAP_W-1 -: OCCUPANCY_W] : occupancy_q;
 
-    snap_busy_next = snap_busy_q;
+    // busy reads clear in the cycle in which the snapshot registers show the new copy
+    snap_busy_view = snap_busy_q;
     if (snapshot_start) begin
-      snap_busy_next = 1'b1;
-    end
-    if (snap_capture_q) begin
-      snap_busy_next = 1'b0;
+      snap_busy_view = 1'b1;
     end
     if (core_reset_seen) begin
-      snap_busy_next = 1'b0;
+      snap_busy_view = 1'b0;
     end
+    snap_busy_next = snap_busy_view && !snap_capture;
   end
 
   always_ff @(posedge hclk) begin
@@ -275,20 +273,12 @@ module lovat_regs_fabric
     end
   end
 
-  // snapshot request, copy taken one cycle after the done toggle so that the held copy has settled
+  // snapshot request
   always_ff @(posedge hclk) begin
     if (joint_reset) begin
       snap_request <= 1'b0;
     end else if (snapshot_start) begin
       snap_request <= !snap_request;
-    end
-  end
-
-  always_ff @(posedge hclk) begin
-    if (handshake_reset) begin
-      snap_capture_q <= 1'b0;
-    end else begin
-      snap_capture_q <= snap_arrival && snap_busy_q;
     end
   end
 
@@ -329,7 +319,7 @@ module lovat_regs_fabric
   logic [31:0] read_value;
   logic [31:0] status_value;
 
-  assign status_value = {29'd0, snap_busy_next, cfg_in_sync, core_busy_seen};
+  assign status_value = {29'd0, snap_busy_view, cfg_in_sync, core_busy_seen};
 
   always_comb begin
     read_value = '0;
@@ -341,7 +331,7 @@ module lovat_regs_fabric
         ADDR_STATUS: read_value = status_value;
         ADDR_IRQ_STATUS: read_value = {29'd0, irq_status_next};
         ADDR_IRQ_ENABLE: read_value = {29'd0, irq_enable_next};
-        ADDR_SNAPSHOT: read_value = {31'd0, snap_busy_next};
+        ADDR_SNAPSHOT: read_value = {31'd0, snap_busy_view};
         default: read_value = '0;
       endcase
       for (int i = 0; i < SLOW_EVENTS; i++) begin
@@ -351,11 +341,11 @@ module lovat_regs_fabric
       end
       for (int k = 0; k < SNAP_WORDS; k++) begin
         if (word_address == ADDR_SNAP + 5'(k)) begin
-          read_value = snap_next[k];
+          read_value = snap_q[k];
         end
       end
       if (word_address == ADDR_SNAP_LAST) begin
-        read_value = {15'd0, occupancy_next[12], 4'd0, occupancy_next[11:0]};
+        read_value = {15'd0, occupancy_q[12], 4'd0, occupancy_q[11:0]};
       end
     end
   end
