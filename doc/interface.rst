@@ -745,7 +745,9 @@ The registers at 0x040 to 0x060 show the values of the last snapshot, all taken 
 write to SNAPSHOT sets the busy bit, requests the copy and clears the busy bit when the copy has
 arrived, at most 5 clk and 4 hclk cycles (21 ns) after the write's data phase. The copy is taken 3
 or 4 clk cycles after the data phase and includes every event counted up to then. A write to
-SNAPSHOT while busy completes OKAY and is ignored.
+SNAPSHOT while busy completes OKAY and is ignored. Busy reads 0 from the cycle in which the snapshot
+registers show the new copy, and a write whose data phase falls in that cycle starts the next
+snapshot.
 
 A read of 0x040 to 0x060 or a write to SNAPSHOT while the register file sees the core in reset or
 sweep (STATUS bit 0) ends with a two-cycle ERROR response. The first cycle has ``hreadyout`` low
