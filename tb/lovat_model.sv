@@ -217,6 +217,8 @@ package lovat_model_pkg;
     counter_item fast_stale_returns;
     counter_item fast_crc_errors;
     counter_item fast_header_errors;
+    counter_item slow_counters[SLOW_COUNTERS];
+    logic [31:0] counter_shadow;
 
     // totals of the run, never reset
     int          total_host;
@@ -244,6 +246,8 @@ package lovat_model_pkg;
       fast_stale_returns = new("SNAP_STALE_RETURNS");
       fast_crc_errors = new("SNAP_CRC_ERRORS");
       fast_header_errors = new("SNAP_HEADER_ERRORS");
+      slow_counters = '{appended, moved_count, drops_overtaken, drops_horizon, acknowledged, delivered};
+      counter_shadow = 0;
       errors = 0;
       notes = 0;
       total_host = 0;
@@ -364,6 +368,7 @@ package lovat_model_pkg;
       drops_horizon.fabric_reset();
       acknowledged.fabric_reset();
       delivered.fabric_reset();
+      counter_shadow = 0;
     endfunction
 
     // the core sees the default configuration once the fabric reset ends
@@ -408,6 +413,21 @@ package lovat_model_pkg;
     function void raise_irq(int source);
       reg_irq_status[source] = 1'b1;
       irq_changed_ns = $realtime;
+    endfunction
+
+    // the count with the low word read, in the counter's range if one there has it
+    function longint counter_value(counter_item counter, logic [31:0] low_word);
+      longint count;
+      count = {counter.low[63:32], low_word};
+      if (count < counter.low && count + 64'h1_0000_0000 <= counter.high) count += 64'h1_0000_0000;
+      return count;
+    endfunction
+
+    // a low-word read latches that counter's high word into the shared shadow
+    function void counter_low_read(int index, logic [31:0] low_word);
+      longint count;
+      count = counter_value(slow_counters[index], low_word);
+      counter_shadow = count[63:32];
     endfunction
 
     // predicted next offset, for the snapshot

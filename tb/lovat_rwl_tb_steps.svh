@@ -3,7 +3,8 @@
   typedef enum int {
     STEP_COUNTERS, STEP_SNAPSHOT, STEP_IRQ, STEP_CORE_RESET, STEP_FABRIC_RESET, STEP_CORE_READY,
     STEP_CONFIG_SYNC, STEP_ENABLE, STEP_DISABLE, STEP_POWER_UP, STEP_QUIESCE, STEP_QUIESCE_RECORDS,
-    STEP_SUMMARIES, STEP_RECORDS, STEP_REG_EXPECT, STEP_REG_SETTLES, STEP_FILL_SET, STEP_EVICT, STEP_PAGE_WAITS
+    STEP_SUMMARIES, STEP_RECORDS, STEP_REG_EXPECT, STEP_REG_SETTLES, STEP_FILL_SET, STEP_EVICT, STEP_PAGE_WAITS,
+    STEP_COUNTER_SHADOW, STEP_RESET_TAIL
   } step_kind_t;
 
   step_kind_t  step_kind;
@@ -26,7 +27,7 @@
         STEP_SNAPSHOT: do_check_snapshot();
         STEP_IRQ: do_check_irq_state();
         STEP_CORE_RESET: do_core_reset(step_length, step_second != 0);
-        STEP_FABRIC_RESET: do_fabric_reset(step_length, step_second != 0);
+        STEP_FABRIC_RESET: do_fabric_reset(step_length, step_second != 0, step_first != 0);
         STEP_CORE_READY: do_wait_core_ready();
         STEP_CONFIG_SYNC: do_wait_config_sync();
         STEP_ENABLE: do_enable_engine(step_first);
@@ -41,6 +42,8 @@
         STEP_FILL_SET: do_fill_set_and_deliver(step_first, step_second, step_page, step_word);
         STEP_EVICT: do_evict_newer_write(step_first, step_second);
         STEP_PAGE_WAITS: do_page_waits_for_enable(step_page);
+        STEP_COUNTER_SHADOW: do_check_counter_shadow();
+        STEP_RESET_TAIL: do_check_reset_tail();
         default: bench_fail("unknown step");
       endcase
       step_completed = step_requested;
@@ -71,9 +74,10 @@
     run_step(STEP_CORE_RESET);
   endtask
 
-  task automatic fabric_reset(real length_ns = 0.0, bit aligned = 1);
+  task automatic fabric_reset(real length_ns = 0.0, bit aligned = 1, bit first_cycle = 0);
     step_length = length_ns;
     step_second = aligned;
+    step_first = first_cycle;
     run_step(STEP_FABRIC_RESET);
   endtask
 
@@ -151,4 +155,12 @@
   task automatic page_waits_for_enable(logic [35:0] page);
     step_page = page;
     run_step(STEP_PAGE_WAITS);
+  endtask
+
+  task automatic check_counter_shadow();
+    run_step(STEP_COUNTER_SHADOW);
+  endtask
+
+  task automatic check_reset_tail();
+    run_step(STEP_RESET_TAIL);
   endtask

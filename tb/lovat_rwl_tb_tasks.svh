@@ -108,7 +108,14 @@
       bench_fail($sformatf("read of %03h ended with %s", address, error ? "ERROR" : "OKAY"));
     end
     if (!error && !expect_error && waits != 0) bench_fail($sformatf("read of %03h took %0d wait states", address, waits));
+    if (!error) model_read(address, value);
   endtask
+
+  function automatic void model_read(logic [11:0] address, logic [31:0] value);
+    for (int index = 0; index < SLOW_COUNTERS; index++) begin
+      if (address == counter_low_address(index)) model.counter_low_read(index, value);
+    end
+  endfunction
 
   task automatic do_reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
     logic [31:0] value;
@@ -128,32 +135,53 @@
     bench_fail($sformatf("register %03h stays at %08h, expected %08h (mask %08h)", address, value, expected, mask));
   endtask
 
-  // a counter of the fabric domain reaches the model's count, or rests within its range
-  task automatic counter_settles(logic [11:0] address, counter_item counter, int polls = 40);
+  // a 64-bit counter of the fabric domain reaches the model's count, or rests within its range;
+  // its low word is polled and its high word read last
+  task automatic counter_settles(int index, int polls = 40);
+    counter_item counter;
     logic [31:0] value;
+    longint count;
+    counter = model.slow_counters[index];
     for (int poll = 0; poll < polls; poll++) begin
-      reg_read(address, value);
-      if (value == counter.high) begin
-        counter.confirm(value);
-        return;
-      end
-      if (value > counter.high) break;
+      reg_read(counter_low_address(index), value);
+      count = model.counter_value(counter, value);
+      if (count >= counter.high) break;
     end
-    if (value >= counter.low && value <= counter.high) begin
-      counter.confirm(value);
-      return;
+    if (count < counter.low || count > counter.high) begin
+      bench_fail($sformatf("%s reads %0d, expected %0d to %0d", counter.name, count, counter.low, counter.high));
     end
-    bench_fail($sformatf("%s reads %0d, expected %0d to %0d", counter.name, value, counter.low, counter.high));
-    counter.confirm(value);
+    do_check_high(counter_high_address(index));
+    counter.confirm(count);
+  endtask
+
+  // any high word returns the shadow that the last low-word read latched
+  task automatic do_check_high(logic [11:0] address);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== model.counter_shadow) begin
+      bench_fail($sformatf("high word %03h reads %08h, expected the latched %08h", address, value,
+                           model.counter_shadow));
+    end
   endtask
 
   task automatic do_check_counters();
-    counter_settles(REG_RECORDS_APPENDED, model.appended);
-    counter_settles(REG_RECORDS_MOVED, model.moved_count);
-    counter_settles(REG_DROPS_OVERTAKEN, model.drops_overtaken);
-    counter_settles(REG_DROPS_HORIZON, model.drops_horizon);
-    counter_settles(REG_RECORDS_ACKNOWLEDGED, model.acknowledged);
-    counter_settles(REG_SEGMENTS_DELIVERED, model.delivered);
+    for (int index = 0; index < SLOW_COUNTERS; index++) counter_settles(index);
+  endtask
+
+  // counters at rest: a high word read after another counter's low word returns that counter's high
+  // Every high word is still zero in a run of this length, so these reads check the decode and that
+  // no low word leaks into the shadow. A carry across bit 32 is not reached.
+  task automatic do_check_counter_shadow();
+    logic [31:0] value;
+    int other;
+    for (int index = 0; index < SLOW_COUNTERS; index++) begin
+      other = (index + 1) % SLOW_COUNTERS;
+      do_reg_expect(counter_low_address(index), model.slow_counters[index].low[31:0]);
+      do_check_high(counter_high_address(other));
+      do_check_high(counter_high_address(index));
+      reg_read(counter_low_address(other), value);
+      do_check_high(counter_high_address(index));
+    end
   endtask
 
   // snapshot of the core state, compared with the model at rest
@@ -213,6 +241,14 @@
     end
   end
 
+  // the bus response rests at OKAY with hreadyout high once the reset has reached the register file
+  always @(posedge hclk) begin
+    if (edge_check && hresetn === 1'b0 && $realtime - fabric_reset_since > 3.0 * hclk_period &&
+        (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      bench_fail($sformatf("hreadyout %b and hresp %b during the fabric reset", hreadyout, hresp));
+    end
+  end
+
   // irq rises only for an enabled source that the model has seen, and follows one within 25 ns
   always @(posedge hclk) begin
     if (edge_check && hresetn === 1'b1 && model != null && $realtime - model.irq_changed_ns > 40.0) begin
@@ -247,7 +283,9 @@
     core_reset_end();
   endtask
 
-  task automatic do_fabric_reset(real length_ns = 0.0, bit aligned = 1);
+  // unless the caller tests the first cycle, the next transfer is sampled on the third hclk edge
+  // after hresetn rises, the first after the reset tail
+  task automatic do_fabric_reset(real length_ns = 0.0, bit aligned = 1, bit first_cycle = 0);
     if (aligned) @(posedge hclk);
     #(0.29 * hclk_period);
     hresetn = 0;
@@ -255,6 +293,94 @@
     #(length_ns > 0.0 ? length_ns : reset_minimum_ns(0));
     hresetn = 1;
     model.fabric_reset_release();
+    if (!first_cycle) @(posedge hclk);
+  endtask
+
+  // a fabric reset that ends so that the next transfer's address phase falls on the given hclk edge
+  // after hresetn rises (1 is the first); the caller starts that transfer when this returns
+  task automatic do_fabric_reset_before(int edge_index);
+    @(posedge hclk);
+    #(0.29 * hclk_period);
+    hresetn = 0;
+    model.fabric_reset_assert();
+    #(reset_minimum_ns(0));
+    @(posedge hclk);
+    fork
+      begin
+        #(1.2 * hclk_period);
+        hresetn = 1;
+        model.fabric_reset_release();
+      end
+    join_none
+    #((edge_index - 0.5) * hclk_period);
+  endtask
+
+  // transfers in the tail of the fabric reset
+  // The synchronizer holds the reset inside the block for the first two hclk edges after hresetn
+  // rises. A transfer sampled on either ends with ERROR and a write in it has no effect; from the
+  // third edge on every transfer completes as usual.
+  task automatic tail_outcome(int edge_index, bit write, logic [11:0] address, bit error);
+    string kind;
+    string response;
+    kind = write ? "write" : "read";
+    response = error ? "ERROR" : "OKAY";
+    if (error !== (edge_index <= 2)) begin
+      bench_fail($sformatf("%s of %03h sampled on hclk edge %0d after hresetn rose ended with %s", kind, address,
+                           edge_index, response));
+    end
+  endtask
+
+  task automatic do_check_reset_tail();
+    logic [31:0] value;
+    logic [31:0] second;
+    logic [31:0] written;
+    bit error;
+    bit second_error;
+    int waits;
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      written = {take_segment(), 8'h00};
+      do_fabric_reset_before(edge_index);
+      bus_transfer(1, REG_START_OFFSET, written, 3'b010, value, error, waits);
+      tail_outcome(edge_index, 1, REG_START_OFFSET, error);
+      if (!error) model_write(REG_START_OFFSET, written);
+      do_reg_expect(REG_START_OFFSET, model.reg_start);
+
+      do_fabric_reset_before(edge_index);
+      bus_transfer(0, REG_ID, 32'h0, 3'b010, value, error, waits);
+      tail_outcome(edge_index, 0, REG_ID, error);
+      if (!error && value !== ID_VALUE) bench_fail($sformatf("ID reads %08h just after the fabric reset", value));
+    end
+
+    // a read right behind a refused write does not see the write
+    written = {take_segment(), 8'h00};
+    do_fabric_reset_before(2);
+    u_ahb.transfer_pair(1, REG_START_OFFSET, written, 0, REG_START_OFFSET, 32'h0, value, error, second, second_error);
+    tail_outcome(2, 1, REG_START_OFFSET, error);
+    if (!error) model_write(REG_START_OFFSET, written);
+    if (second_error || second !== model.reg_start) begin
+      bench_fail($sformatf("read behind a write in the reset tail gives %08h, expected %08h", second, model.reg_start));
+    end
+
+    // a write right behind a refused read takes effect
+    do_fabric_reset_before(1);
+    u_ahb.transfer_pair(0, REG_RECORDS_APPENDED, 32'h0, 1, REG_IRQ_ENABLE, 32'h5, value, error, second,
+                        second_error);
+    tail_outcome(1, 0, REG_RECORDS_APPENDED, error);
+    if (second_error) bench_fail("write behind a read in the reset tail ended with ERROR");
+    model_write(REG_IRQ_ENABLE, 32'h5);
+    do_reg_expect(REG_IRQ_ENABLE, {29'h0, model.reg_irq_enable});
+
+    // neither an enable nor a snapshot request in the tail starts anything
+    do_fabric_reset_before(1);
+    bus_transfer(1, REG_CTRL, 32'h1, 3'b010, value, error, waits);
+    tail_outcome(1, 1, REG_CTRL, error);
+    if (!error) model_write(REG_CTRL, 32'h1);
+    do_reg_expect(REG_CTRL, {31'h0, model.reg_enable});
+    do_fabric_reset_before(2);
+    bus_transfer(1, REG_SNAPSHOT, 32'h1, 3'b010, value, error, waits);
+    tail_outcome(2, 1, REG_SNAPSHOT, error);
+    if (error) do_reg_expect(REG_SNAPSHOT, 32'h0);
+    do_wait_config_sync();
   endtask
 
   task automatic do_wait_core_ready();
@@ -296,6 +422,7 @@
     core_reset_end();
     do_wait_core_ready();
     do_wait_config_sync();
+    do_check_high(counter_high_address(SLOW_COUNTERS - 1));
   endtask
 
   // wait until nothing is in flight, with a bound

@@ -1,3 +1,7 @@
+  // left out of every run
+  // A carry across bit 32 of a 64-bit event counter, with a nonzero high word in the shadow, needs
+  // 2^32 events, at least 2^36 clk cycles at one event in 16, far beyond any run.
+
   // test selection
 
   initial begin
@@ -428,17 +432,19 @@
     check_snapshot();
   endtask
 
-  // an access in the first hclk cycle after the fabric reset takes effect or ends with ERROR
+  // a write in the first hclk cycle after the fabric reset ends with ERROR and no effect, or takes
+  // effect; the register is read back at once
   task automatic first_cycle_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] unused;
     bit error;
     int waits;
     bus_transfer(1, address, value, 3'b010, unused, error, waits);
-    if (!error) begin
-      model_write(address, value);
-    end else begin
-      $display("note: the first access after the fabric reset ended with ERROR");
-    end
+    if (!error) model_write(address, value);
+    case (address)
+      REG_START_OFFSET: reg_expect(address, model.reg_start);
+      REG_IRQ_ENABLE: reg_expect(address, {29'h0, model.reg_irq_enable});
+      default: bench_fail($sformatf("no read-back for a first-cycle write to %03h", address));
+    endcase
   endtask
 
   // each reset alone in mid-traffic, both together, and after odd and even configuration writes
@@ -477,9 +483,8 @@
     // fabric reset in mid-traffic, after which the engine stops at a record boundary and drops nothing
     queue_pages(8, 80, 800);
     wait_records(model.records.size() + 3);
-    fabric_reset();
+    fabric_reset(0.0, 1, 1);
     first_cycle_write(REG_START_OFFSET, {take_segment(), 8'h00});
-    reg_expect(REG_START_OFFSET, model.reg_start);
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_IRQ_ENABLE, 32'h0);
     cycles(400);
@@ -503,7 +508,6 @@
     model.fabric_reset_release();
     core_reset_end();
     first_cycle_write(REG_IRQ_ENABLE, 32'h5);
-    reg_expect(REG_IRQ_ENABLE, {29'h0, model.reg_irq_enable});
     page_waits_for_enable(page_in_set(95, 950));
     quiesce(4000);
     check_counters();
@@ -527,6 +531,19 @@
       u_host.send_page(page_in_set(110 + writes, 1100 + writes));
       quiesce(3000);
     end
+    disable_engine();
+    wait_summaries();
+    check_counters();
+
+    // reads and writes on each hclk edge around the end of a fabric reset, and a page that an enable
+    // written in the tail must not release
+    u_host.send_page(page_in_set(120, 1200));
+    check_reset_tail();
+    count_before = model.records.size();
+    cycles(300);
+    if (model.records.size() != count_before) bench_fail("a page was sent after an enable written in the reset tail");
+    enable_engine();
+    quiesce(3000);
     disable_engine();
     wait_summaries();
     check_counters();
@@ -679,10 +696,16 @@
     reg_expect(REG_IRQ_STATUS, 32'h0);
     reg_expect(REG_IRQ_ENABLE, 32'h0);
     reg_expect(REG_SNAPSHOT, 32'h0);
-    addresses = '{REG_RECORDS_APPENDED, REG_RECORDS_MOVED, REG_DROPS_OVERTAKEN, REG_DROPS_HORIZON,
-                  REG_RECORDS_ACKNOWLEDGED, REG_SEGMENTS_DELIVERED, REG_SNAP_READ_CHECKS,
-                  REG_SNAP_STALE_COMPLETIONS, REG_SNAP_PROTOCOL_ERRORS, REG_SNAP_STALE_RETURNS, REG_SNAP_CRC_ERRORS,
-                  REG_SNAP_HEADER_ERRORS, REG_SNAP_NEXT_OFFSET, REG_SNAP_OLDEST_UNACKED, REG_SNAP_OCCUPANCY};
+    addresses = '{REG_SNAP_READ_CHECKS, REG_SNAP_STALE_COMPLETIONS, REG_SNAP_PROTOCOL_ERRORS, REG_SNAP_STALE_RETURNS,
+                  REG_SNAP_CRC_ERRORS, REG_SNAP_HEADER_ERRORS, REG_SNAP_NEXT_OFFSET, REG_SNAP_OLDEST_UNACKED,
+                  REG_SNAP_OCCUPANCY};
+    for (int index = 0; index < SLOW_COUNTERS; index++) begin
+      addresses.push_back(counter_low_address(index));
+      addresses.push_back(counter_high_address(index));
+    end
+    for (logic [11:0] address = REG_RETIRED_FIRST; address <= REG_RETIRED_LAST; address += 12'h4) begin
+      addresses.push_back(address);
+    end
     foreach (addresses[index]) reg_expect(addresses[index], 32'h0);
 
     // read-write fields, and the bits that read zero
@@ -700,7 +723,7 @@
     foreach (addresses[index]) reg_write(addresses[index], 32'h5A5A_5A5A);
     reg_expect(REG_ID, ID_VALUE);
     foreach (addresses[index]) reg_expect(addresses[index], 32'h0);
-    addresses = '{12'h01C, 12'h038, 12'h03C, 12'h064, 12'h100, 12'h800, 12'hFFC};
+    addresses = '{12'h01C, 12'h038, 12'h03C, 12'h064, 12'h0FC, 12'h130, 12'h13C, 12'h800, 12'hFFC};
     foreach (addresses[index]) begin
       reg_write(addresses[index], 32'hFFFF_FFFF);
       reg_expect(addresses[index], 32'h0);
@@ -798,14 +821,28 @@
     check_counters();
     check_snapshot();
 
-    // a fabric reset returns every register to its default
+    // 64-bit counters with the shared high-word shadow; the first map's counter words and the
+    // counters' addresses with one more high address bit read 0
+    check_counter_shadow();
+    for (logic [11:0] address = REG_RETIRED_FIRST; address <= REG_RETIRED_LAST; address += 12'h4) begin
+      reg_expect(address, 32'h0);
+    end
+    addresses = '{12'h180, 12'h300, 12'h500, 12'h900, 12'h1A0, 12'h320, 12'h520, 12'h920, 12'h140, 12'h160};
+    foreach (addresses[index]) reg_expect(addresses[index], 32'h0);
+    check_counters();
+
+    // a fabric reset returns every register to its default, the shadow too
     fabric_reset();
+    reg_expect(counter_high_address(2), 32'h0);
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_START_OFFSET, 32'h0);
     reg_expect(REG_IRQ_ENABLE, 32'h0);
     reg_expect(REG_IRQ_STATUS, 32'h0);
-    addresses = '{REG_RECORDS_APPENDED, REG_RECORDS_MOVED, REG_DROPS_OVERTAKEN, REG_DROPS_HORIZON,
-                  REG_RECORDS_ACKNOWLEDGED, REG_SEGMENTS_DELIVERED, REG_SNAP_READ_CHECKS};
+    addresses = '{REG_SNAP_READ_CHECKS};
+    for (int index = 0; index < SLOW_COUNTERS; index++) begin
+      addresses.push_back(counter_low_address(index));
+      addresses.push_back(counter_high_address(index));
+    end
     foreach (addresses[index]) reg_expect(addresses[index], 32'h0);
     model.appended.confirm(0);
     model.moved_count.confirm(0);

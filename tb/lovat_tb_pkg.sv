@@ -25,12 +25,8 @@ package lovat_tb_pkg;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
   localparam logic [11:0] REG_SNAPSHOT = 12'h018;
-  localparam logic [11:0] REG_RECORDS_APPENDED = 12'h020;
-  localparam logic [11:0] REG_RECORDS_MOVED = 12'h024;
-  localparam logic [11:0] REG_DROPS_OVERTAKEN = 12'h028;
-  localparam logic [11:0] REG_DROPS_HORIZON = 12'h02C;
-  localparam logic [11:0] REG_RECORDS_ACKNOWLEDGED = 12'h030;
-  localparam logic [11:0] REG_SEGMENTS_DELIVERED = 12'h034;
+  localparam logic [11:0] REG_RETIRED_FIRST = 12'h020;
+  localparam logic [11:0] REG_RETIRED_LAST = 12'h034;
   localparam logic [11:0] REG_SNAP_READ_CHECKS = 12'h040;
   localparam logic [11:0] REG_SNAP_STALE_COMPLETIONS = 12'h044;
   localparam logic [11:0] REG_SNAP_PROTOCOL_ERRORS = 12'h048;
@@ -40,6 +36,23 @@ package lovat_tb_pkg;
   localparam logic [11:0] REG_SNAP_NEXT_OFFSET = 12'h058;
   localparam logic [11:0] REG_SNAP_OLDEST_UNACKED = 12'h05C;
   localparam logic [11:0] REG_SNAP_OCCUPANCY = 12'h060;
+
+  // 64-bit counters of slow events, low word then high word, in this order
+  localparam logic [11:0] REG_RECORDS_APPENDED = 12'h100;
+  localparam logic [11:0] REG_RECORDS_MOVED = 12'h108;
+  localparam logic [11:0] REG_DROPS_OVERTAKEN = 12'h110;
+  localparam logic [11:0] REG_DROPS_HORIZON = 12'h118;
+  localparam logic [11:0] REG_RECORDS_ACKNOWLEDGED = 12'h120;
+  localparam logic [11:0] REG_SEGMENTS_DELIVERED = 12'h128;
+  localparam int SLOW_COUNTERS = 6;
+
+  function automatic logic [11:0] counter_low_address(int index);
+    return REG_RECORDS_APPENDED + 12'(8 * index);
+  endfunction
+
+  function automatic logic [11:0] counter_high_address(int index);
+    return REG_RECORDS_APPENDED + 12'(8 * index + 4);
+  endfunction
 
   localparam logic [31:0] ID_VALUE = 32'h4C52_0100;
 
