@@ -87,6 +87,10 @@ pages as not logged.
 
 A fabric reset returns the registers to their defaults and disables the engine at its next record
 boundary, without touching records in flight. Software sets the configuration again afterwards.
+The AHB-Lite master must be idle while ``hresetn`` is low. A transfer sampled on the first two or
+three ``hclk`` edges after ``hresetn`` rises ends with ERROR and has no effect, so the first access
+should come no earlier than the fourth edge. With the bus idle the block drives ``hreadyout`` high
+and ``hresp`` OKAY from the second ``hclk`` edge after power-on, whatever its start state.
 
 
 Test

@@ -669,30 +669,6 @@ other ``hsize`` completes OKAY, a read returns zero and a write is ignored.
      - SNAPSHOT
      - WO, RO
      - a write of any value takes a snapshot, a read returns bit 0 busy
-   * - 0x020
-     - RECORDS_APPENDED
-     - RO
-     - host records appended
-   * - 0x024
-     - RECORDS_MOVED
-     - RO
-     - moved records re-appended
-   * - 0x028
-     - DROPS_OVERTAKEN
-     - RO
-     - moved records dropped as overtaken
-   * - 0x02C
-     - DROPS_HORIZON
-     - RO
-     - moved records dropped by the horizon
-   * - 0x030
-     - RECORDS_ACKNOWLEDGED
-     - RO
-     - records with both completions
-   * - 0x034
-     - SEGMENTS_DELIVERED
-     - RO
-     - segment summaries delivered
    * - 0x040
      - SNAP_READ_CHECKS
      - RO
@@ -729,16 +705,47 @@ other ``hsize`` completes OKAY, a read returns zero and a write is ignored.
      - SNAP_OCCUPANCY
      - RO
      - bits 7:0 tracker entries, bits 11:8 overflow entries, bit 16 horizon valid
+   * - 0x100, 0x104
+     - RECORDS_APPENDED
+     - RO
+     - host records appended, low and high word
+   * - 0x108, 0x10C
+     - RECORDS_MOVED
+     - RO
+     - moved records re-appended, low and high word
+   * - 0x110, 0x114
+     - DROPS_OVERTAKEN
+     - RO
+     - moved records dropped as overtaken, low and high word
+   * - 0x118, 0x11C
+     - DROPS_HORIZON
+     - RO
+     - moved records dropped by the horizon, low and high word
+   * - 0x120, 0x124
+     - RECORDS_ACKNOWLEDGED
+     - RO
+     - records with both completions, low and high word
+   * - 0x128, 0x12C
+     - SEGMENTS_DELIVERED
+     - RO
+     - segment summaries delivered, low and high word
 
 Every register resets to zero in a fabric reset, except ID. Every other address reads zero with
 OKAY, and writes to it, or to a read-only register, are ignored. A read that follows a write to the
 same register in the next transfer returns the written value.
 
-The counters at 0x020 to 0x034 are 32 bits, wrap and live on ``hclk``. A fabric reset clears
-them, and a core reset leaves them. An event reaches its counter at most 2 clk and 4 hclk cycles
-(18 ns) after the engine registers it. The crossing carries one event every 4 clk and 4 hclk cycles
-(20 ns) at most, so a burst of n events is counted in full at most 18 + 20 (n - 1) ns after its
-first event.
+The counters at 0x100 to 0x12C are 64 bits and live on ``hclk``, so they do not wrap in the
+block's service life. A fabric reset clears them, and a core reset leaves them. Each counter has a
+low word at its first address and a high word at the second. A read of a low word returns bits 31:0
+and copies bits 63:32 of the same counter, as they stood at the same edge, into one shadow register
+shared by the six counters. A read of any high word returns the shadow. Software reads the low word
+and then the high word of one counter, with no other low-word read between them, to get the 64-bit
+value of one instant. The shadow resets to zero in a fabric reset, and a low-word read with another
+``hsize`` leaves it unchanged.
+
+An event reaches its counter at most 2 clk and 6 hclk cycles (26 ns) after the engine registers
+it. The crossing carries one event every 4 clk and 4 hclk cycles (20 ns) at most, so a burst of n
+events is counted in full at most 26 + 20 (n - 1) ns after its first event.
 
 The counters at 0x040 to 0x054 are 32 bits, wrap and live on ``clk``. A core reset clears them.
 The registers at 0x040 to 0x060 show the values of the last snapshot, all taken on one clk edge. A
@@ -793,7 +800,9 @@ Lovat-RWL specification, Resets.
      - taken as usual
    * - AHB-Lite
      - core-state reads and SNAPSHOT writes end with ERROR, the rest as usual
-     - ``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` zero, transfers ignored
+     - ``hreadyout`` high and ``hresp`` OKAY with the bus idle from the second hclk edge on,
+       whatever the start state, ``hrdata`` zero. A transfer sampled before ``fabric_reset`` falls
+       ends with ERROR and has no effect
    * - ``irq``
      - unchanged
      - low
@@ -809,7 +818,11 @@ completion sampled then is stale. ``host_tready`` stays low at a page boundary u
 enabled the engine again.
 
 After a fabric reset, the register file takes AHB-Lite transfers from the first hclk edge after
-``fabric_reset`` falls. The core sees the reset's end at most 1 hclk and 3 clk cycles later, and
+``fabric_reset`` falls. A transfer whose address phase is sampled on an earlier edge, the first two
+after ``hresetn`` rises or three if the synchronizer's first flop goes metastable, ends with the
+two-cycle ERROR response of `Registers`_, and a write in it has no effect. The response settles
+without the reset, so an idle bus sees OKAY from the second hclk edge after power-on, even before
+``fabric_reset`` rises. The core sees the reset's end at most 1 hclk and 3 clk cycles later, and
 events from then on are counted. The configuration transfer then sends enable = 0, and the engine
 stops at its next record boundary.
 
@@ -906,3 +919,7 @@ must accept either order, and the result is always one of the outcomes of a sequ
      - The bit stays set.
    * - counter read and a counter increment
      - The read returns the value before or after the increment. The order is free.
+   * - counter increment between the low-word and the high-word read of one counter
+     - The high word comes from the shadow, so the pair gives the value at the low-word read.
+   * - low-word reads of two counters before a high-word read
+     - The shared shadow holds the high word of the counter whose low word was read last.

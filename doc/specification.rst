@@ -462,6 +462,12 @@ header errors) are counted by 32-bit counters in the core half and read through 
 snapshot copies the fast counters, the next offset, the oldest unacknowledged offset and the
 occupancy into the fabric domain on one request and acknowledge.
 
+The fabric counters are 64 bits wide. Each arrival is registered before the increment, so the
+64-bit increment has a whole hclk cycle from flop to flop, and reads take the counter flops without
+the adder. A read of a counter's low word copies its high word into one shadow register shared by
+the six counters, and a read of any high word returns the shadow. Reading the low and then the high
+word therefore gives the value of one edge without stopping the counter.
+
 .. table:: Crossings
 
    ================================= =========== ===============================================
@@ -580,6 +586,13 @@ While the logic behind it is in reset or the sweep runs, no port accepts a trans
 clk-domain ready and accept is gated by ``index_ready``, completions are ignored and the valid
 outputs are low. An AHB-Lite access to core state during the core reset or the sweep ends with an
 ERROR response.
+
+The AHB-Lite master may start a transfer as soon as ``hresetn`` is high, while ``fabric_reset`` is
+still high for two or three hclk edges. A transfer sampled on those edges ends with the two-cycle
+ERROR response and has no effect. The two response flops therefore have no reset, because a reset to
+OKAY would answer such a transfer OKAY. They need none, since the master is idle while ``hresetn``
+is low, and without a transfer they reach ``hreadyout`` high and OKAY on the second hclk edge from
+any state.
 
 A handshake between the domains is abandoned when either side is in reset. Each receiver's
 last-seen register follows its synchronizer on every edge, and a receiver acts on a difference only
@@ -1006,3 +1019,11 @@ Decisions beyond the plan
      - Only a moved record can add a report, so host pages need not stop.
    * - The reset synchronizers' outputs follow the pins while ``test_mode`` is high.
      - Scan must control every reset directly, and the synchronizer flops are not scanned.
+   * - The statistics counters of slow events are 64 bits, read as a low word that copies the high
+       word into a shared shadow register.
+     - A 32-bit count of records wraps in about 9 minutes at one record per 129 ns, far inside the
+       block's ten-year service. The shadow gives a value of one instant from two 32-bit reads.
+   * - An AHB-Lite transfer sampled while ``fabric_reset`` is still high ends with ERROR.
+     - ``hresetn`` rises two or three hclk edges before the synchronized reset falls. An OKAY for a
+       transfer in that gap would hide that it had no effect, and the ERROR keeps the rule that no
+       port accepts a transfer while the logic behind it is in reset.

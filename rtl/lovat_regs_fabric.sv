@@ -42,19 +42,20 @@ module lovat_regs_fabric
   localparam int SNAP_WORDS = 8;
   localparam int OCCUPANCY_W = 13;
   localparam int SNAP_W = 32 * SNAP_WORDS + OCCUPANCY_W;
+  localparam int COUNTER_W = 64;
   localparam logic [31:0] ID_VALUE = 32'h4C52_0100;
 
   // word addresses
-  localparam logic [4:0] ADDR_ID = 5'h00;
-  localparam logic [4:0] ADDR_CTRL = 5'h01;
-  localparam logic [4:0] ADDR_START = 5'h02;
-  localparam logic [4:0] ADDR_STATUS = 5'h03;
-  localparam logic [4:0] ADDR_IRQ_STATUS = 5'h04;
-  localparam logic [4:0] ADDR_IRQ_ENABLE = 5'h05;
-  localparam logic [4:0] ADDR_SNAPSHOT = 5'h06;
-  localparam logic [4:0] ADDR_COUNTER = 5'h08;
-  localparam logic [4:0] ADDR_SNAP = 5'h10;
-  localparam logic [4:0] ADDR_SNAP_LAST = 5'h18;
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_START = 10'h002;
+  localparam logic [9:0] ADDR_STATUS = 10'h003;
+  localparam logic [9:0] ADDR_IRQ_STATUS = 10'h004;
+  localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h005;
+  localparam logic [9:0] ADDR_SNAPSHOT = 10'h006;
+  localparam logic [9:0] ADDR_SNAP = 10'h010;
+  localparam logic [9:0] ADDR_SNAP_LAST = 10'h018;
+  localparam logic [9:0] ADDR_COUNTER = 10'h040;
 
   // synchronizers
   logic [1:0]                                   status_sync;
@@ -103,28 +104,30 @@ module lovat_regs_fabric
   end
 
   // address phase
+  // A transfer sampled while fabric_reset is still high, on the edges after hresetn rises, ends with
+  // ERROR and has no effect, because the logic behind the port is still in reset.
   logic       address_phase;
-  logic [4:0] word_address;
-  logic       in_map;
+  logic [9:0] word_address;
   logic       word_size;
   logic       core_state;
+  logic       core_error;
   logic       access_error;
   logic       read_access;
   logic       write_access;
 
-  assign address_phase = !fabric_reset && hsel && htrans[1] && hready;
-  assign word_address = haddr[6:2];
-  assign in_map = haddr[11:7] == 5'd0;
+  assign address_phase = hsel && htrans[1] && hready;
+  assign word_address = haddr[11:2];
   assign word_size = hsize == 3'b010;
   assign core_state = hwrite ? (word_address == ADDR_SNAPSHOT)
                              : ((word_address >= ADDR_SNAP) && (word_address <= ADDR_SNAP_LAST));
-  assign access_error = address_phase && in_map && word_size && core_state && core_busy_seen;
+  assign core_error = word_size && core_state && core_busy_seen;
+  assign access_error = address_phase && (fabric_reset || core_error);
   assign read_access = address_phase && !hwrite && !access_error;
-  assign write_access = address_phase && hwrite && in_map && word_size && !access_error;
+  assign write_access = address_phase && hwrite && word_size && !access_error;
 
   // data phase of a write
   logic       write_pending_q;
-  logic [4:0] write_address_q;
+  logic [9:0] write_address_q;
   logic       write_ctrl;
   logic       write_start;
   logic       write_irq_status;
@@ -153,6 +156,7 @@ module lovat_regs_fabric
 
   // arrivals from the core half
   logic [SLOW_EVENTS-1:0] event_arrival;
+  logic [SLOW_EVENTS-1:0] event_arrival_q;
   logic [IRQ_SOURCES-1:0] flag_arrival;
   logic                   snap_done_seen_q;
   logic                   snap_arrival;
@@ -168,6 +172,11 @@ module lovat_regs_fabric
     snap_done_seen_q <= snap_done_sync;
   end
 
+  // arrivals registered ahead of the 64-bit increments
+  always_ff @(posedge hclk) begin
+    event_arrival_q <= event_arrival;
+  end
+
   // register next values, also read back so that a read just after a write sees it
   logic                   ctrl_enable_q;
   logic                   ctrl_enable_next;
@@ -177,8 +186,10 @@ module lovat_regs_fabric
   logic [IRQ_SOURCES-1:0] irq_status_next;
   logic [IRQ_SOURCES-1:0] irq_enable_q;
   logic [IRQ_SOURCES-1:0] irq_enable_next;
-  logic [31:0]            counter_q [SLOW_EVENTS];
-  logic [31:0]            counter_next [SLOW_EVENTS];
+  logic [COUNTER_W-1:0]   counter_q [SLOW_EVENTS];
+  logic [COUNTER_W-1:0]   counter_next [SLOW_EVENTS];
+  logic [31:0]            counter_high_q;
+  logic [31:0]            counter_high_next;
   logic [31:0]            snap_q [SNAP_WORDS];
   logic [31:0]            snap_next [SNAP_WORDS];
   logic [OCCUPANCY_W-1:0] occupancy_q;
@@ -218,7 +229,15 @@ module lovat_regs_fabric
     irq_status_next = irq_status_next | flag_arrival;
 
     for (int i = 0; i < SLOW_EVENTS; i++) begin
-      counter_next[i] = counter_q[i] + 32'(event_arrival[i]);
+      counter_next[i] = counter_q[i] + COUNTER_W'(event_arrival_q[i]);
+    end
+
+    // a low-word read latches the same counter's high word for the next read of a high word
+    counter_high_next = counter_high_q;
+    for (int i = 0; i < SLOW_EVENTS; i++) begin
+      if (read_access && word_size && (word_address == ADDR_COUNTER + 10'(2 * i))) begin
+        counter_high_next = counter_q[i][COUNTER_W-1:32];
+      end
     end
 
     // held snapshot, captured without a synchronizer
@@ -251,6 +270,7 @@ module lovat_regs_fabric
       irq_enable_q <= '0;
       occupancy_q <= '0;
       snap_busy_q <= 1'b0;
+      counter_high_q <= '0;
       for (int i = 0; i < SLOW_EVENTS; i++) begin
         counter_q[i] <= '0;
       end
@@ -264,6 +284,7 @@ module lovat_regs_fabric
       irq_enable_q <= irq_enable_next;
       occupancy_q <= occupancy_next;
       snap_busy_q <= snap_busy_next;
+      counter_high_q <= counter_high_next;
       for (int i = 0; i < SLOW_EVENTS; i++) begin
         counter_q[i] <= counter_next[i];
       end
@@ -323,7 +344,7 @@ module lovat_regs_fabric
 
   always_comb begin
     read_value = '0;
-    if (in_map && word_size) begin
+    if (word_size) begin
       case (word_address)
         ADDR_ID: read_value = ID_VALUE;
         ADDR_CTRL: read_value = {31'd0, ctrl_enable_next};
@@ -335,12 +356,15 @@ module lovat_regs_fabric
         default: read_value = '0;
       endcase
       for (int i = 0; i < SLOW_EVENTS; i++) begin
-        if (word_address == ADDR_COUNTER + 5'(i)) begin
-          read_value = counter_next[i];
+        if (word_address == ADDR_COUNTER + 10'(2 * i)) begin
+          read_value = counter_q[i][31:0];
+        end
+        if (word_address == ADDR_COUNTER + 10'(2 * i + 1)) begin
+          read_value = counter_high_q;
         end
       end
       for (int k = 0; k < SNAP_WORDS; k++) begin
-        if (word_address == ADDR_SNAP + 5'(k)) begin
+        if (word_address == ADDR_SNAP + 10'(k)) begin
           read_value = snap_q[k];
         end
       end
@@ -350,7 +374,7 @@ module lovat_regs_fabric
     end
   end
 
-  // response, with the two-cycle error
+  // read data
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       hrdata <= '0;
@@ -359,19 +383,13 @@ module lovat_regs_fabric
     end
   end
 
+  // response, with the two-cycle error
+  // The fabric reset must not force these two flops to OKAY, or a transfer sampled in the reset's
+  // last cycles would be answered OKAY without effect. The master is idle while hresetn is low, so
+  // from any state they reach hreadyout high and OKAY on the second hclk edge without a transfer.
   always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
-    end else if (access_error) begin
-      hreadyout <= 1'b0;
-      hresp <= 1'b1;
-    end else if (!hreadyout) begin
-      hreadyout <= 1'b1;
-      hresp <= 1'b1;
-    end else begin
-      hresp <= 1'b0;
-    end
+    hreadyout <= !access_error;
+    hresp <= access_error || !hreadyout;
   end
 
   // interrupt
