@@ -74,6 +74,29 @@
     return real'(last - first) / real'(count - 1);
   endfunction
 
+  // while only host pages flow and every output takes each beat, host_tready falls only for a header
+  // beat, in the cycle in which one leaves on the outputs or next to it
+  task automatic watch_host_stalls(int pages);
+    longint stalls[$];
+    longint headers[$];
+    int beats;
+    bit explained;
+    beats = 0;
+    while (beats < 128 * pages) begin
+      @(posedge clk);
+      if (host_tvalid && host_tready) beats++;
+      if (host_tvalid && !host_tready) stalls.push_back(cycle);
+      if (pri_tvalid && pri_tready && pri_tlast) headers.push_back(cycle);
+    end
+    foreach (stalls[index]) begin
+      explained = 0;
+      foreach (headers[other]) begin
+        if (headers[other] + 1 >= stalls[index] && headers[other] <= stalls[index] + 1) explained = 1;
+      end
+      if (!explained) bench_fail($sformatf("host_tready fell at cycle %0d with no header beat leaving", stalls[index]));
+    end
+  endtask
+
   // sustained workload, idle and then host pages at full rate with move lists
   task automatic test_workload();
     logic [31:0] moves[$];
@@ -94,6 +117,9 @@
     idle_end_ns = $realtime;
 
     // pages in distinct sets; every tenth rewrites the page three before it
+    fork
+      watch_host_stalls(12);
+    join_none
     host_pages = 84;
     for (int index = 0; index < host_pages; index++) begin
       if (index % 10 == 9) u_host.send_page(page_in_set(index - 3, 5000 + index - 3));
@@ -312,7 +338,9 @@
     logic [31:0] moved_offset;
     int fillers;
     int quiet;
-    watchdog_cycles = 110000;
+    longint first_out;
+    longint last_list;
+    watchdog_cycles = 130000;
     u_transport.round_trip_low = 80;
     u_transport.round_trip_high = 80;
     power_up();
@@ -430,6 +458,40 @@
     quiesce(60000, "the filled move queue");
     check_counters();
     check_snapshot();
+
+    // single-entry lists presented on consecutive cycles while the next segment opens and the last
+    // one waits for its summary; each carries the waiting segment's stamp, which the eviction of one
+    // of that segment's entries then makes the horizon, so every move is dropped and reported
+    disable_engine();
+    wait_summaries();
+    enable_engine();
+    for (int way = 0; way < 4; way++) u_host.send_page(page_in_set(330, 40 + way));
+    for (int index = 0; index < 24; index++) u_host.send_page(page_in_set(340 + index, 50 + index));
+    quiesce(8000);
+    offsets.delete();
+    for (int index = 0; index < 24; index++) offsets.push_back(offset_of_page(page_in_set(340 + index, 50 + index)));
+    u_summary.ready_percent = 0;
+    disable_engine();
+    u_transport.request_ready_percent = 0;
+    enable_engine();
+    u_host.send_page(page_in_set(331, 60));
+    foreach (offsets[index]) send_moves(offsets[index]);
+    first_out = 0;
+    last_list = 0;
+    while (!u_move.idle() || first_out == 0) begin
+      @(posedge clk);
+      if (first_out == 0 && pri_tvalid) first_out = cycle;
+      if (!u_move.idle()) last_list = cycle;
+    end
+    if (last_list <= first_out) bench_fail("the move lists ended before the new segment's first record left");
+    quiesce_records(3000);
+    u_summary.ready_percent = 100;
+    wait_summaries();
+    u_host.send_page(page_in_set(330, 44));
+    quiesce_records(3000);
+    u_transport.request_ready_percent = 100;
+    quiesce(20000, "the moves stamped as the segment opened");
+    check_counters();
   endtask
 
   // a write in the first hclk cycle after the fabric reset ends with ERROR and no effect, or takes
