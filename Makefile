@@ -1,0 +1,18 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+SIGNOFF_CONFIG = signoff/lovat_rwl.toml
+
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+.PHONY: all test function-ci
+
+all: bench flow-place
+
+# the test command: bench, mutants and the lock in sign-off, then the placed flow and its checks
+test: function-ci flow-ci
+
+function-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
