@@ -11,8 +11,8 @@ include model/model.mk
 
 all: bench flow-place
 
-# the test command: bench, mutants and the lock in sign-off, then the placed flow and its checks
+# the test command: bench, coverage, mutants and the lock in sign-off, then the placed flow and its checks
 test: function-ci flow-ci
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
