@@ -121,12 +121,20 @@ if {$mode eq "flow"} {
 }
 
 # asynchronous resets
-# Each reset pin is sampled only by its two-flop synchronizer (and drives the flops directly in
-# test mode), so it gets a bound on its wires in place of a clocked budget, and no hold check.
+# Each reset pin is sampled by its two-flop synchronizer, so it gets a bound on its wires in place
+# of a clocked budget, and no hold check. In test mode the pin also passes the synchronizer and
+# resets the flops through their data logic; that path exists only under the shift clocks, so
+# outside the functional modes it is bounded by half the shift period.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 set resets [get_ports {rst_n hresetn}]
-set_max_delay -ignore_clock_latency 1000 -from $resets
+if {$mode in {func func_fresh}} {
+    set_max_delay -ignore_clock_latency 1000 -from $resets
+} else {
+    set_max_delay -ignore_clock_latency 5000 -from $resets
+    set_max_delay -ignore_clock_latency 1000 -from $resets \
+        -to [get_pins {u_core_reset_sync.first_stage*/D u_fabric_reset_sync.first_stage*/D}]
+}
 set_false_path -hold -from $resets
 
 # clock domain crossings

@@ -106,6 +106,55 @@ foreach net {VDD VSS} {
     }
 }
 
+# test enables
+# Shift reaches every flop only if each clock gate's test enable comes from test_mode and each
+# scan flop's enable from scan_en, through buffers and pairs of inverters alone.
+proc source_port {net {inverted 0}} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach bterm [$net getBTerms] {
+        return [expr {$inverted % 2 ? {} : [$bterm getName]}]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+            return [source_port [[[$iterm getInst] findITerm A] getNet] $inverted]
+        }
+        if {[string match INV* $master]} {
+            return [source_port [[[$iterm getInst] findITerm A] getNet] [expr {$inverted + 1}]]
+        }
+    }
+    return {}
+}
+set gates 0
+set scan_flops 0
+set misses 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set port test_mode
+        incr gates
+    } elseif {[string match SDFH* $master]} {
+        set port scan_en
+        incr scan_flops
+    } else {
+        continue
+    }
+    set found [source_port [[$inst findITerm SE] getNet]]
+    if {$found ne $port} {
+        incr misses
+        if {$misses <= 10} {
+            lappend faults "[$inst getName]/SE comes from [expr {$found eq {} ? {logic or nothing} : $found}], not $port"
+        }
+    }
+}
+if {$misses > 10} {
+    lappend faults "[expr {$misses - 10}] more test enables come from elsewhere"
+}
+puts "test enables: $gates clock gates, $scan_flops scan flops"
+
 # verdict
 foreach fault $faults {
     puts "FAULT $fault"

@@ -59,3 +59,37 @@ export PLACE_DENSITY = 0.62
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# The clock script builds the trunk and places the root gates, and the tree builder makes the
+# leaf trees below them. Timing is repaired after the constraint file is read again against the
+# built tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
+# Clock cells are SLVT, since the insertion delay limit holds at the slow corner with the aged
+# derate on every clock cell.
+export LOVAT_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export LOVAT_ROOT_GATE = ICGx5_ASAP7_75t_SL
+export LOVAT_FINE_GATE = ICGx5_ASAP7_75t_SL
+export LOVAT_FINE_GATE_SPAN = 35
+export LOVAT_GROUP_BUFFER = BUFx6f_ASAP7_75t_SL
+export LOVAT_SPLIT_GATE = ICGx8DC_ASAP7_75t_SL
+export LOVAT_TREE_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export LOVAT_TREE_SKEW = 40
+export LOVAT_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
+export LOVAT_BALANCE_STEP = 12
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# global routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
+export LOVAT_ROUTE_SLACK_FLOOR = 20
+
+# filler cells
+# Rows are filled with plain filler cells after detailed routing. Decap cells are left out, since
+# their M1 shapes can break spacing to wires that the router laid beside empty sites.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

@@ -3,6 +3,7 @@ include tools/tools.mk
 FLOW_DIR ?= $(CURDIR)/build/flow
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/lovat_rwl/base
 ORFS_LOGS = $(FLOW_DIR)/orfs/logs/asap7/lovat_rwl/base
+ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/lovat_rwl/base
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -13,6 +14,11 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth flow/config.mk flow/outline.tcl flow/s
 	flow/floorplan.tcl flow/pdn.tcl $(wildcard constraints/*) $(TOOL_SCRIPTS)
 GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl
+CTS_INPUTS = $(FLOW_DIR)/hash/place flow/clock.tcl flow/post_cts.tcl flow/report.tcl
+GRT_INPUTS = $(FLOW_DIR)/hash/cts flow/post_grt.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/hash/grt
+ECO_INPUTS = $(FLOW_DIR)/hash/route flow/eco.tcl
+FINAL_INPUTS = $(FLOW_DIR)/hash/eco flow/final_rc.tcl
 
 # Runs stage $(1) unless the content of its inputs $(2), the stage before included, hashes as it
 # did when the stage last ended well and its outputs $(3) are still there.
@@ -30,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-global flow-place
+.PHONY: flow-synth flow-floorplan flow-global flow-place flow-cts flow-grt flow-route flow-eco flow-final
 flow-synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW_DIR)/synth/lovat_rwl.v)
 
@@ -43,8 +49,24 @@ flow-global: flow-floorplan
 flow-place: flow-global
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def)
 
+flow-cts: flow-place
+	$(call stage,cts,$(CTS_INPUTS),$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def)
+
+flow-grt: flow-cts
+	$(call stage,grt,$(GRT_INPUTS),$(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt.def)
+
+flow-route: flow-grt
+	$(call stage,route,$(ROUTE_INPUTS),$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def)
+
+flow-eco: flow-route
+	$(call stage,eco,$(ECO_INPUTS),$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def)
+
+flow-final: flow-eco
+	$(call stage,final,$(FINAL_INPUTS),$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds)
+
 # synthesis
-.PHONY: flow-synth-run flow-floorplan-run flow-global-run flow-place-run
+.PHONY: flow-synth-run flow-floorplan-run flow-global-run flow-place-run flow-cts-run flow-grt-run \
+	flow-route-run flow-eco-run flow-final-run
 flow-synth-run:
 	rm -rf $(FLOW_DIR)/synth
 	mkdir -p $(FLOW_DIR)/synth
@@ -80,6 +102,56 @@ flow-place-run:
 	cp $(ORFS_RESULTS)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
 	$(call write_views,$(FLOW_DIR)/placed.odb,$(FLOW_DIR)/placed)
 
+# trunk, root gates and leaf trees, then timing repair against the built tree
+flow-cts-run:
+	rm -f $(FLOW_DIR)/cts.*
+	$(orfs) do-4_1_cts do-4_cts
+	$(call stage_report,4_cts)
+	cp $(ORFS_REPORTS)/4_cts_figures.rpt $(FLOW_DIR)/cts.figures.rpt
+	cp $(ORFS_RESULTS)/4_cts.odb $(FLOW_DIR)/cts.odb
+	$(call write_views,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/cts)
+
+# global routing, with repair on its parasitics; it stops on overflow, or on timing too far
+# from met for detailed routing
+flow-grt-run:
+	rm -f $(FLOW_DIR)/grt.*
+	$(orfs) do-5_1_grt
+	$(call stage_report,5_1_grt)
+	cp $(ORFS_REPORTS)/5_1_grt_figures.rpt $(FLOW_DIR)/grt.figures.rpt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_DIR)/grt.odb
+	$(call write_views,$(FLOW_DIR)/grt.odb,$(FLOW_DIR)/grt)
+
+# detailed routing with antenna repair, filler cells, and extraction for the ECO
+flow-route-run:
+	rm -f $(FLOW_DIR)/route.* $(ORFS_RESULTS)/5_3_fillcell.spef
+	$(orfs) do-5_2_route do-5_3_fillcell
+	$(call stage_report,5_3_fillcell,5_1_grt)
+	cp $(ORFS_REPORTS)/5_3_fillcell_figures.rpt $(FLOW_DIR)/route.figures.rpt
+	echo "router violations $$(grep -c '^violation type' $(ORFS_REPORTS)/5_route_drc.rpt)" >> $(FLOW_DIR)/route.figures.rpt
+	cp $(ORFS_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/route.odb
+	$(call write_views,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/route)
+
+# repair of the last violations on the routed database and its parasitics
+flow-eco-run:
+	rm -f $(FLOW_DIR)/eco.* $(ORFS_RESULTS)/5_route.*
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage_report,5_route)
+	cp $(ORFS_REPORTS)/5_route_figures.rpt $(FLOW_DIR)/eco.figures.rpt
+	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/eco.odb
+	$(call write_views,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco)
+
+# final database, report and the GDS merge; the kit gives no metal fill rules, so the fill step
+# passes the routed database on
+flow-final-run:
+	rm -f $(FLOW_DIR)/final.* $(ORFS_RESULTS)/6_*
+	$(orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call stage_report,6_final)
+	cp $(ORFS_REPORTS)/6_final_figures.rpt $(FLOW_DIR)/final.figures.rpt
+	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_DIR)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_DIR)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
+
 # checks of the placed design for CI
 .PHONY: flow-check-floorplan flow-equivalence flow-early flow-picture flow-ci
 flow-check-floorplan: flow-place
@@ -98,3 +170,5 @@ flow-picture: flow-place
 	    openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/placed.png.log 2>&1
 
 flow-ci: flow-place flow-check-floorplan flow-equivalence flow-early
+
+include flow/views.mk

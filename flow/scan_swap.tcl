@@ -39,3 +39,40 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped flops swapped to scan flops, $kept synchronizer flops kept"
+
+# clock gate test enables
+# Synthesis ties the test enable of each inferred gate low. In test mode every gate must pass the
+# clock, as the root gates do, so that shift reaches every flop.
+set test_mode [[$block findBTerm test_mode] getNet]
+set ties {}
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $test_mode} continue
+    if {$net ne "NULL"} {
+        dict set ties [$net getName] $net
+    }
+    $enable connect $test_mode
+    incr opened
+}
+
+# tie cells left driving nothing
+foreach net [dict values $ties] {
+    set loads [llength [$net getBTerms]]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } else {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {$loads} continue
+    foreach driver $drivers {
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan: $opened clock gate test enables joined to test_mode"

@@ -1,0 +1,68 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Returns a dict from each signal net to its pins and the places of their instances.
+proc connections {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Returns the number of slew, capacitance and fanout violations.
+proc limit_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    return [regexp -all {VIOLATED} $text]
+}
+
+# parasitics of the routed design
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+}
+
+# violations
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set limits [limit_violations]
+puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" $setup $hold $limits]
+
+# repair and incremental route
+# Only nets whose pins were changed or moved lose their wires, so the rest of the routing stays.
+if {$setup < 0 || $hold < 0 || $limits > 0} {
+    set before [connections]
+    remove_fillers
+    global_route -start_incremental
+    if {$limits > 0} {
+        repair_design
+    }
+    repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    set changed 0
+    dict for {name pins} [connections] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    puts "eco: $changed nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+} else {
+    puts "eco: nothing to repair"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
