@@ -23,8 +23,15 @@ set_thread_count $thread_count
 
 # cells
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and layout swaps them for SDFH. Scan flops
-# and clock gates come only from layout and the RTL's own gate instances.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+# come only from layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
+
+# fine clock gates
+# Register enables below each unit's root gate become ICG cells. Their test enables are tied
+# low here and join test_mode in the scan swap after the floorplan. Sets of fewer than 16 bits
+# keep their multiplexers, which leaves the clock tree under half as many gates to balance at no
+# cost in cells.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # registers
 set_register_policy keep
@@ -41,6 +48,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/lovat_rwl.v
+write_hints $out_dir/hints
 
 # reports
 report_results > $out_dir/results.txt

@@ -19,12 +19,22 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 write_views = DATABASE=$(1) DEF=$(2).def NETLIST=$(2).v $(LAYPNR) -exit -no_splash -threads $(THREADS) \
 	tools/write_views.tcl > $(2).views.log 2>&1
 
+# layout session running script $(1), with its log in $(2)
+layout_script = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
 # checks of the placed design in the layout tool's session
 check_layout = $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=3_checks
 
+# timing, clock and cell figures of ORFS stage result $(1), such as 4_cts, with the constraints
+# that the stage wrote, $(2) if it wrote none
+stage_report = $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1)_report LOVAT_STAGE=$(1) \
+	LOVAT_STAGE_SDC=$(if $(2),$(2),$(1))
+
 # equivalence of netlist $(1) to the RTL, in folder $(2)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# folder with its inputs one below. The scan outputs leave both designs, and scan_en is held at 0.
+# folder with its inputs one below. The scan outputs leave both designs, and scan_en and
+# test_mode are held at 0, since the scan swap opens every inferred clock gate in test mode, which
+# the RTL does not describe.
 SLOW_LIBERTY = $(foreach vt,R L SL,$(foreach group,INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)VT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
@@ -36,7 +46,7 @@ define equivalence
 	    --threads $(THREADS) -o $(2)/in/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1
 	sed -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	    -e '/^module lovat_rwl/,/);/s/^\( *\)scan_out,\?$$//' $(1) > $(2)/in/netlist.v
-	cp -r $(FLOW_DIR)/synth/stages $(2)/in/stages
+	cp -r $(FLOW_DIR)/synth/hints $(2)/in/hints
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -49,8 +59,8 @@ define equivalence
 	    "coarse_cells: true" \
 	    "clock: [clk, hclk]" \
 	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    "hints: ['in/stages']" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "hints: ['in/hints']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1800" \
 	    "report_json: report.json" > $(2)/job.yaml
