@@ -62,7 +62,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 5,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -74,7 +74,8 @@
       "+test=errors",
       "+test=registers",
       "+test=backpressure",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

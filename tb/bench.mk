@@ -12,7 +12,7 @@ BENCH_FILES = tb/lovat_tb_pkg.sv tb/lovat_model.sv tb/lovat_transport.sv tb/lova
 	tb/lovat_rwl_tb.sv
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) $(wildcard tb/*.svh) tb/bench.mk
 BENCH_RUNS = workload read_check_latency read_check_load compaction resets reset_phases errors registers \
-	backpressure overflow
+	backpressure overflow model_cases
 BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lovat_rwl_tb -Itb \
 	--timescale 1ns/1ps -j $(BENCH_THREADS)
 

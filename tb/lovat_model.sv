@@ -974,14 +974,15 @@ package lovat_model_pkg;
         end
       end
 
-      if (!retry) check_delivery_ambiguity(set, time_low);
-
+      // a hit is updated in place, whatever a recent delivery made evictable
       for (int candidate = 0; candidate < 4; candidate++) begin
         if (index_valid[set][candidate] && index_page[set][candidate] === page) begin
           index_offset[set][candidate] = offset;
           return 1;
         end
       end
+      if (!retry) check_delivery_ambiguity(set, time_low);
+
       for (int candidate = 0; candidate < 4; candidate++) begin
         if (!index_valid[set][candidate]) begin
           index_valid[set][candidate] = 1;

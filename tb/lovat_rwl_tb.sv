@@ -260,6 +260,7 @@ module lovat_rwl_tb;
 
   lovat_summary_sink u_summary (
     .clk        (clk),
+    .sum_tvalid (sum_tvalid),
     .sum_tready (drv_sum_tready)
   );
 
@@ -329,5 +330,6 @@ module lovat_rwl_tb;
 `include "lovat_rwl_tb_tasks.svh"
 `include "lovat_rwl_tb_steps.svh"
 `include "lovat_rwl_tb_tests.svh"
+`include "lovat_rwl_tb_cases.svh"
 
 endmodule

@@ -31,6 +31,7 @@
       "registers": test_registers();
       "backpressure": test_backpressure();
       "overflow": test_overflow();
+      "model_cases": test_model_cases();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -6,10 +6,13 @@ module lovat_summary_sink
   parameter logic [63:0] SEED_SALT = 64'h7375_6D6D
 ) (
   input  logic clk,
+  input  logic sum_tvalid,
   output logic sum_tready
 );
 
+  // accept_budget, when not negative, is the number of beats still to be taken
   int          ready_percent = 100;
+  int          accept_budget = -1;
   lovat_random random;
 
   initial begin
@@ -21,7 +24,10 @@ module lovat_summary_sink
   endfunction
 
   always @(posedge clk) begin
-    sum_tready <= random.chance(ready_percent);
+    bit ready;
+    if (sum_tvalid && sum_tready && accept_budget > 0) accept_budget--;
+    ready = random.chance(ready_percent);
+    sum_tready <= ready && accept_budget != 0;
   end
 
 endmodule
