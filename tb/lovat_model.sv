@@ -964,21 +964,21 @@ package lovat_model_pkg;
       int overflow_index;
       set = page[8:0];
 
-      // a page in the overflow list stays there
+      // a hit is updated in place, whatever a recent delivery made evictable
+      for (int candidate = 0; candidate < 4; candidate++) begin
+        if (index_valid[set][candidate] && index_page[set][candidate] === page) begin
+          index_offset[set][candidate] = offset;
+          return 1;
+        end
+      end
+
+      // else a page in the overflow list stays there
       if (!retry) begin
         overflow_index = -1;
         foreach (overflow[index]) if (overflow[index].page === page) overflow_index = index;
         if (overflow_index >= 0) begin
           overflow[overflow_index].offset = offset;
           return 0;
-        end
-      end
-
-      // a hit is updated in place, whatever a recent delivery made evictable
-      for (int candidate = 0; candidate < 4; candidate++) begin
-        if (index_valid[set][candidate] && index_page[set][candidate] === page) begin
-          index_offset[set][candidate] = offset;
-          return 1;
         end
       end
       if (!retry) check_delivery_ambiguity(set, time_low);

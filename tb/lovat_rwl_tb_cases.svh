@@ -253,6 +253,8 @@
     join
     check_placement("first page beat and last completion of the older record", first_beat_time, completion_time,
                     offset);
+    if (model.verbose) $display("case P1: completion %0d cycles after the first beat, %0d answers logged %08h", offset,
+                                wrong, older);
     if (offset >= 4 && wrong > 0) begin
       bench_fail($sformatf("%0d read checks answered logged %08h, freed %0d cycles after the newer record's allocation",
                            wrong, older, offset - 4));
