@@ -187,13 +187,15 @@ module lovat_index
     end
   end
 
-  // one lookup slot a cycle: pending writes, then offset assignment, then an aged
-  // retry, then read checks, then retries
+  // a retry's insert lasts until its overflow entry is removed in the fourth phase, so that
+  // no offset assignment reads while the page is in both places
   assign rmw_active = rmw_phase1 || rmw_phase2 || rmw_phase3 || rmw_phase4;
   assign retry_write_slot = rmw_phase3 && !rmw_oa && rmw_index_write;
   assign oa_write_slot = rmw_phase4 && rmw_oa && rmw_index_write;
   assign write_slot = retry_write_slot || oa_write_slot;
 
+  // one lookup slot a cycle: pending writes, then offset assignment, then an aged
+  // retry, then read checks, then retries
   assign oa_waiting = oa_req_valid && !oa_rsp_valid && !rmw_active;
   assign retry_waiting = (overflow_pending != '0) && !rmw_active;
   assign retry_aged = retry_wait[3];
@@ -374,9 +376,10 @@ module lovat_index
     end
   end
 
-  // insert decision; a page in the overflow list stays there, so that it is never
-  // held in both places with different offsets
-  assign choose_replace = rmw_oa && overflow_hit;
+  // insert decision: a hit, else the page's overflow entry, else a free or evictable way,
+  // else a free overflow entry. A page in the overflow list and not in the index stays there,
+  // so that a stale overflow entry never shadows a newer index entry.
+  assign choose_replace = rmw_oa && overflow_hit && (way_hit == '0);
   assign choose_index = !choose_replace && (way_valid != '1 || way_hit != '0 || way_evictable != '0);
   assign choose_evict = way_valid == '1 && way_hit == '0;
 

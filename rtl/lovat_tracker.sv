@@ -126,10 +126,8 @@ module lovat_tracker
   logic [ENTRIES-1:0]  match_vector;
   logic [ENTRIES-1:0]  newest_select;
   logic [ENTRIES-1:0]  freed_select;
-  logic [ENTRIES-1:0]  candidates;
-  logic [ENTRIES-1:0]  upper_candidates;
+  logic [ENTRIES-1:0]  upper_matches;
   logic [ENTRIES-1:0]  newest_choice;
-  logic [ENTRIES-1:0]  final_select;
   logic [OFFSET_W-1:0] final_offset;
 
   logic                busy;
@@ -180,8 +178,7 @@ module lovat_tracker
   assign primary_ahead_next = primary_ahead + {7'd0, primary_ack} - {7'd0, free};
   assign mirror_ahead_next = mirror_ahead + {7'd0, mirror_ack} - {7'd0, free};
 
-  // the head frees once both outputs are past it; the condition is kept in a flop of its
-  // own, because it masks the search stages
+  // the head frees once both outputs are past it
   assign free_next = (primary_ahead_next != 8'd0) && (mirror_ahead_next != 8'd0);
 
   always_ff @(posedge clk) begin
@@ -202,6 +199,8 @@ module lovat_tracker
       end
     end
   end
+
+  assign freed_select = head_select & {ENTRIES{free}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,10 +332,6 @@ module lovat_tracker
     end
   end
 
-  // slots freed after the key edge drop out of every later stage; an allocation needs
-  // no mask, because a slot valid at the key edge is freed before it is allocated again
-  assign freed_select = head_select & {ENTRIES{free}};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       key_valid <= 1'b0;
@@ -350,29 +345,30 @@ module lovat_tracker
   end
 
   // newest match, searching back from the tail
-  assign candidates = match_vector & ~freed_select;
-  assign upper_candidates = candidates & tail_below;
-  assign newest_choice = (upper_candidates != '0) ? highest_one(upper_candidates) : highest_one(candidates);
+  assign upper_matches = match_vector & tail_below;
+  assign newest_choice = (upper_matches != '0) ? highest_one(upper_matches) : highest_one(match_vector);
 
   // its offset
-  assign final_select = newest_select & ~freed_select;
-
   always_comb begin
     final_offset = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      final_offset = final_offset | ({OFFSET_W{final_select[i]}} & entry_offset[i]);
+      final_offset = final_offset | ({OFFSET_W{newest_select[i]}} & entry_offset[i]);
     end
   end
 
+  // A slot freed after the key edge is not masked and still answers, so the answer is the
+  // state at that edge. Offset assignment is requested only while trk_full is low and writes the
+  // tail slot, invalid since the request, at least 5 edges later, so a slot valid at a key edge
+  // is not written again within 6 edges and the three stages read it unchanged.
   always_ff @(posedge clk) begin
     if (key_valid) begin
-      match_vector <= key_match & ~freed_select;
+      match_vector <= key_match;
     end
     if (match_valid) begin
       newest_select <= newest_choice;
     end
     if (newest_valid) begin
-      search_hit <= final_select != '0;
+      search_hit <= newest_select != '0;
       search_offset <= final_offset;
     end
   end
