@@ -43,7 +43,9 @@ made, so every entry is planned.
      - A read check matched page P in tracker slot 5. P's completion freed the slot and page Q was
        allocated there before the offset stage, which then answered pending with Q's offset for P.
      - serious
-     - Slots freed after the key edge are masked in the later search stages.
+     - A slot is not written again within a search, because offset assignment waits while the
+       tracker is full and allocates five or more edges after it starts. Freed slots are not
+       masked, since masking them fails case P1 of the Lovat-RWL protocol models.
      - ``test=read_check`` with a full tracker and read checks of the head page, pipeline model
      - planned
    * - R4

@@ -552,12 +552,14 @@ A request carries a page number. The answer carries the status and the offset.
    2'b00  not indexed    neither, and the offset is zero
    ====== ============== =========================================================
 
-Answers leave in request order. The latency of a read check is counted from its request handshake
-edge to the edge after which ``rc_rsp_valid`` is high. Without contention it is 5 cycles, and the
-specified bound is 7. When offset assignment or an overflow retry takes the lookup slot, or another
-read check waits ahead in the two-entry request slice, it is at most 8 cycles, within the contended
-bound of 11. At most 8 read checks are outstanding between request and answer handshakes.
-``rc_rsp_ready`` low holds the answers back, and ``rc_req_ready`` falls once 8 are outstanding.
+Each answer gives the state of the tracker, the overflow list and the index at one clock edge after
+the request handshake. Answers leave in request order. The latency of a read check is counted from
+its request handshake edge to the edge after which ``rc_rsp_valid`` is high. Without contention it
+is 5 cycles, and the specified bound is 7. When offset assignment or an overflow retry takes the
+lookup slot, or another read check waits ahead in the two-entry request slice, it is at most 8
+cycles, within the contended bound of 11. At most 8 read checks are outstanding between request
+and answer handshakes. ``rc_rsp_ready`` low holds the answers back, and ``rc_req_ready`` falls once
+8 are outstanding.
 
 Move lists
 ~~~~~~~~~~
@@ -854,6 +856,9 @@ must accept either order, and the result is always one of the outcomes of a sequ
        overtaken.
    * - read check and the completion that frees the page's entry
      - The answer is pending or logged with the same offset. The order is free.
+   * - read check of a page whose older record is freed on the edge that allocates its newer record
+     - The answer is pending with the older or with the newer offset. It is never logged with the
+       older offset, since the page is pending at every edge.
    * - read check and an overflow retry of the same page
      - The answer is logged with the same offset, from the overflow list or the index. The order
        is free.
@@ -875,8 +880,8 @@ must accept either order, and the result is always one of the outcomes of a sequ
    * - stale or protocol-error completions on both outputs in one cycle
      - Both counted, the counters advancing one a cycle.
    * - completion and the allocation of the same tracker slot
-     - A slot is reallocated only after it has been freed, and a search masks a slot freed after its
-       key edge, so a read check never answers for another page.
+     - A slot is reallocated only after it has been freed, and never while a read check that
+       matched it is in progress, so a read check never answers for another page.
    * - two inserts into one index word, the two halves of a word included
      - Serialized. The second reads only after the first has written, so both entries survive.
    * - overflow retry and offset assignment on one index word
@@ -884,7 +889,9 @@ must accept either order, and the result is always one of the outcomes of a sequ
        that has waited 8 cycles takes the next one, and the index ends with the latest offset of
        each page.
    * - newer record of a page that the overflow list holds
-     - The overflow entry takes the new offset, whatever the index set holds.
+     - The overflow entry takes the new offset, or the index entry does if a retry has already
+       written the page into the index. Read checks then answer with the new offset, and no older
+       offset of the page is left.
    * - read check and an insert on the same index word
      - The read returns the word before or after the write, never part of both.
    * - return beat and re-append read on the staging macros

@@ -224,11 +224,13 @@ K+2. The tracker's search runs in three stages, with one copy of the key registe
    ====== ============================================================================
 
 The first stage is one cycle from the registered key to the registered match vector, with the key
-fanning out to every entry. It is the block's tightest path (see `Sizes and margins`_). A slot that
-is freed after edge K is masked in every later stage, so that a reused slot never answers for
-another page. A slot allocated after K needs no mask, because its match bit was formed while it was
-invalid, and a slot is allocated again only after it has been freed. The overflow list is searched
-at the same edge K, and its match and offset are captured as they stood at K. A later removal or
+fanning out to every entry. It is the block's tightest path (see `Sizes and margins`_). The match
+vector holds the slots valid at edge K, so a slot allocated after K never matches. A slot freed
+after K is not masked. It keeps its page and offset and still answers, so the answer is the
+tracker's state at K. No slot is written again within the search, because offset assignment starts
+only while the tracker is not full and allocates the slot that was free at its start at least five
+edges later, so a slot valid at K is not written before K+7. The overflow list is searched at the
+same edge K, and its match and offset are captured as they stood at K. A later removal or
 replacement of an overflow entry is not masked (`Decisions beyond the plan`_, case 4 of the second
 review).
 
@@ -281,18 +283,24 @@ insert has read, no other insert may read or write the index until it has writte
 still read in the free slots between. Without this exclusion, two inserts into the two halves of one
 word would both read the old word, and the second write would erase the first one's entry.
 
-The insert chooses its way in this order:
+The insert chooses its place in this order:
 
 #. a valid way whose tag equals the page's, whose offset is updated in place,
+#. else the page's overflow entry, which takes the new offset,
 #. else the lowest invalid way,
 #. else the lowest evictable way, whose entry lies in a segment older than the oldest undelivered
    segment. The evicted entry's segment becomes the eviction horizon if it is newer than the
-   horizon held.
+   horizon held,
+#. else a free overflow entry, since all four ways hold entries of undelivered segments.
 
-If all four ways hold entries of undelivered segments, the page goes to the overflow list. A page
-that the overflow list already holds stays there, and its entry takes the new offset, whatever the
-index set holds at that time. Otherwise the page takes a free overflow entry. The overflow list is
-full when all 8 entries are used.
+The overflow entry comes before a free or evictable way, because a newer record placed in a way
+would be shadowed by the older overflow entry, which read checks take first, and that entry's retry
+would later write the older offset over it. The hit comes first, because a page is in both places
+from a retry's index write to the removal of its overflow entry on the next edge. An offset
+assignment that read in that cycle and updated the overflow entry would leave the older offset in
+the index. A retry's insert lasts until the removal, so no offset assignment reads in that cycle,
+and the order keeps the index correct without relying on it. The overflow list is full when all 8
+entries are used.
 
 After each summary delivery, every overflow entry retries its insert, oldest first, as a
 read-modify-write under the same exclusion. On success the overflow entry is removed on the edge
@@ -509,11 +517,12 @@ The engine's main job is to keep five ordering rules. Each is kept as follows.
    * - 1. A page is pending from its offset assignment until both completions of that record are
        in.
      - The tracker entry is allocated on the offset-assignment edge and freed only after both
-       completions. The search masks slots freed after its key edge.
+       completions. The search answers from the slots valid at its key edge, whether or not they
+       are freed later.
    * - 2. While a segment's summary is undelivered, the index and overflow list hold the latest
        offset of every page whose latest record lies in it.
-     - The insert takes effect on the offset-assignment edge. A hit updates in place, a page in the
-       overflow list stays there with its new offset, and inserts never interleave on one word. An
+     - The insert takes effect on the offset-assignment edge. A hit updates in place, else a page in
+       the overflow list takes its new offset there, and inserts never interleave on one word. An
        overflow entry is removed only after its index write.
    * - 3. An entry is evicted only after its segment's summary has been delivered.
      - Only entries older than the oldest undelivered segment are evictable, and a summary is sent
@@ -528,15 +537,17 @@ The engine's main job is to keep five ordering rules. Each is kept as follows.
        samples the tracker, the overflow list and the index at one key edge, and the later stages
        ignore changes after it.
 
-These rules are model-checked in Murphi before the RTL of the tracker, index, mover and arbiter is
-final. The message model covers appends, both completions, summary delivery, eviction, moves with
-their stamps, read checks and one core reset with stale completions and returns. It runs with three
-pages, one index set of two ways, a small overflow list, a tracker of two entries and short
-segments, so that eviction and overflow both happen. It checks ownership of offsets, every
-read-check answer, order and deadlock. It also holds three known-bad variants, per-entry stamps, no
-horizon and a page shadowed in the overflow list, each of which must fail. The pipeline model
-follows the offset-assignment step, the index read-modify-write and the read-check stages cycle by
-cycle. Every counterexample becomes a testbench case. No model result is recorded at this revision.
+These rules are model-checked in Murphi. The message model covers appends, both completions,
+summary delivery, eviction, moves with their stamps, read checks and one core reset with stale
+completions and returns. It runs with three pages, one index set of two ways, a small overflow list,
+a tracker of two entries and short segments, so that eviction and overflow both happen. It checks
+ownership of offsets, every read-check answer, order and deadlock. The pipeline model follows the
+offset-assignment step, the index read-modify-write and the read-check stages cycle by cycle, and
+checks that every read-check answer is the state at its key edge. Both models pass. Each holds
+known-bad variants that must fail, and the counterexample of each is a testbench case. The
+Lovat-RWL protocol models give the sizes, the runs, the decisions that the models settled and the
+cases. Two of those decisions are stated above: the insert takes the page's overflow entry after a
+hit and before a free way (cases M3 and P4), and the tracker search masks no freed slot (case P1).
 
 
 Clocks
@@ -987,9 +998,16 @@ Decisions beyond the plan
    * - A move dropped by the horizon is reported on the summary stream with its old offset.
      - The horizon drop is conservative and can drop a live record. Without a report the host would
        reclaim its segment and lose the page (second review, case 6).
-   * - A page that the overflow list holds stays there with each newer offset.
-     - If a newer record went into a freed index way instead, the stale overflow entry would shadow
-       it in read checks, and its later retry would overwrite the newer index offset.
+   * - An insert takes a hit in the index first, then the page's overflow entry, then a free or
+       evictable way, then a free overflow entry.
+     - If a newer record went into a freed index way instead of the page's overflow entry, the stale
+       overflow entry would shadow it in read checks, and its later retry would overwrite the newer
+       index offset. With the overflow entry before the hit, a page in both places would keep an
+       older offset in the index (Lovat-RWL protocol models, cases M3 and P4).
+   * - The tracker search masks no slot freed after its key edge.
+     - With freed slots masked, a read check answered logged with the index offset while the state
+       at its key edge was pending, and where the page's next record was allocated on the edge of
+       the free, the answer matched no state at all (Lovat-RWL protocol models, case P1).
    * - When enable falls, the record in progress is finished and the head segment is closed early.
      - The plan stopped at the next record boundary but left the open segment undelivered. Closing
        it sends its summary, so the host sees every record sent.
