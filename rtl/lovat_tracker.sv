@@ -74,6 +74,8 @@ module lovat_tracker
   logic [7:0]          entry_count_next;
   logic [7:0]          primary_ahead_next;
   logic [7:0]          mirror_ahead_next;
+  logic                primary_past_next;
+  logic                mirror_past_next;
 
   // completion port registers
   logic                primary_port_valid;
@@ -175,11 +177,27 @@ module lovat_tracker
   assign mirror_miss = mirror_port_valid && !mirror_ack;
 
   assign entry_count_next = entry_count + {7'd0, alloc_valid} - {7'd0, free};
-  assign primary_ahead_next = primary_ahead + {7'd0, primary_ack} - {7'd0, free};
-  assign mirror_ahead_next = mirror_ahead + {7'd0, mirror_ack} - {7'd0, free};
+
+  // the next counts come from the registers alone, and the late acknowledges only select them
+  always_comb begin
+    case ({primary_ack, free})
+      2'b10: primary_ahead_next = primary_ahead + 8'd1;
+      2'b01: primary_ahead_next = primary_ahead - 8'd1;
+      default: primary_ahead_next = primary_ahead;
+    endcase
+    case ({mirror_ack, free})
+      2'b10: mirror_ahead_next = mirror_ahead + 8'd1;
+      2'b01: mirror_ahead_next = mirror_ahead - 8'd1;
+      default: mirror_ahead_next = mirror_ahead;
+    endcase
+  end
 
   // the head frees once both outputs are past it
-  assign free_next = (primary_ahead_next != 8'd0) && (mirror_ahead_next != 8'd0);
+  assign primary_past_next = free ? (primary_ack ? (primary_ahead != 8'd0) : (primary_ahead != 8'd1))
+                                  : (primary_ack || (primary_ahead != 8'd0));
+  assign mirror_past_next = free ? (mirror_ack ? (mirror_ahead != 8'd0) : (mirror_ahead != 8'd1))
+                                 : (mirror_ack || (mirror_ahead != 8'd0));
+  assign free_next = primary_past_next && mirror_past_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
