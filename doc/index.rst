@@ -14,8 +14,10 @@ finished segment to the host.
    interface
    integration
    design_review
+   models
 
 The specification holds the architecture made precise, with its floorplan, clocking and derived
 sizes. The interface gives everything seen at the ports and registers, to verify from. The
-integration notes serve the chip team, and the design review keeps the findings against the plan
-with the runs that cover them.
+integration notes serve the chip team, the design review keeps the findings against the plan
+with the runs that cover them, and the protocol models record the model checking of the ordering
+rules.
