@@ -241,11 +241,12 @@
     end
   end
 
-  // the bus response rests at OKAY with hreadyout high once the reset has reached the register file
+  // the bus response rests at OKAY with hreadyout high and hrdata zero once the reset has reached
+  // the register file
   always @(posedge hclk) begin
     if (edge_check && hresetn === 1'b0 && $realtime - fabric_reset_since > 3.0 * hclk_period &&
-        (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
-      bench_fail($sformatf("hreadyout %b and hresp %b during the fabric reset", hreadyout, hresp));
+        (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)) begin
+      bench_fail($sformatf("hreadyout %b, hresp %b and hrdata %08h during the fabric reset", hreadyout, hresp, hrdata));
     end
   end
 
