@@ -123,8 +123,9 @@ if {$mode eq "flow"} {
 # asynchronous resets
 # Each reset pin is sampled by its two-flop synchronizer, so it gets a bound on its wires in place
 # of a clocked budget, and no hold check. In test mode the pin also passes the synchronizer and
-# resets the flops through their data logic; that path exists only under the shift clocks, so
-# outside the functional modes it is bounded by half the shift period.
+# resets the flops through their data logic, and holds the readies low at the output ports; those
+# paths exist only under the shift clocks, so outside the functional modes they are bounded by half
+# the shift period, and by the whole period up to the outputs, whose budget takes the other half.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 set resets [get_ports {rst_n hresetn}]
@@ -132,6 +133,7 @@ if {$mode in {func func_fresh}} {
     set_max_delay -ignore_clock_latency 1000 -from $resets
 } else {
     set_max_delay -ignore_clock_latency 5000 -from $resets
+    set_max_delay -ignore_clock_latency 10000 -from $resets -to [all_outputs]
     set_max_delay -ignore_clock_latency 1000 -from $resets \
         -to [get_pins {u_core_reset_sync.first_stage*/D u_fabric_reset_sync.first_stage*/D}]
 }

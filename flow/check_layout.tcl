@@ -122,7 +122,7 @@ proc source_port {net {inverted 0}} {
         if {[string match BUF* $master]} {
             return [source_port [[[$iterm getInst] findITerm A] getNet] $inverted]
         }
-        if {[string match INV* $master]} {
+        if {[regexp {^(CK)?INV} $master]} {
             return [source_port [[[$iterm getInst] findITerm A] getNet] [expr {$inverted + 1}]]
         }
     }

@@ -3,14 +3,16 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Returns a dict from each signal net to its pins and the places of their instances.
+# Returns a dict from each signal net to its pins with the masters and places of their
+# instances, so that a resized or moved cell marks its nets as changed.
 proc connections {} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
         }
         dict set found [$net getName] [lsort $pins]
     }
@@ -35,7 +37,9 @@ set limits [limit_violations]
 puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" $setup $hold $limits]
 
 # repair and incremental route
-# Only nets whose pins were changed or moved lose their wires, so the rest of the routing stays.
+# Each kind of violation is repaired only where it fails, without the margins of the earlier
+# stages, which on routed parasitics would buffer thousands of met hold ends. Only nets whose pins
+# were changed or moved lose their wires, so the rest of the routing stays.
 if {$setup < 0 || $hold < 0 || $limits > 0} {
     set before [connections]
     remove_fillers
@@ -43,7 +47,12 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     if {$limits > 0} {
         repair_design
     }
-    repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin 0
+    }
     detailed_placement
     set changed 0
     dict for {name pins} [connections] {

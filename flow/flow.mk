@@ -133,10 +133,12 @@ flow-route-run:
 
 # repair of the last violations on the routed database and its parasitics
 flow-eco-run:
-	rm -f $(FLOW_DIR)/eco.* $(ORFS_RESULTS)/5_route.*
+	rm -f $(FLOW_DIR)/eco.* $(ORFS_RESULTS)/5_route.* $(ORFS_REPORTS)/5_4_eco_drc.rpt
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call stage_report,5_route)
 	cp $(ORFS_REPORTS)/5_route_figures.rpt $(FLOW_DIR)/eco.figures.rpt
+	echo "router violations $$(cat $(ORFS_REPORTS)/5_4_eco_drc.rpt 2>/dev/null | grep -c '^violation type')" \
+	    >> $(FLOW_DIR)/eco.figures.rpt
 	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_DIR)/eco.odb
 	$(call write_views,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/eco)
 
