@@ -1,0 +1,192 @@
+include tools/checks_sim.mk
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_PENDING ?= signoff/pending
+
+# the flow's final files
+FINAL_DEF ?= build/flow/final.def
+FINAL_NETLIST ?= build/flow/final.v
+FINAL_SCAN_CHAINS ?= build/flow/scan_chains.txt
+
+# Parasitics come from the sign-off extraction where it exists, else from the placement estimate.
+signoff_spef = $(firstword $(wildcard build/signoff/*/parasitics/*$(1)*.spef) $(wildcard build/signoff/*/parasitics/*.spef))
+CHECK_SPEF_SS ?= $(call signoff_spef,SS)
+CHECK_SPEF_TT ?= $(call signoff_spef,TT)
+
+# kit views
+CHECK_KIT = $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS = $(addprefix $(CHECK_KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+check_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(CHECK_KIT)/lib/NLDM/fakeram_256x128.lib $(CHECK_KIT)/lib/NLDM/fakeram_256x64.lib
+CHECK_SRAM_MODELS = rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
+CHECK_CLOCK_GATE_MODEL = $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
+CHECK_MACROS = fakeram_256x128 fakeram_256x64
+
+CHECKS = scan_shift reset_unknown utilization clock_tree slvt_share power_ratio clock_layers
+
+# layout session running script $(1) on DEF $(2), with the SPEF $(3) if any
+layout_check = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(2)) CHECK_SPEF=$(strip $(3)) \
+	CHECK_SPEF_SOURCE="sign-off extraction" CHECK_RC=$(CHECK_KIT)/setRC.tcl \
+	openroad -exit -no_splash -threads $(CHECK_THREADS) $(1)
+
+# Runs check $(1) with command $(2), and keeps its log and exit status; the verdict comes later.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(1).status
+	@{ $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; echo $$? > $(CHECKS_DIR)/$(1).status; \
+	    grep -E '^(fault: |$(1) )' $(CHECKS_DIR)/$(1).log || tail -5 $(CHECKS_DIR)/$(1).log
+endef
+
+# Runs check command $(2) on bad input $(1), which passes when the check exits 1 and its log holds $(3).
+define expect_fault
+	@mkdir -p $(CHECKS_DIR)/faults
+	@{ $(2); } > $(CHECKS_DIR)/faults/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF -- "$(strip $(3))" $(CHECKS_DIR)/faults/$(1).log; then \
+	    echo "$(1): failed as expected with \"$(strip $(3))\""; echo caught > $@; \
+	else \
+	    echo "$(1): exit status $$status, without \"$(strip $(3))\", see $(CHECKS_DIR)/faults/$(1).log"; \
+	    echo missed > $@; \
+	fi
+endef
+
+# kit cell models of every Vt, renamed from the RVT files
+$(CHECK_CELL_MODELS):
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v \
+	        $(CHECK_KIT)/verilog/stdcell/empty.v; \
+	done > $@.part
+	mv $@.part $@
+
+# commands of the checks
+scan_shift_command = python3 checks/scan_shift.py --netlist $(1) --chains $(2) \
+	--models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --work $(3) --simulator "$(CHECK_NETLIST_SIMULATOR)"
+reset_unknown_command = python3 checks/reset_unknown.py --design design.json --rtl $(1) \
+	--models $(CHECK_SRAM_MODELS) $(CHECK_CLOCK_GATE_MODEL) --work $(2) --simulator "$(CHECK_RTL_SIMULATOR)"
+utilization_command = $(call layout_check,checks/utilization.tcl,$(1),)
+clock_tree_command = CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_SDC=constraints/lovat_rwl.sdc \
+	$(call layout_check,checks/clock_tree.tcl,$(1),$(2))
+slvt_share_command = python3 checks/slvt_share.py --netlist $(1) --macros $(CHECK_MACROS)
+clock_layers_command = CHECK_REPORT=$(strip $(2)) $(call layout_check,checks/clock_layers.tcl,$(1),)
+power_ratio_command = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(1)) CHECK_LIBERTY="$(call check_liberty,TT)" \
+	CHECK_SDC=constraints/lovat_rwl.sdc CHECK_SPEF=$(strip $(4)) CHECK_SPEF_SOURCE="sign-off extraction" \
+	CHECK_RC=$(CHECK_KIT)/setRC.tcl python3 checks/power_ratio.py --design design.json --netlist $(2) \
+	--models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --work $(3) --simulator "$(CHECK_NETLIST_SIMULATOR)" \
+	--layout "openroad -exit -no_splash -threads $(shell expr $(CHECK_THREADS) / 2)"
+
+# the checks on the final files
+CHECK_RESULTS = $(foreach check,$(CHECKS),$(CHECKS_DIR)/$(check).status)
+.PHONY: check-all $(CHECK_RESULTS) $(foreach check,$(CHECKS),check-$(subst _,-,$(check)))
+
+$(CHECKS_DIR)/scan_shift.status: $(CHECK_CELL_MODELS)
+	$(call run_check,scan_shift,$(call scan_shift_command,$(FINAL_NETLIST),$(FINAL_SCAN_CHAINS),$(CHECKS_DIR)/scan_shift))
+
+$(CHECKS_DIR)/reset_unknown.status:
+	$(call run_check,reset_unknown,$(call reset_unknown_command,.,$(CHECKS_DIR)/reset_unknown))
+
+$(CHECKS_DIR)/utilization.status:
+	$(call run_check,utilization,$(call utilization_command,$(FINAL_DEF)))
+
+$(CHECKS_DIR)/clock_tree.status:
+	$(call run_check,clock_tree,$(call clock_tree_command,$(FINAL_DEF),$(CHECK_SPEF_SS)))
+
+$(CHECKS_DIR)/slvt_share.status:
+	$(call run_check,slvt_share,$(call slvt_share_command,$(FINAL_NETLIST)))
+
+$(CHECKS_DIR)/power_ratio.status: $(CHECK_CELL_MODELS)
+	$(call run_check,power_ratio,$(call power_ratio_command,$(FINAL_DEF),$(FINAL_NETLIST),$(CHECKS_DIR)/power_ratio,\
+	    $(CHECK_SPEF_TT)))
+
+$(CHECKS_DIR)/clock_layers.status:
+	$(call run_check,clock_layers,$(call clock_layers_command,$(FINAL_DEF),$(CHECKS_DIR)/clock_layers.rpt))
+
+# check-NAME fails where its check fails
+define check_target
+check-$(subst _,-,$(1)): $(CHECKS_DIR)/$(1).status
+	@exit $$$$(cat $(CHECKS_DIR)/$(1).status)
+endef
+$(foreach check,$(CHECKS),$(eval $(call check_target,$(check))))
+
+check-all: $(CHECK_RESULTS)
+	@python3 checks/verdict.py --pending $(CHECK_PENDING) --results $(CHECKS_DIR) $(CHECKS)
+
+# the checks on their bad inputs in tests/cases
+# The bad layouts are timed on the placement estimate, since a sign-off extraction belongs to the
+# layout it was made from.
+FAULTS_DIR = $(CHECKS_DIR)/faults
+CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_chain reset_unknown_unreset_tlast \
+	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
+	clock_layers_trunk_on_m3
+FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
+.PHONY: check-faults $(FAULT_RESULTS)
+
+$(FAULTS_DIR)/scan_broken_chain.result: $(CHECK_CELL_MODELS)
+	@mkdir -p $(FAULTS_DIR)/scan_broken_chain
+	@python3 tests/cases/scan_broken_chain.py --netlist $(FINAL_NETLIST) --chains $(FINAL_SCAN_CHAINS) \
+	    --out $(FAULTS_DIR)/scan_broken_chain/final.v > /dev/null
+	$(call expect_fault,scan_broken_chain,$(call scan_shift_command,$(FAULTS_DIR)/scan_broken_chain/final.v,\
+	    $(FINAL_SCAN_CHAINS),$(FAULTS_DIR)/scan_broken_chain),scan_shift FAIL: chain 3: scan_out differs)
+
+$(FAULTS_DIR)/scan_swapped_order.result: $(CHECK_CELL_MODELS)
+	@mkdir -p $(FAULTS_DIR)/scan_swapped_order
+	@python3 tests/cases/scan_swapped_order.py --chains $(FINAL_SCAN_CHAINS) \
+	    --out $(FAULTS_DIR)/scan_swapped_order/scan_chains.txt > /dev/null
+	$(call expect_fault,scan_swapped_order,$(call scan_shift_command,$(FINAL_NETLIST),\
+	    $(FAULTS_DIR)/scan_swapped_order/scan_chains.txt,$(FAULTS_DIR)/scan_swapped_order),\
+	    scan_shift FAIL: chain 7:)
+
+$(FAULTS_DIR)/scan_core_flop_on_fabric_chain.result: $(CHECK_CELL_MODELS)
+	@mkdir -p $(FAULTS_DIR)/scan_core_flop_on_fabric_chain
+	@python3 tests/cases/scan_core_flop_on_fabric_chain.py --netlist $(FINAL_NETLIST) --chains $(FINAL_SCAN_CHAINS) \
+	    --out $(FAULTS_DIR)/scan_core_flop_on_fabric_chain/final.v > /dev/null
+	$(call expect_fault,scan_core_flop_on_fabric_chain,$(call scan_shift_command,\
+	    $(FAULTS_DIR)/scan_core_flop_on_fabric_chain/final.v,$(FINAL_SCAN_CHAINS),\
+	    $(FAULTS_DIR)/scan_core_flop_on_fabric_chain),scan_shift FAIL: chain 15: scan_out differs)
+
+$(FAULTS_DIR)/reset_unknown_unreset_tlast.result:
+	@rm -rf $(FAULTS_DIR)/reset_unknown_unreset_tlast
+	@mkdir -p $(FAULTS_DIR)/reset_unknown_unreset_tlast
+	@cp -r rtl $(FAULTS_DIR)/reset_unknown_unreset_tlast/rtl
+	@patch -s -p1 -d $(FAULTS_DIR)/reset_unknown_unreset_tlast < tests/cases/reset_unknown_unreset_tlast.patch
+	$(call expect_fault,reset_unknown_unreset_tlast,$(call reset_unknown_command,\
+	    $(FAULTS_DIR)/reset_unknown_unreset_tlast,$(FAULTS_DIR)/reset_unknown_unreset_tlast/work),\
+	    fault: pri_tlast unknown)
+
+$(FAULTS_DIR)/utilization_square_core.result:
+	$(call expect_fault,utilization_square_core,$(call utilization_command,tests/cases/utilization_square_core.def),\
+	    utilization FAIL: core aspect 1.0000 is not 1.50)
+
+$(FAULTS_DIR)/clock_tree_weak_buffers.result:
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/clock_tree_weak_buffers.sed $(FINAL_DEF) > $(FAULTS_DIR)/clock_tree_weak_buffers.def
+	$(call expect_fault,clock_tree_weak_buffers,$(call clock_tree_command,$(FAULTS_DIR)/clock_tree_weak_buffers.def,),\
+	    clock_tree FAIL: skew)
+
+$(FAULTS_DIR)/slvt_share_all_slvt.result:
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/slvt_share_all_slvt.sed $(FINAL_NETLIST) > $(FAULTS_DIR)/slvt_share_all_slvt.v
+	$(call expect_fault,slvt_share_all_slvt,$(call slvt_share_command,$(FAULTS_DIR)/slvt_share_all_slvt.v),\
+	    slvt_share FAIL: SLVT)
+
+$(FAULTS_DIR)/power_ratio_open_root_gates.result: $(CHECK_CELL_MODELS)
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/power_ratio_open_root_gates.sed $(FINAL_NETLIST) > $(FAULTS_DIR)/power_ratio_open_root_gates.v
+	$(call expect_fault,power_ratio_open_root_gates,$(call power_ratio_command,$(FINAL_DEF),\
+	    $(FAULTS_DIR)/power_ratio_open_root_gates.v,$(FAULTS_DIR)/power_ratio_open_root_gates,),power_ratio FAIL)
+
+$(FAULTS_DIR)/clock_layers_trunk_on_m3.result:
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/clock_layers_trunk_on_m3.sed $(FINAL_DEF) > $(FAULTS_DIR)/clock_layers_trunk_on_m3.def
+	$(call expect_fault,clock_layers_trunk_on_m3,$(call clock_layers_command,\
+	    $(FAULTS_DIR)/clock_layers_trunk_on_m3.def,$(FAULTS_DIR)/clock_layers_trunk_on_m3.rpt),\
+	    fault: trunk net clock_trunk_root has)
+
+check-faults: $(FAULT_RESULTS)
+	@missed=$$(grep -l missed $(FAULT_RESULTS) | wc -l); \
+	if [ $$missed -ne 0 ]; then echo "check-faults: $$missed of $(words $(CHECK_FAULTS)) bad inputs not caught"; exit 1; fi; \
+	echo "check-faults: all $(words $(CHECK_FAULTS)) bad inputs caught"
