@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/lovat_rwl.toml
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include checks/checks.mk
 
 .PHONY: all test function-ci
 
