@@ -16,6 +16,9 @@ TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYER = "M9"
 
+# gap between the stacked summary buffers
+SUMMARY_STACK_GAP = 0.096
+
 # free width that a macro's pin edge must face
 CHANNEL = 10.0
 
@@ -208,7 +211,8 @@ def check(design, masters, settings):
     # macros: orientation, bands, pin edges and keep-outs
     boxes = {name: box_of(component, masters) for name, component in macros.items()}
     middle = (core[0] + core[2]) / 2
-    south_band = core[1] + 84.0 + near
+    # the stacked summary buffers stand two M4 pitches apart
+    south_band = core[1] + 84.0 + SUMMARY_STACK_GAP + near
     expected = {"fakeram_256x128 u_index": 4, "fakeram_256x128 u_mover": 2,
                 "fakeram_256x64 u_mover": 1, "fakeram_256x64 u_summary": 2}
     found = defaultdict(int)

@@ -48,11 +48,12 @@ place_macro -macro_name [lindex $index_ways 3] -location [list [expr {$core_righ
 
 # south-west band
 # The summary buffers stand in a column at the west edge and face the move queue across the
-# summary channel. A halo's width parts them, since a wire leaving the lowest pin of the upper
-# buffer breaks the M4 spacing to the lower one if they abut.
-set halo $::env(LOVAT_MACRO_HALO)
+# summary channel. Two M4 pitches part them: abutted, the lowest pin of the upper buffer lies
+# 0.048 um from the lower buffer's M4 obstruction, where the wide-metal spacing is 0.072 um, and
+# a gap of one pitch leaves the two obstructions that close.
+set stack_gap 0.096
 place_macro -macro_name [lindex $summary_buffers 0] -location [list $core_left $core_bottom] -orientation MY
-place_macro -macro_name [lindex $summary_buffers 1] -location [list $core_left [expr {$core_bottom + $narrow_height + $halo}]] -orientation MY
+place_macro -macro_name [lindex $summary_buffers 1] -location [list $core_left [expr {$core_bottom + $narrow_height + $stack_gap}]] -orientation MY
 place_macro -macro_name [lindex $move_queue 0] -location [list [expr {$core_left + $wide_width + $summary_channel}] $core_bottom] -orientation R0
 
 # south-east band
@@ -64,6 +65,7 @@ place_macro -macro_name [lindex $staging 0] -location [list [expr {$core_right -
 # keep-outs
 # A hard placement blockage of the halo's width rings each macro, so that its pins keep room
 # for access and no cell sits against its edges.
+set halo $::env(LOVAT_MACRO_HALO)
 foreach name [concat $index_ways $staging $move_queue $summary_buffers] {
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM

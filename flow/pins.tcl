@@ -12,19 +12,21 @@ set central_top [$core yMax]
 set gap_left [$core xMin]
 set gap_right [$core xMax]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set equator [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin]} {
+    if {[$box yMin] < $equator} {
         set central_bottom [expr {max($central_bottom, [$box yMax])}]
+    } else {
+        set central_top [expr {min($central_top, [$box yMin])}]
+    }
+    if {[$box yMin] == [$core yMin]} {
         if {[$box xMax] < $middle} {
             set gap_left [expr {max($gap_left, [$box xMax])}]
         } else {
             set gap_right [expr {min($gap_right, [$box xMin])}]
         }
-    }
-    if {[$box yMax] == [$core yMax]} {
-        set central_top [expr {min($central_top, [$box yMin])}]
     }
 }
 set central_bottom [expr {$central_bottom / double($dbu) + $halo}]
