@@ -5,7 +5,7 @@ EQCHECK = eqcheck
 THREADS = 8
 
 RTL_SOURCES ?= rtl/lovat_pkg.sv $(filter-out rtl/lovat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl tools/write_views.tcl
+TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl tools/write_views.tcl tools/layout_hooks.tcl
 
 # synthesis into folder $(1)
 synthesize = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl $(1) constraints/lovat_rwl.sdc \
