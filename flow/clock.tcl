@@ -39,12 +39,12 @@ proc move {inst x y} {
 }
 
 # Places a new clock buffer of master at x y in microns, driven by net input, and returns its
-# output net.
+# output net, named after the buffer with _out so that no net shares an instance's name.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     move $inst $x $y
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -161,18 +161,18 @@ lassign [centre [lmap gate $root_gates { $gate findITerm CLK }]] hub_x hub_y
 foreach iterm [loads $clock_net] {
     $iterm disconnect
 }
-set trunk_nets {}
+set trunk_buffers {}
 set spine [clock_buffer clock_trunk_root $::env(LOVAT_TRUNK_BUFFER) $root_x $root_y $clock_net]
 set hub [clock_buffer clock_trunk_hub $::env(LOVAT_TRUNK_BUFFER) $hub_x $hub_y $spine]
-lappend trunk_nets clock_trunk_root clock_trunk_hub
+lappend trunk_buffers clock_trunk_root clock_trunk_hub
 foreach gate $root_gates {
     regexp {^u_cg_(\w+)\.u_gate$} [$gate getName] -> unit
     set branch [clock_buffer clock_trunk_$unit $::env(LOVAT_TRUNK_BUFFER) $hub_x $hub_y $hub]
     [$gate findITerm CLK] connect $branch
-    lappend trunk_nets clock_trunk_$unit
+    lappend trunk_buffers clock_trunk_$unit
 }
 set branch [clock_buffer clock_trunk_free $::env(LOVAT_TRUNK_BUFFER) $hub_x $hub_y $hub]
-lappend trunk_nets clock_trunk_free
+lappend trunk_buffers clock_trunk_free
 set free [clock_buffer clock_free $::env(LOVAT_TRUNK_BUFFER) {*}[centre $free_sinks] $branch]
 foreach iterm $free_sinks {
     $iterm connect $free
@@ -186,19 +186,20 @@ detailed_placement
 foreach gate $root_gates {
     $gate setPlacementStatus FIRM
 }
-foreach name $trunk_nets {
+foreach name $trunk_buffers {
     [$block findInst $name] setPlacementStatus FIRM
 }
 [$block findInst clock_free] setPlacementStatus FIRM
 
 # trunk layers
-set_net_routing -layers M5-M7 $trunk_nets
+source $::env(LOVAT_LAYOUT_HOOKS)
+route_nets_on_layers M5-M7 [lmap name $trunk_buffers { string cat $name _out }]
 
 # leaf trees
 # The tree builder makes a tree on the gated clock of each root gate, on the register file's
 # core half and on the fabric clock, and balances the fine gates' own delay against the
 # registers beside them. Clock wires are estimated on M5, where the tree's upper levels route.
-set leaf_nets [list clock_free [[[$block findBTerm hclk] getNet] getName]]
+set leaf_nets [list clock_free_out [[[$block findBTerm hclk] getNet] getName]]
 foreach gate $root_gates {
     lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }

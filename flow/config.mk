@@ -63,7 +63,9 @@ export MAX_ROUTING_LAYER = M7
 # clock tree
 # The clock script builds the trunk and places the root gates, and the tree builder makes the
 # leaf trees below them. Timing is repaired after the constraint file is read again against the
-# built tree.
+# built tree. The layer range of single trunk nets is set by a hook that holds the layout tool's
+# own command.
+export LOVAT_LAYOUT_HOOKS = $(PROJECT_DIR)/tools/layout_hooks.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
 # Clock cells are SLVT, since the insertion delay limit holds at the slow corner with the aged
 # derate on every clock cell.

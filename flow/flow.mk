@@ -14,7 +14,7 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth flow/config.mk flow/outline.tcl flow/s
 	flow/floorplan.tcl flow/pdn.tcl $(wildcard constraints/*) $(TOOL_SCRIPTS)
 GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl
-CTS_INPUTS = $(FLOW_DIR)/hash/place flow/clock.tcl flow/post_cts.tcl flow/report.tcl
+CTS_INPUTS = $(FLOW_DIR)/hash/place flow/clock.tcl flow/post_cts.tcl flow/report.tcl tools/layout_hooks.tcl
 GRT_INPUTS = $(FLOW_DIR)/hash/cts flow/post_grt.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/hash/grt
 ECO_INPUTS = $(FLOW_DIR)/hash/route flow/eco.tcl

@@ -60,6 +60,7 @@ dict for {driver pins} $branches {
 }
 set balance_master [[ord::get_db] findMaster $::env(LOVAT_BALANCE_BUFFER)]
 set added 0
+set balance_nets {}
 dict for {driver pins} $branches {
     set input [$driver findITerm A]
     set before [mean_arrival $pins]
@@ -69,8 +70,9 @@ dict for {driver pins} $branches {
         set buffer [odb::dbInst_create $block $balance_master clock_balance_$added]
         $buffer setLocation {*}[$driver getLocation]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_balance_$added]
+        set net [odb::dbNet_create $block clock_balance_${added}_out]
         $net setSigType CLOCK
+        lappend balance_nets [$net getName]
         [$buffer findITerm A] connect [$input getNet]
         $input connect $net
         [$buffer findITerm Y] connect $net
@@ -88,6 +90,12 @@ dict for {driver pins} $branches {
 }
 puts "clock: $added balance buffers, latest branch mean arrival [format %.1f $latest] ps"
 detailed_placement
+
+# balance nets belong to the trunk, so they route on its layers
+if {[llength $balance_nets] > 0} {
+    source $::env(LOVAT_LAYOUT_HOOKS)
+    route_nets_on_layers M5-M7 $balance_nets
+}
 
 # port budgets against the built tree
 # The constraint file measures the mean clock arrival once the tree stands, so it is read again
