@@ -7,12 +7,20 @@ that review, and the plan was fixed as listed. A second review, of the plan toge
 settled micro-architecture, found the six cases S1 to S6. The fixes are described in the Lovat-RWL
 specification, Decisions beyond the plan.
 
-Bench runs are named by their ``test`` argument. At this revision no run in the table has been
-made, so every entry is planned.
+Each finding names the testbench runs, by their ``test`` argument, and the project's checks that
+exercise its fix. At this revision every testbench run passes in the simulator and in Verilator. In
+the simulator every run also passes from three random start states, and in Verilator with every
+clock gate held open, with outputs equal cycle for cycle to the gated runs. Sign-off's bench check
+passes 15 of 15 items, and its mutant check catches 27 of 30 mutants of the whole design and 19 of
+20 of its control logic. The protocol models pass, and their counterexamples M1 to M4 and P1 to P4
+run as directed cases in ``test=model_cases``. The flow runs to GDS, and sign-off's slack,
+electrical and clocks checks passed on the routed design, with a worst setup slack of +83 ps and a
+worst hold slack of +5.7 ps, estimates where a path touches an SRAM. A full sign-off run is in
+progress. See the README for the sign-off run.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 33 9 27 20 6
+   :widths: 5 29 8 24 24 10
 
    * - id
      - failing case
@@ -26,19 +34,19 @@ made, so every entry is planned.
        with 32 entries every 197.6, so the 129-cycle rate is missed.
      - serious
      - Round trip defined from header beat at the pins to completion at the pins.
-       ``TRACKER_ENTRIES`` >= 50, derived from the RTL's latencies (6,327 cycles), set within 50
-       to 64 at trial synthesis.
+       ``TRACKER_ENTRIES`` >= 50, derived from the RTL's latencies (6,327 cycles), set to 50 at
+       trial synthesis.
      - ``test=workload`` with round trips of 6,191 cycles, ``cycles_per_record`` <= 129
-     - planned
+     - passes, 129.00 cycles a record
    * - R2
      - Read checks arriving every cycle took the index port and the tracker's search port first.
        The inserts of the next offset assignment never ran, and both outputs stopped.
      - serious
      - Offset assignment has first use of the lookup slot, and a retry that has waited 8 cycles
        takes the next one. The contended read-check bound is 11 cycles.
-     - ``test=read_check`` with read checks every cycle during traffic, rate and contended
-       latency both checked
-     - planned
+     - ``test=read_check_load`` with read checks every cycle during host pages and move lists,
+       rate and contended latency both checked, pipeline model
+     - passes, 129.00 cycles a record, answers within 6 cycles
    * - R3
      - A read check matched page P in tracker slot 5. P's completion freed the slot and page Q was
        allocated there before the offset stage, which then answered pending with Q's offset for P.
@@ -46,8 +54,9 @@ made, so every entry is planned.
      - A slot is not written again within a search, because offset assignment waits while the
        tracker is full and allocates five or more edges after it starts. Freed slots are not
        masked, since masking them fails case P1 of the Lovat-RWL protocol models.
-     - ``test=read_check`` with a full tracker and read checks of the head page, pipeline model
-     - planned
+     - ``test=read_check_load`` with a full tracker and read checks of the head page while its
+       slot frees, case P1 in ``test=model_cases``, pipeline model
+     - passes
    * - R4
      - A move waited in the queue while a newer write of its page was summarized, delivered and
        evicted. Nothing held the page any more, so the old record was re-appended as the newest and
@@ -56,9 +65,9 @@ made, so every entry is planned.
      - Each move list carries a stamp. The index keeps an eviction horizon, and a move whose stamp
        is not newer than the horizon is dropped. The host applies every delivered summary before it
        sends a move list.
-     - ``test=rewrite`` with a newer write evicted before its move is processed, message model with
-       eviction
-     - planned
+     - ``test=compaction`` with a newer write evicted before its move is processed, cases M1 and M2
+       in ``test=model_cases``, message model with eviction
+     - passes
    * - R5
      - A core reset came during a return and with completions outstanding. The rest of the old
        return was taken for the next request's, and every later move failed its check. Stale
@@ -69,8 +78,8 @@ made, so every entry is planned.
        without retiring a request. Completions outside the offsets in flight are stale and raise no
        interrupt. The engine restarts only when enabled, at a new segment.
      - ``test=resets`` with a core reset during a return and during completions, the transport
-       going on, then a full move and append
-     - planned
+       going on, then a full move and append, case M4 in ``test=model_cases``
+     - passes
    * - R6
      - After one domain's reset the crossing toggles disagreed. An even number of configuration
        writes left the engine off while enabled, a cleared error toggle counted a phantom error, and
@@ -79,9 +88,10 @@ made, so every entry is planned.
      - Receivers follow their synchronizers and act only outside either reset, toggles are cleared
        only while both domains are in reset, the configuration is resent after either reset, and
        fast events are counted in the core.
-     - ``test=resets`` for each domain alone after odd and even write counts and in each cycle of
-       a transfer, ``test=errors`` with error bursts on consecutive cycles
-     - planned
+     - ``test=resets`` for each domain alone after odd and even write counts,
+       ``test=reset_phases`` in each cycle of a configuration and a snapshot transfer,
+       ``test=errors`` with error bursts on consecutive cycles
+     - passes
    * - R7
      - The index valid bits live in the macros, which a short core reset did not clear. A read
        check in the first cycle after the reset answered logged with an offset from before it, and
@@ -89,17 +99,20 @@ made, so every entry is planned.
      - serious
      - A 256-cycle sweep writes every index word invalid after the core reset, and every ready
        stays low until it ends.
-     - ``test=resets`` with a read check and a page in the first cycle after the sweep from a
-       random start state, four-state simulation after reset
-     - planned
+     - ``test=read_check_latency`` and ``test=resets`` with a read check and a page in the first
+       cycle after each core reset, every run from three random start states in the simulator, the
+       ``reset_unknown`` check in four states
+     - passes
    * - R8
      - With (6,100 + 75 N) / 15 core flops a chain against about 700 fabric flops, the chains stay
        within 10% only for N between 46 and 72, so the accepted range of 32 to 64 failed below 46.
      - moderate
-     - Covered by the floor of 50 from R1. The counter split between the domains is checked again
-       once N is set.
-     - scan split check at trial synthesis, scan shift simulation through every chain
-     - planned
+     - Met by the floor of 50 from R1. At 50 entries the fabric domain first had 575 scan flops
+       against about 860 a core chain. The slow-event counters became 64 bits wide, since a 32-bit
+       count of records wraps in about nine minutes at full rate, which gave 809.
+     - the ``scan_shift`` check through all 16 chains of the routed netlist, chain lengths in
+       ``flow/check_floorplan.py``
+     - passes, 809 to 861 flops, 6.0% apart
    * - R9
      - The 80 ps skew target allowed a port register 75 ps from its clock's mean arrival, while the
        sign-off rule holds it within 50 ps at every corner.
@@ -107,7 +120,7 @@ made, so every entry is planned.
      - Port registers within 50 ps of the mean arrival at every corner. The clock script feeds the
        edge registers at equal depth and aims at 40 ps.
      - clock report of the routed design at SS and FF, sign-off port-skew items
-     - planned
+     - passed, port registers within 22 ps of the mean arrival at SS and 13 ps at FF
    * - R10
      - With the staging pair facing each other at the south-east, the east macro's back faced the
        east edge, so the return bus from the lower east edge had to cross the macro or go about
@@ -115,31 +128,35 @@ made, so every entry is planned.
      - moderate
      - ``crq_`` and ``crt_`` pins on the east edge just above the south band, entering the staging
        channel from the north. No port bus enters behind a macro's back.
-     - floorplan check of pin sides and macro orientation, placed picture
-     - planned
+     - ``flow/check_floorplan.py`` on the placed design for pin sides and macro orientation,
+       placed picture
+     - clean
    * - S1
      - With a stamp taken as each move entry was accepted, a list held back by ``mv_tready`` got
        later entries stamped after a newer write of their page had been delivered and evicted. Such
        an entry passed the horizon check and its old record was re-appended over the newer write.
      - serious
      - One stamp for the whole list, taken when its first beat is first presented.
-     - ``test=review`` with a list held back across a delivery and eviction, message model with
-       per-entry stamps, which must fail
-     - planned
+     - ``test=compaction`` with a list held back across a delivery and eviction and one presented
+       against a full move queue, case M1 in ``test=model_cases``, message model with per-entry
+       stamps, which fails as it must
+     - passes
    * - S2
      - A core reset kept CTRL.enable set. The configuration resent after the reset restarted the
        engine at its old start offset, reusing offsets of records sent before the reset.
      - serious
      - The register file clears CTRL.enable while it sees a core reset.
-     - ``test=resets`` with a core reset while enabled, ``test=ahb``
-     - planned
+     - ``test=resets`` and ``test=reset_phases`` with core resets while enabled, each followed by
+       a page that waits for the next enable, ``test=registers`` during a core reset
+     - passes
    * - S3
      - Inserts into sets 2k and 2k+1, which share one index word, both read the old word. The
        second write put back the old half and erased the first insert's entry.
      - serious
      - Once an insert has read, no other insert reads or writes the index until it has written.
-     - ``test=review`` with back-to-back inserts into the two halves of one word, pipeline model
-     - planned
+     - case P2 in ``test=model_cases``, with inserts into the two halves of one word, pipeline
+       model
+     - passes
    * - S4
      - A retry moved page P from the overflow list into the index after a read check's key edge.
        Masking the removed overflow entry left no hit, since the index had been read before the
@@ -147,25 +164,27 @@ made, so every entry is planned.
      - serious
      - Overflow matches are captured at the key edge and not masked, and a retried entry leaves the
        list only on the edge after its index write.
-     - ``test=review`` with a read check of a page whose retry completes during the lookup,
-       pipeline model
-     - planned
+     - ``test=overflow`` with read checks every cycle while a delivery starts the retries, case P3
+       in ``test=model_cases``, pipeline model
+     - passes
    * - S5
      - A return whose header offset was corrupted looked like a stale return. It was discarded
        without retiring its request, and the mover waited forever, which stopped compaction.
      - serious
      - The transport echoes the requested offset on ``crt_tuser``. A matching return with a bad
        header offset is a header error and retires its request.
-     - ``test=errors`` with a corrupted header offset, followed by moves that complete
-     - planned
+     - ``test=compaction`` with a corrupted header offset, followed by moves that complete,
+       ``test=registers`` with its interrupt
+     - passes
    * - S6
      - The horizon check drops a move whenever a newer write of its page may have been evicted,
        which includes live records. The host was not told, reclaimed the segment and lost the page.
      - serious
      - A horizon drop sends a drop report with the old offset on the summary stream, and the host
        resends that move before it reclaims the segment.
-     - ``test=compaction`` with a horizon drop of a live record, its report and the resent move
-     - planned
+     - ``test=compaction`` with horizon drops of live records and their drop reports, the host's
+       resend not run
+     - passes
 
 The review also worked through cases that it found sound: the same page written twice in flight,
 two summary buffers at full rate, the staging capacity of two pages, area and pin counts per edge,

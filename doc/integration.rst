@@ -22,7 +22,9 @@ Clocks
    ``hclk``  4.0 ns       10 ns        120 ps, 10 ps           register file only
    ========= ============ ============ ======================= ===============================
 
-The two clocks are asynchronous inside the block, and every crossing is synchronized. If the chip
+The two clocks are asynchronous inside the block. Every crossing bit passes a two-flop
+synchronizer, except the snapshot copy, which is held steady and taken on ``hclk`` after its
+synchronized acknowledge (Lovat-RWL specification, Register file and crossings). If the chip
 derives ``hclk`` from ``clk``, it must still deliver it to the ``hclk`` pin as a clock of its own.
 The AHB-Lite ports and ``irq`` are timed against ``hclk`` at the block's pin, and every other
 functional port against ``clk`` at the block's pin. The insertion delay of ``clk`` inside the block
@@ -54,8 +56,11 @@ the chip may use outside the block. The block's figures assume a BUFx2 driver on
    ``test_mode``
    ============================================= =========== =================
 
-The reset pins are sampled only by the block's reset synchronizers and have a 1.0 ns bound on their
-wires inside the block, with no clocked budget.
+In the functional modes the reset pins are sampled only by the block's reset synchronizers and have
+a 1.0 ns bound on their wires inside the block, with no clocked budget. In test mode they also pass
+the synchronizers and reach the flops and the ready outputs through logic, so in the shift modes
+those paths are bounded by half the shift period, and by the whole period up to the outputs, whose
+budget takes the other half.
 
 
 Resets
@@ -96,8 +101,9 @@ and ``hresp`` OKAY from the second ``hclk`` edge after power-on, whatever its st
 Test
 ----
 
-The block has 16 scan chains, of about 690 flops each by the present estimate. Chain 15 holds the ``hclk`` flops and chains
-0 to 14 the ``clk`` flops. Synchronizers, reset synchronizers and macros are outside the chains.
+The block has 16 scan chains with 13,719 flops in all. Chains 0 to 14 hold the ``clk`` flops, 860
+or 861 each, and chain 15 holds the 809 ``hclk`` flops. The 104 flops of the synchronizers and reset
+synchronizers and the macros are outside the chains.
 
 .. table:: Test modes
 
@@ -109,10 +115,10 @@ The block has 16 scan chains, of about 690 flops each by the present estimate. C
                                            open, resets follow their pins directly
    ============= =========== ============= ===================================================
 
-``test_mode`` opens every root-level clock gate and lets ``rst_n`` and ``hresetn`` drive the
-resets without synchronization, so that the scan controller controls every flop. The block's scan
-outputs are tied low until the chains are stitched, and the stitched netlist fixes the order of
-each chain.
+``test_mode`` opens every clock gate, at the root and below it, and lets ``rst_n`` and ``hresetn``
+drive the resets without synchronization, so that the scan controller controls every flop. The
+scan outputs are tied low in the RTL. The chains are stitched by location after the first global
+placement, and the routed netlist fixes the order of each chain.
 
 
 Power
@@ -144,8 +150,7 @@ The following figures are estimates and are marked so wherever they appear:
 * every timing figure through a macro pin, because the SRAM views are typical only, which the flow
   covers with a further 10% on the macros' derates at every corner,
 * the macros' supply currents of 5 mW and 3 mW in the static IR drop,
-* cell counts and areas before trial synthesis sets ``TRACKER_ENTRIES``,
-* the delay of the tracker search before layout.
+* the delay of the tracker search estimated before layout.
 
 
 Transport obligations

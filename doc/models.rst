@@ -281,11 +281,15 @@ also fails, on the answer of case P1. The checked design passes that check too.
 Testbench cases
 ---------------
 
-Each counterexample becomes a directed case. The models' small segments become full segments of
-256 slots, closed by filling them with pages of other sets. "Set X" means pages with equal
-``page[8:0]``, and in the pipeline cases the even set 2k and the odd set 2k+1 share word k.
-Where a case depends on the cycle at which two events meet, the case sweeps one event over a
-window of ten cycles on either side and checks every run.
+Each counterexample is a directed case of the testbench run ``test=model_cases``, which passes at
+this revision in the simulator and in Verilator. The models' short segments are closed early in the
+testbench, by a disable, so that deliveries and evictions come in the models' order without
+256 records a segment. "Set X" means pages with equal ``page[8:0]``, and in the pipeline cases the
+even set 2k and the odd set 2k+1 share word k. Where a case depends on the cycle at which two events
+meet, the case sweeps one event over 21 consecutive cycles and checks every position. M3 and P2
+place the page's first beat from 10 cycles before to 10 after the last summary beat, and P4 from 6
+before to 14 after it. P1 places the older record's last completion from 6 cycles before to 14 after
+the newer record's first beat.
 
 .. list-table:: Cases from the counterexamples
    :header-rows: 1
@@ -297,10 +301,10 @@ window of ten cycles on either side and checks every run.
    * - M1
      - In segment S0, page A of set X twice (offsets a0, a1) and page B of another set. S0
        delivered. In S1, page A again (a2) and pages C1 to C3 of set X, so that A's entry stays
-       in way 0. Close S1. Send beat 0 of a move list naming page B's record of S0, then hold
-       ``mv_tvalid`` low. Let S1's
-       completions in and accept its summary. Append page C4 of set X, which evicts A's entry.
-       Then send beat 1 with offset a1 and TLAST, and return record a1 on ``crt_``.
+       in way 0. Close S1 and hold its summary. Send beat 0 of a move list naming page B's record
+       of S0, then hold ``mv_tvalid`` low. Let S1's completions in and accept its summary. Append
+       page C4 of set X, which evicts A's entry. Then send beat 1 with offset a1 and TLAST, and
+       return record a1 on ``crt_``.
      - Entry a1 is dropped by the horizon, with a drop report of offset a1 and DROPS_HORIZON up by
        one. No moved record of page A is sent, and a read check of A answers not indexed.
    * - M2

@@ -9,10 +9,10 @@ keeps an index from page number to latest offset for the open segments, answers 
 queries, re-appends the live records named on the host's move lists and reports each finished
 segment to the host.
 
-The block is one flat module, ``lovat_rwl``, on ASAP7 at a 1.0 GHz core clock, signed off at the
-aged grade. It holds an estimated 51,000 standard-cell instances and nine single-port SRAM
-macros. The
-register file runs on the 250 MHz fabric clock, which is asynchronous to the core clock.
+The block is one flat module, ``lovat_rwl``, on ASAP7 at a 1.0 GHz core clock, for sign-off at the
+aged grade. The routed design holds 69,176 standard cells and nine single-port SRAM macros
+(`Size`_). The register file runs on the 250 MHz fabric clock, which is asynchronous to the core
+clock.
 
 This specification makes the architecture plan precise. Where it departs from the plan, the
 section `Decisions beyond the plan`_ gives the reason. What is seen at the ports and registers is
@@ -544,10 +544,11 @@ a tracker of two entries and short segments, so that eviction and overflow both 
 ownership of offsets, every read-check answer, order and deadlock. The pipeline model follows the
 offset-assignment step, the index read-modify-write and the read-check stages cycle by cycle, and
 checks that every read-check answer is the state at its key edge. Both models pass. Each holds
-known-bad variants that must fail, and the counterexample of each is a testbench case. The
-Lovat-RWL protocol models give the sizes, the runs, the decisions that the models settled and the
-cases. Two of those decisions are stated above: the insert takes the page's overflow entry after a
-hit and before a free way (cases M3 and P4), and the tracker search masks no freed slot (case P1).
+known-bad variants that must fail, and the counterexamples M1 to M4 and P1 to P4 are directed cases
+of the testbench run ``test=model_cases``, which passes. The Lovat-RWL protocol models give the
+sizes, the runs, the decisions that the models settled and the cases. Two of those decisions are
+stated above: the insert takes the page's overflow entry after a hit and before a free way (cases M3
+and P4), and the tracker search masks no freed slot (case P1).
 
 
 Clocks
@@ -729,31 +730,37 @@ Scan
 Scan uses 16 chains, within 10% of each other in length, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The fabric-clock flops fill chain 15 and the core flops chains 0 to 14. The
 layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location
-after the first global placement. Synchronizers, reset synchronizers and macros are not scanned. The
-scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched after
-placement.
+after the first global placement. Synthesis ties the test enable of each inferred clock gate low,
+so the swap also joins each of them to ``test_mode``, as the root gates already are, and shift
+reaches every flop. Synchronizers, reset synchronizers and macros are not scanned. The scan ports
+stand in the RTL with ``scan_out`` tied low until the chains are stitched after placement.
 
 With F fabric flops and C core flops, the core chains are C / 15 long. Keeping the fabric chain
 within 10% of them needs C / 15 / 1.1 <= F <= 1.1 x C / 15, which puts the fabric domain's share
 F / (C + F) between 5.7% and 6.8% of all scan flops, about one sixteenth. To that end the counters
 of slow events live in the register file on hclk, and the fast events are counted on clk.
 
-.. table:: Scan split, estimate
+With 32-bit counters the fabric domain held 575 scan flops against about 860 a core chain, 33% short
+of it. The slow-event counters are 64 bits wide, because a 32-bit count of records wraps in about
+nine minutes at full rate, and the wider counters with their shared high-word shadow bring the
+fabric domain to 809 flops.
 
-   ======================= ==================== ======================
-   item                    ``TRACKER_ENTRIES``  flops
-   ======================= ==================== ======================
-   core flops, C           N                    6,100 + 75 N
-   core flops, C           56                   10,300
-   core chain length       56                   687
-   fabric flops, F                              about 700
-   fabric share            56                   6.4%
-   ======================= ==================== ======================
+.. table:: Scan split of the routed design, 50 tracker entries
 
-The fabric chain stays within 10% of the core chains for N between 46 and 72, so the whole
-accepted range of 50 to 64 fits. The split is checked at the first synthesis and again once
-``TRACKER_ENTRIES`` is set.
+   ========================================= ===================
+   item                                      figure
+   ========================================= ===================
+   core chains 0 to 14                       860 or 861 flops
+   core flops, C                             12,910
+   fabric chain 15, F                        809 flops
+   scan flops                                13,719
+   synchronizer flops, not scanned           104
+   fabric share, F / (C + F)                 5.9%
+   chain lengths, (861 - 809) / 861          6.0% apart
+   ========================================= ===================
 
+The project's scan shift check shifts through every chain of the routed netlist, each clock alone,
+and passes with these lengths.
 
 Power and clock gating
 ----------------------
@@ -787,21 +794,23 @@ standard-cell area, without fill, tap and decap cells, plus the macro area, over
    total                                     9      10,533.6
    =================== ===================== ====== ==================
 
-The first estimate is 8,500 um2 of cells and 10,530 um2 of macros, 19,030 um2 in all. At 52% this
-needs 36,600 um2 of core, which at 1.5:1 is 156.2 um wide and 234.3 um tall. The outline script
-rounds the width to the 0.432 um step of sites and M5 tracks and the height to the 2.16 um step of
-rows and M4 tracks, which gives a core of 156.4 x 235.4 um, about 156 x 236 um, at 51.7%
-utilization. The two 84 um macro bands leave a central band of about 67 um. The cell area is an
-estimate, and the trial synthesis sets the figure.
+The outline script sizes the core from the synthesized netlist. It counts 8,163 um2 of cells, with
+each flop at the size of its scan twin, and allows 20% for the buffers that placement adds, which
+gives 9,796 um2. With 10,534 um2 of macros, 52% needs 39,095 um2 of core, 161.4 um wide and 242.4 um
+tall at 1.5:1. The script rounds the width to the 0.432 um step of sites and M5 tracks and the height
+to the 2.16 um step of rows and M4 tracks, which gives a core of 161.568 x 241.920 um, an aspect of
+1.497, at 52.01% utilization by that allowance. The placed design measures 52.33%, and the routed
+design, with 10,539 um2 of standard cells, 53.91%. The two macro bands, 84 um in the north and
+84.1 um in the south, leave a central band of about 74 um.
 
 .. table:: Bands, south to north
 
    ============= ======= ==========================================================================
    band          height  contents
    ============= ======= ==========================================================================
-   south         84 um   summary buffers and move queue at the south-west, register file and clock
+   south         84.1 um summary buffers and move queue at the south-west, register file and clock
                          root at the south centre, staging pair at the south-east
-   central       67 um   the macro-free datapath from west to east, with the ingress slice at
+   central       74 um   the macro-free datapath from west to east, with the ingress slice at
                          the west, CRC and offset assignment, the tracker at the centre below the
                          index and the output slices at the east
    north         84 um   the four index ways in a row, flush with the north core edge
@@ -830,7 +839,9 @@ From the west, the north band holds way 0, a channel, ways 1 and 2 back to back,
 3. The two channels hold the index logic, so each way's 128-bit read and write buses stay within
 one channel. The south-west summary channel is 20 um wide and the south-east staging channel 24 um.
 The staging pair faces across the channel of the compaction receive logic, which the return bus
-enters from the north. Every macro has a placement keep-out of 2 um around it.
+enters from the north. Every macro has a placement keep-out of 2 um around it. The two summary
+buffers stand two M4 pitches, 0.096 um, apart. Abutted, the lowest pin of the upper buffer would lie
+0.048 um from the lower buffer's M4 obstruction, closer than the wide-metal spacing of 0.072 um.
 
 .. table:: Pins by edge
 
@@ -847,9 +858,9 @@ enters from the north. Every macro has a placement keep-out of 2 um around it.
 
 The west and east pins lie in the central band only, so that no port bus enters behind a macro's
 back or crosses a macro, and the south pins lie in the gap between the south-west and south-east
-macros. Pins use M4 and M6 on the west and east edges. The central band leaves about 63 um of edge
-between the keep-outs, which gives 1,320 M4 and 990 M6 positions at 0.048 um and 0.064 um pitch, so
-the 973 east pins take 42% of them. The return bus is 291 wires with ``crt_tuser`` and enters the
+macros. Pins use M4 and M6 on the west and east edges. The central band leaves about 70 um of edge
+between the keep-outs, which gives 1,454 M4 and 1,091 M6 positions at 0.048 um and 0.064 um pitch,
+so the 973 east pins take 38% of them. The return bus is 291 wires with ``crt_tuser`` and enters the
 staging channel from the north, through the lowest part of the central band.
 
 Signals route on M1 to M7. The supply grid has rails on M1 and M2, a mesh on M5 and M6, straps on M7
@@ -863,7 +874,9 @@ by the project's clock script on M5 to M7, and the tree builder makes the leaf t
 gates. Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock
 pin of clk, at the slow corner. Every register on a port path must also lie within 50 ps of the mean
 arrival of its clock at every corner, so the clock script feeds the edge registers at equal depth
-and aims at 40 ps. The hclk tree serves the register file from the south centre.
+and aims at 40 ps. The hclk tree serves the register file from the south centre. In the routed
+design the flow's clock report gives clk an insertion delay of 281 ps at the slow corner and puts
+every port register within 22 ps of its clock's mean arrival at SS and 13 ps at FF.
 
 
 Sizes and margins
@@ -897,14 +910,18 @@ The first step is 5 cycles when the record starts as soon as it has its offset, 
 when its offset assignment runs while the record ahead drains (`Append unit`_). One record per 129
 cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,327 / 129) = 50. The plan's estimate of 6,324
 cycles, with 3 cycles for the first step, gives the same count. At the planned 48 entries the rate
-would be 6,327 / 48 = 131.8 cycles a record. The value is set at trial synthesis within 50 to 64,
-nearest the planned cell count. The package holds 56 until then, and the run record of the trial
-synthesis states the choice. At 56 entries a round trip of up to 56 x 129 - 136 = 7,088 cycles
-still sustains the rate, which leaves 897 cycles of margin on the specified round trip.
+would be 6,327 / 48 = 131.8 cycles a record.
+
+The trial synthesis sets ``TRACKER_ENTRIES`` to 50, the throughput floor. Every entry adds cells,
+and even at 50 entries the routed design is larger than the planned 50,000 cells (`Size`_), so the
+floor is the count nearest the plan. At 50 entries a round trip of up to 50 x 129 - 136 = 6,314
+cycles still sustains the rate, which leaves 123 cycles of margin on the specified round trip.
 
 The search from the registered key to the registered match vector was estimated at about 580 ps at
 48 entries and 640 ps at 64, with RVT cells, before the aging derate. It is the tightest path and
-the main reason the count stays at or below 64.
+the main reason the count stays at or below 64. At 50 entries the routed design meets setup in
+sign-off's slack check with a worst slack of +83 ps, and hold with +5.7 ps. Both figures are
+estimates where a path touches an SRAM, since the SRAM views are typical only.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -913,16 +930,19 @@ The outputs carry one record every 129 cycles, 128 page beats and the header. At
 7.75 million records a second. The eviction rate of 200 Gb/s of 4 KiB pages is 6.10 million pages
 a second, one every 163.8 cycles, so host pages take 79% of the record slots and compaction can use
 the other 21%. Under a saturated host stream the arbiter's rule of four host records gives moved
-records at least 20%. The sustained rate is measured as ``cycles_per_record`` in the workload run,
+records at least 20%. The sustained rate is measured as ``cycles_per_record`` in ``test=workload``,
 which streams host pages and move lists at full rate with round trips of 6,191 cycles, and must be
-at most 129.
+at most 129. At this revision it measures 129.00, and 129.00 again in ``test=read_check_load``,
+with read checks on every cycle.
 
 Read-check latency
 ~~~~~~~~~~~~~~~~~~
 
 The bound of 7 cycles covers the request slice, the key edge, the three search stages and the
-merge, which take 5 cycles (`Read check`_). A directed run without contention prints
-``read_check_cycles``, the longest latency seen, which must be at most 7.
+merge, which take 5 cycles (`Read check`_). The directed run ``test=read_check_latency``, without
+contention, prints ``read_check_cycles``, the longest latency seen, which must be at most 7. At this
+revision it measures 5 cycles. In ``test=read_check_load`` the longest answer is 6 cycles, within
+the contended bound of 11.
 
 Segments and summary buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -941,27 +961,47 @@ is close to Poisson with mean 1, and a set overflows its four ways with probabil
 sets overflow among 512 such pages, so the overflow list of 8 entries is rarely full. Pages that
 crowd into few sets fill it, which closes segments early and costs throughput but not correctness.
 
-Size estimate
-~~~~~~~~~~~~~
+Size
+~~~~
 
-.. table:: Size estimate at 56 tracker entries
+The trial synthesis, with ``TRACKER_ENTRIES`` at 50 and fine clock gates inferred below the root
+gates, gives 41,563 cells, the nine macros included. Of these, 13,823 are registers and 810 are clock
+gates, the 6 root gates and 804 inferred ones. An earlier trial, which allowed a fine gate on any
+register enable, gave 42,614 cells at 50 entries, 44,195 at 56 and 45,726 at 64, so each entry costs
+about 220 to 260 cells.
 
-   ======================== ========== ===========
-   unit                     flops      cells
-   ======================== ========== ===========
-   append unit              2,600      12,000
-   tracker                  4,200      9,300
-   index and read check     1,700      7,000
-   compaction mover         1,500      9,000
-   summary                  300        1,500
-   register file            700        3,500
-   clock gates, buffers,               9,000
-   scan
-   total                    11,000     51,300
-   ======================== ========== ===========
+.. table:: Registers by unit, plan and trial synthesis
 
-The figures are estimates from the plan, scaled for 56 entries. If the count is still off with the
-parameter set, the planned size is corrected here, and no function is added or cut to reach it.
+   ======================== ============ ============
+   unit                     plan         synthesis
+   ======================== ============ ============
+   append unit              2,600        4,177
+   tracker, 50 entries      3,750        4,260
+   index                    1,700        1,369
+   read check                            434
+   compaction mover         1,500        1,405
+   summary                  300          701
+   register file            700          1,473
+   reset synchronizers                   4
+   total                    10,550       13,823
+   ======================== ============ ============
+
+The plan's index figure covers the read check too. The registers exceed the plan by 31%. In the
+append unit, the ingress FIFO of 8 beats, each stored with its 32-bit CRC term and malformed flag,
+holds 2,312 registers, and the primary and mirror output slices hold 1,160. The register file's core
+half, with the fast-event counters and the core ends of the crossings, and the snapshot copy were not
+in the plan, and the slow-event counters are 64 bits wide.
+
+Layout swaps the flops for scan flops and adds port buffers, buffer trees for the 90 ps transition
+limit, hold buffers and the clock tree. The routed design holds 69,176 standard cells, fill, tap and
+decap cells excluded, with 10,539 um2 of cell area. Layout added 27,622 cells in all, 17,934 buffers
+and 9,658 inverters among them.
+
+The routed count therefore exceeds the plan's 50,000 cells. The registers are 3,273 more than
+planned, each with its own input logic, and layout adds about three times the 9,000 cells that the
+plan allowed for clock gates, buffers and scan. With 50 tracker entries, the throughput floor, the
+count is as near the plan as the function allows (`Tracker entries`_), and no function has been
+added or cut to reach the planned figure.
 
 
 Decisions beyond the plan
