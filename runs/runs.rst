@@ -1,0 +1,24 @@
+Layout runs
+===========
+
+Each row is one run of the flow that decided something. Setup is the worst slack at the slow
+corner and hold the worst at the fast corner. Rows up to the first routed design come from the
+flow's own stage report; the sign-off rows give the sign-off command's figures for the functional
+mode, and the shift mode where it failed. Overflow counts gcell edges that global routing left over
+their capacity with no free track. DRC is the router's violation count. Area is the standard-cell
+area without filler and tap cells.
+
+==== ======================== ================================ =============== =============== ========== ======== ======= =========
+run  commit                   stage reached                    setup WNS       setup TNS       worst hold overflow DRC     area, um2
+==== ======================== ================================ =============== =============== ========== ======== ======= =========
+001  work tree before cd5e881 detailed placement, ideal clocks +45.0 ps        not read        -13.6 ps   not run  not run 9,840
+002a work tree before cd5e881 clock tree                       -164.6 ps       -1,358 ps       +9.1 ps    not run  not run not read
+002b work tree before cd5e881 clock tree                       +24.0 ps        0               +9.9 ps    not run  not run 10,446
+003  work tree before cd5e881 GDS                              +37.3 ps        0               +5.5 ps    0        1       10,625
+004a 05581c3                  GDS, sign-off slack              -748 ps (shift) -748 ps (shift) +4.5 ps    0        0       10,625
+004b 27131c2                  GDS, sign-off slack              +33.2 ps        0               +7.0 ps    0        0       10,715
+004c 0daddb5                  GDS, sign-off slack              +83.5 ps        0               +5.7 ps    0        0       10,539
+==== ======================== ================================ =============== =============== ========== ======== ======= =========
+
+Records: 001 in ``001_clock_gates.rst``, 002a and 002b in ``002_clock_tree.rst``, 003 in
+``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``.
