@@ -66,8 +66,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         puts $report "$chain $name"
     }
     set output [$block findBTerm "scan_out\[$chain\]"]
-    lappend orphans [$output getNet]
+    set tie [$output getNet]
+    lappend orphans $tie
     $output connect $previous
+
+    # Synthesis may have shared the port's tie net with other constant loads, and a net that
+    # keeps the port's name reads as a second driver of the port.
+    if {[$tie getName] eq [$output getName]} {
+        $tie rename "scan_out_tie_$chain"
+    }
     puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
 close $report
