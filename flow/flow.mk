@@ -174,3 +174,10 @@ flow-picture: flow-place
 flow-ci: flow-place flow-check-floorplan flow-equivalence flow-early
 
 include flow/views.mk
+
+# picture of the routed layout, and the small copy that the README shows
+flow-picture-final: flow-final
+	LEF_FILES="$(LEF_FILES)" DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(FLOW_DIR)/final.png.log 2>&1
+	convert $(FLOW_DIR)/final.png -resize 50% -colors 64 doc/images/lovat_rwl_routed.png
