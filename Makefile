@@ -17,3 +17,10 @@ test: function-ci flow-ci
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the whole sign-off from committed files: layout to GDS, hand-off views, the sign-off command
+# and the project's own checks
+.PHONY: signoff
+signoff: flow-final flow-views
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory check-all
