@@ -9,8 +9,9 @@ FINAL_DEF ?= build/flow/final.def
 FINAL_NETLIST ?= build/flow/final.v
 FINAL_SCAN_CHAINS ?= build/flow/scan_chains.txt
 
-# Parasitics come from the sign-off extraction where it exists, else from the placement estimate.
-signoff_spef = $(firstword $(wildcard build/signoff/*/parasitics/*$(1)*.spef) $(wildcard build/signoff/*/parasitics/*.spef))
+# Parasitics come from the whole sign-off run's extraction where it exists, else from another
+# sign-off run's, else from the placement estimate.
+signoff_spef = $(firstword $(wildcard build/signoff/lovat_rwl/parasitics/$(1).spef build/signoff/*/parasitics/*$(1)*.spef))
 CHECK_SPEF_SS ?= $(call signoff_spef,SS)
 CHECK_SPEF_TT ?= $(call signoff_spef,TT)
 
