@@ -11,6 +11,7 @@ area without filler and tap cells.
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 run  commit                   stage reached                    setup WNS       setup TNS       worst hold overflow DRC     area, um2
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
+000  dda391f                  synthesis                        met (estimate)  not read        not run    not run  not run 7,304
 001  work tree before cd5e881 detailed placement, ideal clocks +45.0 ps        not read        -13.6 ps   not run  not run 9,840
 002a work tree before cd5e881 clock tree                       -164.6 ps       -1,358 ps       +9.1 ps    not run  not run not read
 002b work tree before cd5e881 clock tree                       +24.0 ps        0               +9.9 ps    not run  not run 10,446
@@ -20,5 +21,5 @@ run  commit                   stage reached                    setup WNS       s
 004c 0daddb5                  GDS, sign-off slack              +83.5 ps        0               +5.7 ps    0        0       10,539
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
-Records: 001 in ``001_clock_gates.rst``, 002a and 002b in ``002_clock_tree.rst``, 003 in
+Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002a and 002b in ``002_clock_tree.rst``, 003 in
 ``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``.
