@@ -1004,6 +1004,14 @@ count is as near the plan as the function allows (`Tracker entries`_), and no fu
 added or cut to reach the planned figure.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2b306f7, after the changes that the sign-off reports, the design
+reviews, the protocol models and the testbench called for. A later change of the RTL needs a
+reason from a report, a review or a failing test, and is recorded in the project's runs.
+
+
 Decisions beyond the plan
 -------------------------
 
