@@ -16,7 +16,7 @@ all: bench flow-place
 test: function-ci flow-ci
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 # the whole sign-off from committed files: layout to GDS, hand-off views, the sign-off command
 # and the project's own checks
