@@ -19,7 +19,9 @@ run  commit                   stage reached                    setup WNS       s
 004a 05581c3                  GDS, sign-off slack              -748 ps (shift) -748 ps (shift) +4.5 ps    0        0       10,625
 004b 27131c2                  GDS, sign-off slack              +33.2 ps        0               +7.0 ps    0        0       10,715
 004c 0daddb5                  GDS, sign-off slack              +83.5 ps        0               +5.7 ps    0        0       10,539
+005a 44408c3                  GDS, whole sign-off, 5 failed    passed          0               passed     0        0       10,539
+005b 150056e                  GDS, whole sign-off, PASS        +92.7 ps        0               +5.8 ps    0        0       10,539
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002a and 002b in ``002_clock_tree.rst``, 003 in
-``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``.
+``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``, 005a and 005b in ``005_signoff.rst``.

@@ -1,0 +1,22 @@
+name,figure,value
+lovat_rwl,bench_cycles_per_record,129
+lovat_rwl,bench_full_end_ns,14634
+lovat_rwl,bench_full_start_ns,8958
+lovat_rwl,bench_idle_end_ns,2365.5
+lovat_rwl,bench_idle_start_ns,365.5
+lovat_rwl,bench_loaded_cycles_per_record,129
+lovat_rwl,bench_loaded_read_check_cycles,6
+lovat_rwl,bench_read_check_cycles,5
+lovat_rwl,cell_area_um2,10538.6
+lovat_rwl,core_area_um2,39086.5
+lovat_rwl,die_area_um2,40848.3
+lovat_rwl,excepted_endpoints,10230
+lovat_rwl,exceptions,13
+lovat_rwl,hold_slack_ns,0.005789
+lovat_rwl,max_delays_ns,16
+lovat_rwl,period_ns,1
+lovat_rwl,power_mw,55.8865
+lovat_rwl,setup_slack_ns,0.092738
+lovat_rwl,synth_cells,41554
+lovat_rwl,timed_endpoints,120580
+lovat_rwl,wire_length_um,526498
