@@ -13,10 +13,10 @@ the simulator every run also passes from three random start states, and in Veril
 clock gate held open, with outputs equal cycle for cycle to the gated runs. Sign-off's bench check
 passes 15 of 15 items, and its mutant check catches 27 of 30 mutants of the whole design and 19 of
 20 of its control logic. The protocol models pass, and their counterexamples M1 to M4 and P1 to P4
-run as directed cases in ``test=model_cases``. The flow runs to GDS, and sign-off's slack,
-electrical and clocks checks passed on the routed design, with a worst setup slack of +83 ps and a
-worst hold slack of +5.7 ps, estimates where a path touches an SRAM. A full sign-off run is in
-progress. See the README for the sign-off run.
+run as directed cases in ``test=model_cases``. The flow runs to GDS, and the whole sign-off run of
+the routed design passed in every mode and corner, with a worst setup slack of +92.7 ps and a worst
+hold slack of +5.8 ps, estimates where a path touches an SRAM (runs record 005). The project's
+scan shift, clock tree, clock layer and floorplan checks passed on the same layout.
 
 .. list-table:: Review findings
    :header-rows: 1
