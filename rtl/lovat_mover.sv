@@ -55,52 +55,12 @@ module lovat_mover
     PAGE_STREAM
   } page_state_t;
 
-  localparam logic [CRC_W-1:0] CRC_POLY = 32'h82F63B78;
-  localparam logic [CRC_W-1:0] CRC_INIT = 32'hFFFFFFFF;
   localparam int QUEUE_LEVEL_W = 9;
   localparam logic [QUEUE_LEVEL_W-1:0] QUEUE_OPEN_LIMIT = 9'd253;
   localparam logic [7:0] HEADER_INDEX = 8'd128;
   localparam logic [6:0] LAST_PAGE_BEAT = 7'd127;
 
-  // reflected crc register over one beat, tdata bit 0 first
-  function automatic logic [CRC_W-1:0] crc_advance(input logic [CRC_W-1:0] crc,
-                                                    input logic [BEAT_W-1:0] data);
-    logic [CRC_W-1:0] value;
-    value = crc;
-    for (int i = 0; i < BEAT_W; i++) begin
-      value = (value >> 1) ^ ((value[0] ^ data[i]) ? CRC_POLY : '0);
-    end
-    return value;
-  endfunction
-
-  // crc_advance is linear, so each result bit is the parity of a fixed set of data and state bits
-  function automatic logic [CRC_W-1:0][BEAT_W-1:0] data_matrix();
-    logic [CRC_W-1:0][BEAT_W-1:0] matrix;
-    logic [CRC_W-1:0] column;
-    for (int i = 0; i < BEAT_W; i++) begin
-      column = crc_advance('0, BEAT_W'(1) << i);
-      for (int j = 0; j < CRC_W; j++) begin
-        matrix[j][i] = column[j];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [CRC_W-1:0][CRC_W-1:0] state_matrix();
-    logic [CRC_W-1:0][CRC_W-1:0] matrix;
-    logic [CRC_W-1:0] column;
-    for (int i = 0; i < CRC_W; i++) begin
-      column = crc_advance(CRC_W'(1) << i, '0);
-      for (int j = 0; j < CRC_W; j++) begin
-        matrix[j][i] = column[j];
-      end
-    end
-    return matrix;
-  endfunction
-
-  localparam logic [CRC_W-1:0][BEAT_W-1:0] DATA_MATRIX = data_matrix();
-  localparam logic [CRC_W-1:0][CRC_W-1:0] STATE_MATRIX = state_matrix();
-  localparam logic [CRC_W-1:0] INIT_ADVANCED = crc_advance(CRC_INIT, '0);
+  localparam logic [CRC_W-1:0] INIT_ADVANCED = crc_shift(CRC_INIT, '0);
 
   // staging pages
   page_state_t          page_state_q [2];
@@ -348,8 +308,8 @@ module lovat_mover
 
   always_comb begin
     for (int j = 0; j < CRC_W; j++) begin
-      data_term[j] = ^(crt_data_q & DATA_MATRIX[j]);
-      state_term[j] = ^(crc_q & STATE_MATRIX[j]);
+      data_term[j] = ^(crt_data_q & CRC_DATA_MASK[j]);
+      state_term[j] = ^(crc_q & CRC_STATE_MASK[j]);
     end
   end
 

@@ -41,4 +41,45 @@ package lovat_pkg;
     return (difference != '0) && !difference[SEGMENT_W-1];
   endfunction
 
+  // crc-32c, reflected castagnoli polynomial, bytes in stream order with each least significant bit first
+  localparam logic [CRC_W-1:0] CRC_POLYNOMIAL = 32'h82F6_3B78;
+  localparam logic [CRC_W-1:0] CRC_INIT = 32'hFFFF_FFFF;
+
+  function automatic logic [CRC_W-1:0] crc_shift(input logic [CRC_W-1:0] start, input logic [BEAT_W-1:0] bits);
+    logic [CRC_W-1:0] value;
+    value = start;
+    for (int bit_index = 0; bit_index < BEAT_W; bit_index++) begin
+      value = (value >> 1) ^ ((value[0] ^ bits[bit_index]) ? CRC_POLYNOMIAL : '0);
+    end
+    return value;
+  endfunction
+
+  // the step is linear, so each result bit is the parity of a fixed set of input bits
+  function automatic logic [CRC_W-1:0][BEAT_W-1:0] crc_data_masks();
+    logic [CRC_W-1:0][BEAT_W-1:0] masks;
+    logic [CRC_W-1:0]             column;
+    for (int bit_index = 0; bit_index < BEAT_W; bit_index++) begin
+      column = crc_shift('0, BEAT_W'(1) << bit_index);
+      for (int result = 0; result < CRC_W; result++) begin
+        masks[result][bit_index] = column[result];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [CRC_W-1:0][CRC_W-1:0] crc_state_masks();
+    logic [CRC_W-1:0][CRC_W-1:0] masks;
+    logic [CRC_W-1:0]            column;
+    for (int bit_index = 0; bit_index < CRC_W; bit_index++) begin
+      column = crc_shift(CRC_W'(1) << bit_index, '0);
+      for (int result = 0; result < CRC_W; result++) begin
+        masks[result][bit_index] = column[result];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [CRC_W-1:0][BEAT_W-1:0] CRC_DATA_MASK = crc_data_masks();
+  localparam logic [CRC_W-1:0][CRC_W-1:0] CRC_STATE_MASK = crc_state_masks();
+
 endpackage
