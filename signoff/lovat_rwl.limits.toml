@@ -110,3 +110,9 @@ max = 129.0
 [[goal]]
 figure = "bench_read_check_cycles"
 max = 7.0
+
+# outline at RTL freeze: a 1.5:1 rectangle sized for 52% utilization, die 165.888 x 246.240 um
+[[goal]]
+figure = "die_area_um2"
+min = 40800.0
+max = 40900.0
