@@ -794,13 +794,27 @@ standard-cell area, without fill, tap and decap cells, plus the macro area, over
    total                                     9      10,533.6
    =================== ===================== ====== ==================
 
-The outline script sizes the core from the synthesized netlist. It counts 8,163 um2 of cells, with
-each flop at the size of its scan twin, and allows 20% for the buffers that placement adds, which
+The outline was sized at RTL freeze from the synthesized netlist and is fixed in the flow's
+settings, so that a later netlist never moves it. The netlist counts 8,163 um2 of cells, with each
+flop at the size of its scan twin, and 20% is allowed for the buffers that placement adds, which
 gives 9,796 um2. With 10,534 um2 of macros, 52% needs 39,095 um2 of core, 161.4 um wide and 242.4 um
-tall at 1.5:1. The script rounds the width to the 0.432 um step of sites and M5 tracks and the height
-to the 2.16 um step of rows and M4 tracks, which gives a core of 161.568 x 241.920 um, an aspect of
-1.497, at 52.01% utilization by that allowance. The placed design measures 52.33%, and the routed
-design, with 10,539 um2 of standard cells, 53.91%. The two macro bands, 84 um in the north and
+tall at 1.5:1. The width is rounded to the 0.432 um step of sites and M5 tracks and the height to the
+2.16 um step of rows and M4 tracks, which gives a core of 161.568 x 241.920 um, an aspect of 1.497,
+at 52.01% utilization by that allowance. A margin of one row height, 2.16 um, on each side gives a
+die of 165.888 x 246.240 um, 40,848 um2.
+
+.. table:: Outline
+
+   ====== ============================== ==========================
+   item   corners, um                    size
+   ====== ============================== ==========================
+   die    (0, 0) to (165.888, 246.240)   40,848.3 um2
+   core   (2.160, 2.160) to              161.568 x 241.920 um,
+          (163.728, 244.080)             aspect 1.497
+   ====== ============================== ==========================
+
+The floorplan check reports the utilization that this core gives the placed design.
+The two macro bands, 84 um in the north and
 84.1 um in the south, leave a central band of about 74 um.
 
 .. table:: Bands, south to north

@@ -165,20 +165,24 @@ def check(design, masters, settings):
     near = 0.01
 
     # settings
-    for name, target in (("LOVAT_UTILIZATION", UTILIZATION), ("LOVAT_ASPECT_RATIO", ASPECT_RATIO),
-                         ("LOVAT_SCAN_CHAINS", SCAN_CHAINS)):
+    for name, target in (("LOVAT_SCAN_CHAINS", SCAN_CHAINS),):
         if float(setting(settings, name)) != target:
             faults.append(("settings", "setting %s is %s, the target %s" % (name, setting(settings, name), target)))
     layers = [int(setting(settings, name).lstrip("M")) for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER")]
     if layers[0] < 1 or layers[1] != TOP_SIGNAL_LAYER:
         faults.append(("settings", "signal routing on M%d to M%d, not within M1 to M%d up to M%d"
                        % (layers[0], layers[1], TOP_SIGNAL_LAYER, TOP_SIGNAL_LAYER)))
-    margin = float(setting(settings, "LOVAT_CORE_MARGIN"))
     halo = float(setting(settings, "LOVAT_MACRO_HALO"))
 
-    # outline
+    # outline, fixed in the settings
+    die_setting = [float(value) for value in setting(settings, "DIE_AREA").split()]
+    core = [float(value) for value in setting(settings, "CORE_AREA").split()]
+    if len(die_setting) != 4 or len(core) != 4:
+        fail("DIE_AREA and CORE_AREA need four figures each")
     die = design["die"]
-    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    if any(abs(a - b) > near for a, b in zip(die, die_setting)):
+        faults.append(("outline", "die %s differs from the settings' %s"
+                       % (" ".join("%.3f" % v for v in die), " ".join("%.3f" % v for v in die_setting))))
     width, height = core[2] - core[0], core[3] - core[1]
     for x, y, length in design["rows"]:
         if x < core[0] - near or y < core[1] - near or x + length > core[2] + near or y > core[3] + near:
@@ -319,7 +323,8 @@ def check(design, masters, settings):
 
     # scan chains
     faults += check_chains(design, masters)
-    return faults, {"utilization": utilization, "aspect": aspect, "width": width, "height": height}
+    return faults, {"utilization": utilization, "aspect": aspect, "width": width, "height": height,
+                    "die_width": die[2] - die[0], "die_height": die[3] - die[1]}
 
 
 def check_chains(design, masters):
@@ -429,8 +434,9 @@ def main():
     except (Fault, OSError, KeyError, ValueError) as error:
         print("floorplan check could not run: %s" % error)
         return 2
-    print("core %.3f x %.3f um, aspect %.3f, utilization %.2f%%"
-          % (figures["width"], figures["height"], figures["aspect"], figures["utilization"]))
+    print("die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, aspect %.3f, utilization %.2f%%"
+          % (figures["die_width"], figures["die_height"], figures["die_width"] * figures["die_height"],
+             figures["width"], figures["height"], figures["aspect"], figures["utilization"]))
 
     # A miss whose key stands in the pending list is printed but does not fail the check, and a
     # pending row that covers no miss does.

@@ -31,13 +31,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SD
 # Synthesis has sized the netlist for the layout tool, and global placement rebuilds its buffer
 # trees, so the floorplan step drops the buffers instead of repairing timing without wires.
 export REMOVE_ABC_BUFFERS = 1
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
-export LOVAT_UTILIZATION = 52
-# Placement rebuilds the buffer trees for the 90 ps slew limit and buffers every port; on this
-# netlist that added 21% to the synthesized cell area, so the core is sized for the grown area.
-export LOVAT_CELL_GROWTH = 1.20
-export LOVAT_ASPECT_RATIO = 1.5
-export LOVAT_CORE_MARGIN = 2.16
+# The outline is fixed at RTL freeze, so that a new netlist never moves it: a 1.5:1 core sized
+# for 52% utilization, inside a margin of one row height.
+export DIE_AREA = 0 0 165.888 246.240
+export CORE_AREA = 2.160 2.160 163.728 244.080
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export LOVAT_MACRO_HALO = 2.0
