@@ -42,6 +42,11 @@ set dbu [$block getDbUnitsPerMicron]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
+# The floorplan script mirrors the south macros about the x axis only as a comparison run.
+set orientations {R0 MY}
+if {[info exists ::env(LOVAT_SOUTH_FLIPPED)] && $::env(LOVAT_SOUTH_FLIPPED)} {
+    set orientations {R0 MY MX R180}
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -50,8 +55,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend faults "macro $name is not fixed ([$inst getPlacementStatus])"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
-        lappend faults "macro $name has orientation [$inst getOrient], not N or FN"
+    if {[$inst getOrient] ni $orientations} {
+        lappend faults "macro $name has orientation [$inst getOrient], not [join $orientations { or }]"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
             || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

@@ -52,15 +52,26 @@ place_macro -macro_name [lindex $index_ways 3] -location [list [expr {$core_righ
 # 0.048 um from the lower buffer's M4 obstruction, where the wide-metal spacing is 0.072 um, and
 # a gap of one pitch leaves the two obstructions that close.
 set stack_gap 0.096
-place_macro -macro_name [lindex $summary_buffers 0] -location [list $core_left $core_bottom] -orientation MY
-place_macro -macro_name [lindex $summary_buffers 1] -location [list $core_left [expr {$core_bottom + $narrow_height + $stack_gap}]] -orientation MY
-place_macro -macro_name [lindex $move_queue 0] -location [list [expr {$core_left + $wide_width + $summary_channel}] $core_bottom] -orientation R0
+# For a comparison run, the south macros can be mirrored about the x axis, which puts their read
+# data pins at the upper end of the pin edge. They then stand 0.024 um higher, which keeps their
+# pins on the M4 tracks.
+set south_plain R0
+set south_mirror MY
+set south_bottom $core_bottom
+if {[info exists ::env(LOVAT_SOUTH_FLIPPED)] && $::env(LOVAT_SOUTH_FLIPPED)} {
+    set south_plain MX
+    set south_mirror R180
+    set south_bottom [expr {$core_bottom + 0.024}]
+}
+place_macro -macro_name [lindex $summary_buffers 0] -location [list $core_left $south_bottom] -orientation $south_mirror
+place_macro -macro_name [lindex $summary_buffers 1] -location [list $core_left [expr {$south_bottom + $narrow_height + $stack_gap}]] -orientation $south_mirror
+place_macro -macro_name [lindex $move_queue 0] -location [list [expr {$core_left + $wide_width + $summary_channel}] $south_bottom] -orientation $south_plain
 
 # south-east band
 # The staging pair faces each other across the staging channel, which opens to the north where
 # the return bus comes in.
-place_macro -macro_name [lindex $staging 1] -location [list [expr {$core_right - $wide_width}] $core_bottom] -orientation R0
-place_macro -macro_name [lindex $staging 0] -location [list [expr {$core_right - 2 * $wide_width - $staging_channel}] $core_bottom] -orientation MY
+place_macro -macro_name [lindex $staging 1] -location [list [expr {$core_right - $wide_width}] $south_bottom] -orientation $south_plain
+place_macro -macro_name [lindex $staging 0] -location [list [expr {$core_right - 2 * $wide_width - $staging_channel}] $south_bottom] -orientation $south_mirror
 
 # keep-outs
 # A hard placement blockage of the halo's width rings each macro, so that its pins keep room
@@ -76,4 +87,9 @@ foreach name [concat $index_ways $staging $move_queue $summary_buffers] {
     set top [expr {min($core_top, [$box yMax] / double($dbu) + $halo)}]
     create_blockage -region [list $left $bottom $right $top] -inst $name
     puts [format "macro %s %s at %.3f %.3f" $name [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# placement regions of the macros' data registers, for comparison runs
+if {[info exists ::env(LOVAT_REGIONS)] && $::env(LOVAT_REGIONS) ne ""} {
+    source [file join [file dirname [info script]] regions.tcl]
 }

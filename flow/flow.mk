@@ -10,7 +10,7 @@ LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_2
 	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
 
 SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard constraints/*) $(TOOL_SCRIPTS)
-FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth flow/config.mk flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth flow/config.mk flow/scan_swap.tcl flow/regions.tcl \
 	flow/floorplan.tcl flow/pdn.tcl $(wildcard constraints/*) $(TOOL_SCRIPTS)
 GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl
@@ -181,3 +181,19 @@ flow-picture-final: flow-final
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
 	    > $(FLOW_DIR)/final.png.log 2>&1
 	convert $(FLOW_DIR)/final.png -resize 50% -colors 64 doc/images/lovat_rwl_routed.png
+
+# placement by unit, and the wire length of the nets on the macros' pins, placed and routed
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: flow-picture-units flow-macro-nets
+flow-picture-units: flow-place
+	$(KLAYOUT_PYTHON) flow/picture_units.py --def $(FLOW_DIR)/placed.def --lef $(LEF_FILES) \
+	    --image $(FLOW_DIR)/placed_units.png
+	convert $(FLOW_DIR)/placed_units.png -colors 64 doc/images/lovat_rwl_units.png
+
+flow-macro-nets: flow-place
+	for stage in placed $(if $(wildcard $(FLOW_DIR)/final.def),final); do \
+	    LEF_FILES="$(LEF_FILES)" DEF=$(FLOW_DIR)/$$stage.def WORK=$(FLOW_DIR)/macro_nets REPORT=$(FLOW_DIR)/$$stage.macro_nets.txt \
+	        openroad -exit -no_splash -threads $(THREADS) flow/macro_nets.tcl > $(FLOW_DIR)/$$stage.macro_nets.log 2>&1 \
+	        || exit 1; \
+	    cat $(FLOW_DIR)/$$stage.macro_nets.txt; \
+	done

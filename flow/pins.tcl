@@ -18,15 +18,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box yMin] < $equator} {
         set central_bottom [expr {max($central_bottom, [$box yMax])}]
-    } else {
-        set central_top [expr {min($central_top, [$box yMin])}]
-    }
-    if {[$box yMin] == [$core yMin]} {
         if {[$box xMax] < $middle} {
             set gap_left [expr {max($gap_left, [$box xMax])}]
         } else {
             set gap_right [expr {min($gap_right, [$box xMin])}]
         }
+    } else {
+        set central_top [expr {min($central_top, [$box yMin])}]
     }
 }
 set central_bottom [expr {$central_bottom / double($dbu) + $halo}]

@@ -54,6 +54,14 @@ foreach corner {slow fast} {
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 note "limit violations: [regexp -all {VIOLATED} $limits]"
 
+# power at the slow corner, vectorless, for comparing layouts
+with_output_to_variable power { report_power -corner slow }
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
+    error "no total in the power report"
+}
+note [format "power slow, vectorless: %.2f mW (internal %.2f, switching %.2f, leakage %.3f)" [expr {$total * 1e3}] \
+    [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+
 # Returns the root gate or trunk buffer above instance inst on its clock path.
 proc clock_branch {inst} {
     set input [$inst findITerm CLK]
