@@ -147,6 +147,7 @@ package lovat_model_pkg;
     bit          disable_close_due;
     longint      disable_time;
     bit          offset_known;
+    bit          offset_cleared;
     logic [31:0] next_offset;
     bit          ovf_close_due;
     longint      ovf_relieved;
@@ -286,6 +287,7 @@ package lovat_model_pkg;
       enable_rise_due = 0;
       disable_close_due = 0;
       offset_known = 0;
+      offset_cleared = 1;
       next_offset = 0;
       ovf_close_due = 0;
       ovf_relieved = NEVER;
@@ -380,6 +382,7 @@ package lovat_model_pkg;
     function void write_ctrl(logic [31:0] value);
       if (value[0] && !core_enabled) begin
         enable_rise_due = 1;
+        offset_cleared = 0;
         start_due = {reg_start[31:8], 8'h00};
         core_enabled = 1;
       end

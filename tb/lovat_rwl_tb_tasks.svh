@@ -213,7 +213,9 @@
     snapshot_counter(REG_SNAP_STALE_RETURNS, model.fast_stale_returns);
     snapshot_counter(REG_SNAP_CRC_ERRORS, model.fast_crc_errors);
     snapshot_counter(REG_SNAP_HEADER_ERRORS, model.fast_header_errors);
+    // a core reset clears the next offset, and only a rise of enable loads it again
     if (model.offset_known) do_reg_expect(REG_SNAP_NEXT_OFFSET, model.predicted_next_offset());
+    else if (model.offset_cleared) do_reg_expect(REG_SNAP_NEXT_OFFSET, 32'h0);
     if (model.inflight.size() > 0) do_reg_expect(REG_SNAP_OLDEST_UNACKED, model.inflight[0].offset);
     occupancy = {15'h0, model.horizon_valid, 4'h0, 4'(model.overflow.size()), 8'(model.inflight.size())};
     do_reg_expect(REG_SNAP_OCCUPANCY, occupancy);
