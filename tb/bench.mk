@@ -13,15 +13,19 @@ BENCH_FILES = tb/lovat_tb_pkg.sv tb/lovat_model.sv tb/lovat_transport.sv tb/lova
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) $(wildcard tb/*.svh) tb/bench.mk
 BENCH_RUNS = workload read_check_latency read_check_load compaction resets reset_phases errors registers \
 	backpressure overflow model_cases
-BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lovat_rwl_tb -Itb \
-	--timescale 1ns/1ps -j $(BENCH_THREADS)
+BENCH_VERILATOR_OPTIONS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb --timescale 1ns/1ps -j $(BENCH_THREADS)
+BENCH_VERILATOR = verilator $(BENCH_VERILATOR_OPTIONS) --top-module lovat_rwl_tb
+
+# runs that need the backdoor top around the bench, which sign-off does not run
+BENCH_BACKDOOR_RUNS = counter_carry
+BENCH_BACKDOOR_FILES = $(BENCH_FILES) tb/lovat_rwl_backdoor_tb.sv
 
 # a run passes when its last verdict line is BENCH PASS and no line says BENCH FAIL
 bench_verdict = test "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: bench bench-verilator bench-sim bench-sim-random-start bench-ungated bench-random-start
+.PHONY: bench bench-verilator bench-sim bench-sim-random-start bench-ungated bench-random-start bench-backdoor
 
-bench: bench-verilator bench-sim bench-ungated
+bench: bench-verilator bench-sim bench-ungated bench-backdoor
 
 # Verilator, clock gates as the kit's cell
 $(BENCH_DIR)/verilator/obj/lovat_rwl_tb: $(BENCH_SOURCES)
@@ -84,3 +88,27 @@ bench-sim-random-start: $(BENCH_DIR)/sim/files.f
 	    $(call bench_simulate_random,$<,+test=$$run +seed=$$seed,$$log,$$seed); \
 	    $(call bench_verdict,$$log) || { echo "bench run $$run from random start $$seed failed, see $$log"; status=1; }; \
 	done; done; exit $$status
+
+# the backdoor top in both simulators
+$(BENCH_DIR)/backdoor/obj/lovat_rwl_backdoor_tb: $(BENCH_SOURCES) tb/lovat_rwl_backdoor_tb.sv
+	mkdir -p $(BENCH_DIR)/backdoor
+	verilator $(BENCH_VERILATOR_OPTIONS) --top-module lovat_rwl_backdoor_tb -Mdir $(BENCH_DIR)/backdoor/obj \
+	    -o lovat_rwl_backdoor_tb $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_BACKDOOR_FILES) \
+	    > $(BENCH_DIR)/backdoor/build.log 2>&1
+
+$(BENCH_DIR)/backdoor/%.log: $(BENCH_DIR)/backdoor/obj/lovat_rwl_backdoor_tb
+	$< +test=$* > $@.part 2>&1 || true
+	@$(call bench_verdict,$@.part) || { echo "bench run $* failed, see $@.part"; false; }
+	mv $@.part $@
+
+$(BENCH_DIR)/backdoor/files.f: $(BENCH_SOURCES) tb/lovat_rwl_backdoor_tb.sv
+	mkdir -p $(BENCH_DIR)/backdoor
+	printf '%s\n' +incdir+tb $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_BACKDOOR_FILES) > $@
+
+$(BENCH_DIR)/backdoor/%.sim.log: $(BENCH_DIR)/backdoor/files.f
+	$(call bench_simulate_backdoor,$<,+test=$*,$@.part) || true
+	@$(call bench_verdict,$@.part) || { echo "bench run $* failed, see $@.part"; false; }
+	mv $@.part $@
+
+bench-backdoor: $(foreach run,$(BENCH_BACKDOOR_RUNS),$(BENCH_DIR)/backdoor/$(run).log $(BENCH_DIR)/backdoor/$(run).sim.log)
+	@grep -h '^counter_carry' $^

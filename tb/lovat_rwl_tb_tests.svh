@@ -1,6 +1,6 @@
-  // left out of every run
-  // A carry across bit 32 of a 64-bit event counter, with a nonzero high word in the shadow, needs
-  // 2^32 events, at least 2^36 clk cycles at one event in 16, far beyond any run.
+  // A carry across bit 32 of a 64-bit event counter needs 2^32 events, at least 2^36 clk cycles at
+  // one event in 16, so test=counter_carry preloads the counters near it. Only the top
+  // lovat_rwl_backdoor_tb can preload, and the sign-off runs leave that test out.
 
   // test selection
 
@@ -32,6 +32,7 @@
       "backpressure": test_backpressure();
       "overflow": test_overflow();
       "model_cases": test_model_cases();
+      "counter_carry": test_counter_carry();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -330,6 +331,58 @@
     u_move.send_list(moves);
   endtask
 
+  // the host's side of a drop report: a move that the horizon dropped is sent again in a later list,
+  // unless the host's records show it overtaken, since a list never names an overtaken record
+  bit          host_resends_on = 0;
+  bit          summary_in_packet = 0;
+  logic [31:0] resent_offsets[$];
+  int          resends_skipped = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      summary_in_packet = 0;
+    end else if (sum_tvalid === 1'b1 && sum_tready === 1'b1) begin
+      if (!summary_in_packet && sum_tdata[63] && host_resends_on) host_resend(sum_tdata[31:0]);
+      summary_in_packet = !sum_tlast;
+    end
+  end
+
+  function automatic void host_resend(logic [31:0] old_offset);
+    record_item record;
+    logic [31:0] moves[$];
+    if (!model.by_offset.exists(old_offset)) begin
+      resends_skipped++;
+      return;
+    end
+    record = model.by_offset[old_offset];
+    if (model.page_history[record.page][$] != record || old_offset inside {resent_offsets}) begin
+      resends_skipped++;
+      return;
+    end
+    moves.push_back(old_offset);
+    u_move.send_list(moves);
+    resent_offsets.push_back(old_offset);
+  endfunction
+
+  // each resent move found its record live and re-appended it as the page's latest
+  task automatic check_resends(int expected);
+    record_item latest;
+    logic [35:0] page;
+    $display("host resends: %0d moves resent after drop reports, %0d reports of overtaken records", resent_offsets.size(),
+             resends_skipped);
+    if (resent_offsets.size() != expected) begin
+      bench_fail($sformatf("the host resent %0d moves after drop reports, expected %0d", resent_offsets.size(), expected));
+    end
+    foreach (resent_offsets[index]) begin
+      page = model.by_offset[resent_offsets[index]].page;
+      latest = model.page_history[page][$];
+      if (!latest.moved || latest.old_offset !== resent_offsets[index]) begin
+        bench_fail($sformatf("the resent move of old offset %08h left page %09h at offset %08h, not re-appended",
+                             resent_offsets[index], page, latest.offset));
+      end
+    end
+  endtask
+
   // live, overtaken and corrupted returns, stale returns, and horizon drops with their reports
   task automatic test_compaction();
     logic [35:0] pages[$];
@@ -462,7 +515,9 @@
 
     // single-entry lists presented on consecutive cycles while the next segment opens and the last
     // one waits for its summary; each carries the waiting segment's stamp, which the eviction of one
-    // of that segment's entries then makes the horizon, so every move is dropped and reported
+    // of that segment's entries then makes the horizon, so every move is dropped and reported, and
+    // the host resends each of these live records
+    host_resends_on = 1;
     disable_engine();
     wait_summaries();
     enable_engine();
@@ -492,6 +547,11 @@
     quiesce_records(3000);
     u_transport.request_ready_percent = 100;
     quiesce(20000, "the moves stamped as the segment opened");
+
+    // the host has resent every live record of a drop report, and each resend is re-appended
+    quiesce(20000, "the resent moves");
+    host_resends_on = 0;
+    check_resends(24);
     check_counters();
   endtask
 
@@ -1067,4 +1127,88 @@
     wait_summaries();
     check_counters();
     check_snapshot();
+  endtask
+
+  // preload of the six 64-bit counters through the backdoor top, at rest
+  task automatic preload_counters(logic [63:0] values[SLOW_COUNTERS]);
+    for (int index = 0; index < SLOW_COUNTERS; index++) preload_values[index] = values[index];
+    preload_requested++;
+    wait (preload_completed == preload_requested);
+    for (int index = 0; index < SLOW_COUNTERS; index++) model.slow_counters[index].confirm(values[index]);
+  endtask
+
+  // every 64-bit counter carried across bit 32 by real events, read low word then high word
+  // Counter k is preloaded to (k + 1) x 2^32 less a few events, so that after the carry each high
+  // word differs and the shared shadow shows which counter's low word was read last.
+  task automatic test_counter_carry();
+    logic [35:0] horizon_page;
+    logic [31:0] horizon_offset;
+    logic [31:0] old_offsets[$];
+    logic [31:0] value;
+    logic [63:0] values[SLOW_COUNTERS];
+    int below[SLOW_COUNTERS];
+    watchdog_cycles = 60000;
+    u_transport.round_trip_low = 60;
+    u_transport.round_trip_high = 60;
+    power_up();
+    if (!preload_served) begin
+      bench_fail("test counter_carry needs the backdoor top lovat_rwl_backdoor_tb, which this build lacks");
+      return;
+    end
+
+    // appended, moved, overtaken, horizon, acknowledged, delivered
+    below = '{3, 2, 2, 1, 3, 1};
+    check_counters();
+    for (int index = 0; index < SLOW_COUNTERS; index++) begin
+      values[index] = (64'(index + 1) << 32) - 64'(below[index]);
+    end
+    preload_counters(values);
+    check_counters();
+    check_counter_shadow();
+
+    // a delivery between the low-word and the high-word read of SEGMENTS_DELIVERED: the pair keeps
+    // the value of the low-word read
+    reg_read(counter_low_address(5), value);
+    enable_engine();
+    u_host.send_page(page_in_set(50, 500));
+    quiesce(3000);
+    disable_engine();
+    wait_summaries();
+    cycles(60);
+    do_check_high(counter_high_address(5));
+
+    // records, moves, drops and deliveries carry the others
+    queue_pages(3, 60, 600);
+    enable_engine();
+    quiesce(4000);
+    for (int index = 0; index < 2; index++) old_offsets.push_back(offset_of_page(page_in_set(60 + index, 600 + index)));
+    send_moves(old_offsets[0], old_offsets[1]);
+    quiesce(3000);
+    send_moves(old_offsets[0], old_offsets[1]);
+    quiesce(3000);
+    disable_engine();
+    wait_summaries();
+
+    // a horizon drop, as in test=compaction
+    fill_set_and_deliver(300, 10, horizon_page, horizon_offset);
+    enable_engine();
+    u_transport.request_ready_percent = 0;
+    u_host.send_page(horizon_page);
+    quiesce(3000);
+    send_moves(horizon_offset);
+    while (!crq_valid) @(posedge clk);
+    evict_newer_write(300, 19);
+    u_transport.request_ready_percent = 100;
+    quiesce(3000);
+    disable_engine();
+    wait_summaries();
+
+    check_counters();
+    for (int index = 0; index < SLOW_COUNTERS; index++) begin
+      $display("counter_carry: %s %016h", model.slow_counters[index].name, model.slow_counters[index].low);
+      if (model.slow_counters[index].low[63:32] != index + 1) begin
+        bench_fail($sformatf("%s did not carry into its high word", model.slow_counters[index].name));
+      end
+    end
+    check_counter_shadow();
   endtask

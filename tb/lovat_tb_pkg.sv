@@ -56,6 +56,12 @@ package lovat_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4C52_0100;
 
+  // backdoor preload of the 64-bit counters, served only by the top lovat_rwl_backdoor_tb
+  bit          preload_served = 0;
+  int          preload_requested = 0;
+  int          preload_completed = 0;
+  logic [63:0] preload_values[SLOW_COUNTERS];
+
   // interrupt sources
   localparam int IRQ_PROTOCOL = 0;
   localparam int IRQ_CRC = 1;
