@@ -12,8 +12,9 @@ include checks/checks.mk
 
 all: bench flow-place
 
-# the test command: bench, coverage, mutants and the lock in sign-off, then the placed flow and its checks
-test: function-ci flow-ci
+# the test command: bench, coverage, mutants and the lock in sign-off, the backdoor runs of the
+# bench, then the placed flow and its checks
+test: function-ci bench-backdoor flow-ci
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4

@@ -182,8 +182,8 @@ scan shift, clock tree, clock layer and floorplan checks passed on the same layo
      - serious
      - A horizon drop sends a drop report with the old offset on the summary stream, and the host
        resends that move before it reclaims the segment.
-     - ``test=compaction`` with horizon drops of live records and their drop reports, the host's
-       resend not run
+     - ``test=compaction`` with horizon drops of live records, their drop reports and the host's
+       resend of each dropped move, checked against the reference model
      - passes
 
 The review also worked through cases that it found sound: the same page written twice in flight,

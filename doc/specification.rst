@@ -585,10 +585,12 @@ output follows the pin directly.
    reset            effect
    ================ =====================================================================
    core reset       empties the tracker, the index state, the mover and the summary,
-                    abandons records in flight and clears the horizon. The registers keep
-                    their values, except that the register file clears CTRL.enable when it
-                    sees the core reset and sends the whole configuration again when the
-                    reset ends. A 256-cycle sweep of the index follows.
+                    abandons records in flight, clears the horizon and sets the append
+                    unit's next offset to zero, which SNAP_NEXT_OFFSET reads until the
+                    next rise of enable. The registers keep their values, except that the
+                    register file clears CTRL.enable when it sees the core reset and sends
+                    the whole configuration again when the reset ends. A 256-cycle sweep of
+                    the index follows.
    fabric reset     returns every register to its default, so enable falls. The core sees
                     the fall through the configuration transfer and stops at the next
                     record boundary without dropping records in flight.
