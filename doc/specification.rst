@@ -852,10 +852,44 @@ or another macro.
    ============================ ============= ============ ======================================
 
 From the west, the north band holds way 0, a channel, ways 1 and 2 back to back, a channel and way
-3. The two channels hold the index logic, so each way's 128-bit read and write buses stay within
-one channel. The south-west summary channel is 20 um wide and the south-east staging channel 24 um.
-The staging pair faces across the channel of the compaction receive logic, which the return bus
-enters from the north. Every macro has a placement keep-out of 2 um around it. The two summary
+3. The south-west summary channel is 20 um wide and the south-east staging channel 24 um. The staging
+pair faces across the staging channel, which the return bus enters from the north.
+
+Each macro's signal pins lie along its pin edge on M4, with the read data in the lowest 12 um of the
+edge in orientation N and FN, the write data above them up to 76 um, and the address, enables and
+clock at the top. The placer puts the standard cells where their nets are shortest, at a target
+density of 62%. The index ways' read data therefore leave at the mouths of the two north channels,
+and the index logic lies in the central band below ways 1 and 2, between the two mouths, because
+its compare, insert and overflow logic serves all four ways, the read check and the offset
+assignment. The write data, address and controls of the ways run up the channels, which hold wires
+and few cells. In the south band the read data leave at the bottom of the pin edges. The mover's
+logic lies in the upper staging channel and at its mouth, beside the append unit that takes the
+re-appended beats, and the summary logic at the mouth of the summary channel. Holding each way's
+read registers inside its channel, or the mover's data registers inside the staging channel,
+lengthened the macro nets or overflowed global routing, and mirroring the south macros to raise
+their read pins shortened the staging nets by 46% but cost 61 ps of setup (layout run record
+Placement by unit), so the placement stays as described.
+
+.. figure:: images/lovat_rwl_units.png
+   :width: 360
+   :alt: placed standard cells coloured by unit
+
+   Placed cells by unit (``make flow-picture-units``): index blue, tracker red, read check pink,
+   append unit green, mover orange, summary purple, register file cyan. Each macro has its unit's
+   colour. Registers take their unit from their path, and other cells from the registers that
+   they share nets with.
+
+.. table:: Nets on the macros' pins, placed design, half perimeter
+
+   ==================== ====== ========= ========
+   macros               nets   total um  mean um
+   ==================== ====== ========= ========
+   index ways 0 to 3    1,068  28,955    27.1
+   move queue           139    6,681     48.1
+   staging pair         534    26,874    50.3
+   summary buffers      278    4,348     15.6
+   all, each net once   2,013  65,394    32.5
+   ==================== ====== ========= ======== Every macro has a placement keep-out of 2 um around it. The two summary
 buffers stand two M4 pitches, 0.096 um, apart. Abutted, the lowest pin of the upper buffer would lie
 0.048 um from the lower buffer's M4 obstruction, closer than the wide-metal spacing of 0.072 um.
 
