@@ -133,6 +133,11 @@ with 5 mW in each of the six 256x128 macros and 3 mW in each of the three 256x64
 drop from its bumps to these pins adds to the block's, so the chip's own budget must leave 2.5% on
 each rail to the block.
 
+The block carries 20,920 RVT decap cells in the free rows of its central band and of its clock root's
+area, 77.9 pF between ``VDD`` and ``VSS`` at TT and 67.6 pF at SS by ngspice runs of the kit's cell
+netlists (Lovat-RWL specification, Floorplan and clocking). No dynamic drop was analysed, so the
+chip's own decoupling plan should not count on more than this figure.
+
 Each unit of the core runs on its own root-level clock gate, which closes while the unit is idle.
 With clocks running and no traffic, the block's standard-cell power is at most 15% of its power in
 the sustained workload.

@@ -919,6 +919,31 @@ bars connect to the M5 straps that pass over them. Static IR drop is at most 2.5
 5 mW in each 256x128 and 3 mW in each 256x64 macro, 39 mW of macros in all. The macro figures are
 the specification's, since the typical-only views give no reliable current.
 
+Decap cells of the kit (``DECAPx1`` to ``DECAPx10``, RVT) fill the free rows of the central band and
+of the clock root's area between the south-west and south-east macros, where the datapath and the
+clock tree switch. They are placed after global routing and before detailed routing, so that the
+router sees their first-metal shapes, and every gap keeps four free sites at each end for the
+ECO's buffers. The rows elsewhere, and what the decaps leave, hold filler cells only. The kit's
+Liberty gives decap cells no capacitance, so each cell's capacitance between VDD and VSS comes from
+a small-signal ngspice run of the kit's transistor netlist at 1 GHz (``make flow-decap-capacitance``).
+
+.. table:: Decap cells of the routed design
+
+   ============ ====== ================= ================= =========
+   cell         count  TT, 0.70 V, fF    SS, 0.63 V, fF    area, um2
+   ============ ====== ================= ================= =========
+   DECAPx10     11,367 5.359             4.647             0.321
+   DECAPx6      2,608  3.248             2.820             0.204
+   DECAPx4      1,812  2.191             1.906             0.146
+   DECAPx2      2,981  1.134             0.991             0.087
+   DECAPx1      2,152  0.560             0.489             0.058
+   total        20,920 77.9 pF           67.6 pF           4,829
+   ============ ====== ================= ================= =========
+
+The figures cover the transistors and the cells' internal nets. The rail wiring and the well
+junctions are not in the kit's netlists, and the decaps' leakage, 0.36 uA at TT, is not in the
+power figures, which come from Liberty.
+
 The clock enters at the south centre. Its trunk, from the root to the six root-level gates, is built
 by the project's clock script on M5 to M7, and the tree builder makes the leaf trees below the
 gates. Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock

@@ -85,10 +85,18 @@ export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
 export LOVAT_ROUTE_SLACK_FLOOR = 20
 
-# filler cells
-# Rows are filled with plain filler cells after detailed routing. Decap cells are left out, since
-# their M1 shapes can break spacing to wires that the router laid beside empty sites.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# decap and filler cells
+# Decap cells fill the free rows of the central band and of the clock root's area before detailed
+# routing, so that the router sees their first-metal shapes, with four free sites kept at each
+# end of a gap for the ECO's buffers. Plain filler cells of each Vt fill the rest after routing.
+# The platform adds its decap cells of the other Vts to the filler list, which would place decaps
+# that the router never saw, so the list is set here in full.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export LOVAT_DECAP_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx1_ASAP7_75t_R
+export LOVAT_DECAP_MARGIN_SITES = 4
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

@@ -42,7 +42,12 @@ puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" $se
 # were changed or moved lose their wires, so the rest of the routing stays.
 if {$setup < 0 || $hold < 0 || $limits > 0} {
     set before [connections]
-    remove_fillers
+    # Only the filler cells leave; the decap cells are spacers too, and stay where they are.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+            odb::dbInst_destroy $inst
+        }
+    }
     global_route -start_incremental
     if {$limits > 0} {
         repair_design

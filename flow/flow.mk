@@ -16,7 +16,7 @@ GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl
 CTS_INPUTS = $(FLOW_DIR)/hash/place flow/clock.tcl flow/post_cts.tcl flow/report.tcl tools/layout_hooks.tcl
 GRT_INPUTS = $(FLOW_DIR)/hash/cts flow/post_grt.tcl
-ROUTE_INPUTS = $(FLOW_DIR)/hash/grt
+ROUTE_INPUTS = $(FLOW_DIR)/hash/grt flow/decap.tcl
 ECO_INPUTS = $(FLOW_DIR)/hash/route flow/eco.tcl
 FINAL_INPUTS = $(FLOW_DIR)/hash/eco flow/final_rc.tcl
 
@@ -197,3 +197,9 @@ flow-macro-nets: flow-place
 	        || exit 1; \
 	    cat $(FLOW_DIR)/$$stage.macro_nets.txt; \
 	done
+
+# capacitance of the decap cells of the final layout, from ngspice runs of the kit's cell netlists
+.PHONY: flow-decap-capacitance
+flow-decap-capacitance: flow-final
+	python3 flow/decap_capacitance.py --work $(FLOW_DIR)/decap_capacitance --corners TT SS --flavours R \
+	    --jobs 2 --def $(FLOW_DIR)/final.def --out $(FLOW_DIR)/decap_capacitance.csv
