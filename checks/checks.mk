@@ -185,7 +185,7 @@ $(FAULTS_DIR)/clock_layers_trunk_on_m3.result:
 	@sed -f tests/cases/clock_layers_trunk_on_m3.sed $(FINAL_DEF) > $(FAULTS_DIR)/clock_layers_trunk_on_m3.def
 	$(call expect_fault,clock_layers_trunk_on_m3,$(call clock_layers_command,\
 	    $(FAULTS_DIR)/clock_layers_trunk_on_m3.def,$(FAULTS_DIR)/clock_layers_trunk_on_m3.rpt),\
-	    fault: trunk net clock_trunk_root has)
+	    fault: trunk net clock_trunk_root_out has)
 
 check-faults: $(FAULT_RESULTS)
 	@missed=$$(grep -l missed $(FAULT_RESULTS) | wc -l); \
