@@ -10,8 +10,11 @@ FINAL_NETLIST ?= build/flow/final.v
 FINAL_SCAN_CHAINS ?= build/flow/scan_chains.txt
 
 # Parasitics come from the whole sign-off run's extraction where it exists, else from another
-# sign-off run's, else from the placement estimate.
-signoff_spef = $(firstword $(wildcard build/signoff/lovat_rwl/parasitics/$(1).spef build/signoff/*/parasitics/*$(1)*.spef))
+# sign-off run's, else from the placement estimate. An extraction older than the final DEF is
+# passed over, because it was made from an earlier layout or from one that a fault has since
+# damaged in place.
+signoff_spef = $(firstword $(foreach spef,$(wildcard build/signoff/lovat_rwl/parasitics/$(1).spef \
+	build/signoff/*/parasitics/*$(1)*.spef),$(if $(shell test $(spef) -ot $(FINAL_DEF) && echo older),,$(spef))))
 CHECK_SPEF_SS ?= $(call signoff_spef,SS)
 CHECK_SPEF_TT ?= $(call signoff_spef,TT)
 
