@@ -119,13 +119,19 @@ $(foreach check,$(CHECKS),$(eval $(call check_target,$(check))))
 check-all: $(CHECK_RESULTS)
 	@python3 checks/verdict.py --pending $(CHECK_PENDING) --results $(CHECKS_DIR) $(CHECKS)
 
+# the floorplan and scan check of the placed design, which CI runs as flow-check-floorplan
+PLACED_DEF ?= build/flow/placed.def
+.PHONY: check-floorplan
+check-floorplan:
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --lef $(CHECK_LEFS)
+
 # the checks on their bad inputs in tests/cases
 # The bad layouts are timed on the placement estimate, since a sign-off extraction belongs to the
 # layout it was made from.
 FAULTS_DIR = $(CHECKS_DIR)/faults
 CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_chain reset_unknown_unreset_tlast \
 	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
-	clock_layers_trunk_on_m3
+	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell
 FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
 .PHONY: check-faults $(FAULT_RESULTS)
 
@@ -189,6 +195,16 @@ $(FAULTS_DIR)/clock_layers_trunk_on_m3.result:
 	$(call expect_fault,clock_layers_trunk_on_m3,$(call clock_layers_command,\
 	    $(FAULTS_DIR)/clock_layers_trunk_on_m3.def,$(FAULTS_DIR)/clock_layers_trunk_on_m3.rpt),\
 	    fault: trunk net clock_trunk_root_out has)
+
+$(FAULTS_DIR)/floorplan_wide_die.result:
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/floorplan_wide_die.sed $(PLACED_DEF) > $(FAULTS_DIR)/floorplan_wide_die.def
+	$(call expect_fault,floorplan_wide_die,python3 flow/check_floorplan.py --def $(FAULTS_DIR)/floorplan_wide_die.def \
+	    --config flow/config.mk --lef $(CHECK_LEFS),FAULT floorplan_outline: die)
+
+$(FAULTS_DIR)/decap_missing_cell.result:
+	$(call expect_fault,decap_missing_cell,python3 flow/decap_capacitance.py --work $(FAULTS_DIR)/decap_missing_cell \
+	    --cells DECAPx3,has no subcircuit DECAPx3_ASAP7_75t_R)
 
 check-faults: $(FAULT_RESULTS)
 	@missed=$$(grep -l missed $(FAULT_RESULTS) | wc -l); \

@@ -180,3 +180,10 @@ build = "sed -i -f tests/cases/clock_layers_trunk_on_m3.sed build/flow/final.def
 command = "make check-clock-layers"
 says = "fault: trunk net clock_trunk_root_out has"
 needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "floorplan_wide_die"
+build = "sed -i -f tests/cases/floorplan_wide_die.sed build/flow/placed.def"
+command = "make check-floorplan"
+says = "FAULT floorplan_outline: die"
+needs = ["build/flow/placed.def"]
