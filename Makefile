@@ -20,8 +20,9 @@ function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
 # the whole sign-off from committed files: layout to GDS, hand-off views, the sign-off command
-# and the project's own checks
+# and the project's own checks; SIGNOFF_FLAGS=--record writes the run's figures to runs/
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: flow-final flow-views
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-all

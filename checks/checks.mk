@@ -119,6 +119,23 @@ $(foreach check,$(CHECKS),$(eval $(call check_target,$(check))))
 check-all: $(CHECK_RESULTS)
 	@python3 checks/verdict.py --pending $(CHECK_PENDING) --results $(CHECKS_DIR) $(CHECKS)
 
+# the DRC sample: sign-off's drc check alone on further draws of windows, each in a folder of its
+# own, then the share of the die's windows that the whole run and these draws judged
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_SAMPLE_DIR ?= build/drc_sample
+DRC_SAMPLE_SHARE ?= 0.88
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: drc-sample
+drc-sample:
+	@mkdir -p $(DRC_SAMPLE_DIR)
+	@for seed in $(DRC_SEEDS); do \
+	    test -f $(DRC_SAMPLE_DIR)/seed_$$seed/report.json || \
+	        signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 3 --out $(DRC_SAMPLE_DIR)/seed_$$seed \
+	        > $(DRC_SAMPLE_DIR)/seed_$$seed.log 2>&1 || exit 1; \
+	done
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --min-share $(DRC_SAMPLE_SHARE) build/signoff/lovat_rwl \
+	    $(foreach seed,$(DRC_SEEDS),$(DRC_SAMPLE_DIR)/seed_$(seed))
+
 # the floorplan and scan check of the placed design, which CI runs as flow-check-floorplan
 PLACED_DEF ?= build/flow/placed.def
 .PHONY: check-floorplan
@@ -131,7 +148,7 @@ check-floorplan:
 FAULTS_DIR = $(CHECKS_DIR)/faults
 CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_chain reset_unknown_unreset_tlast \
 	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
-	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell
+	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell drc_sample_one_draw
 FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
 .PHONY: check-faults $(FAULT_RESULTS)
 
@@ -205,6 +222,10 @@ $(FAULTS_DIR)/floorplan_wide_die.result:
 $(FAULTS_DIR)/decap_missing_cell.result:
 	$(call expect_fault,decap_missing_cell,python3 flow/decap_capacitance.py --work $(FAULTS_DIR)/decap_missing_cell \
 	    --cells DECAPx3,has no subcircuit DECAPx3_ASAP7_75t_R)
+
+$(FAULTS_DIR)/drc_sample_one_draw.result:
+	$(call expect_fault,drc_sample_one_draw,$(KLAYOUT_PYTHON) flow/drc_windows.py --min-share $(DRC_SAMPLE_SHARE) \
+	    build/signoff/lovat_rwl,drc_windows FAIL: 20.0% of the windows judged)
 
 check-faults: $(FAULT_RESULTS)
 	@missed=$$(grep -l missed $(FAULT_RESULTS) | wc -l); \
