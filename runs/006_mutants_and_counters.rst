@@ -6,7 +6,7 @@ in the draw over all modules and 19 of 20 in control logic, and left four surviv
 also had no run that carried a 64-bit counter across bit 32, and its host never resent a move that
 the horizon had dropped. This record covers the testbench changes for all three and the run that
 judged them, ``signoff run signoff/lovat_rwl.toml --only lock,design,bench,coverage,mutants -j 6
---out build/signoff_tb`` on commit 6db2294 (4 minutes).
+--out build/signoff_tb`` on commit e5a839b (4 minutes).
 
 The draw
 --------

@@ -9,7 +9,7 @@ holding only filler. This record measures where each unit's cells lie and what t
 SRAM pins cost, compares four changes of the placement with the placement as built, and keeps the
 placement as built.
 
-All runs start from the synthesized netlist of commit a691c15 (byte-identical to that of 005b) with
+All runs start from the synthesized netlist of commit 460f309 (byte-identical to that of 005b) with
 the fixed outline, run the flow through global routing at 4 threads, and differ only in the setting
 named. The figures come from the flow's stage report after global routing (slow-corner setup and
 fast-corner hold, vectorless slow-corner power), from the global router's log (wire length and the
@@ -105,7 +105,7 @@ logic in the upper staging channel, next to the append unit. The knobs of E2 to 
 flow's scripts, off in its settings, so that these runs can be repeated
 (``make flow-grt FLOW_DIR=... LOVAT_REGIONS="index_west index_east staging summary"`` for E2,
 ``LOVAT_REGIONS=staging`` for E3, ``LOVAT_SOUTH_FLIPPED=1`` for E4, ``PLACE_DENSITY=0.45`` for E1).
-E4 ran with the pin script's fix of commit a691c15, without which its south pins spread behind the
+E4 ran with the pin script's fix of commit 460f309, without which its south pins spread behind the
 macros. The routed lengths of the final design are in the record of the whole sign-off run.
 
 Not tried: soft guides in place of hard regions, and moving the staging pair into the central band,

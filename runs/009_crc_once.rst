@@ -15,7 +15,7 @@ Runs
 * Synthesis of the changed RTL gave a netlist byte-identical to the one before (``cmp`` of the two
   ``lovat_rwl.v`` files): 41,563 cells, 13,823 registers, area 17,475.0 um2, with the same estimate
   of worst slack (-159.7 ps by ideal clocks and fan-out wires, before layout).
-* ``make flow-equivalence`` on the placed netlist of commit dc7a98c, with the decap flow: the
+* ``make flow-equivalence`` on the placed netlist of commit 777a005, with the decap flow: the
   equivalence checker ended ``Verdict: EQUIVALENT (exit 0)``, ``No difference was found``, with
   ``scan_en`` and ``test_mode`` held at 0 and the nine macros compared at their pins, in 14 s.
 * The testbench runs of ``make bench`` and the function checks of run 006 ran on the changed RTL and

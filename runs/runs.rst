@@ -21,7 +21,7 @@ run  commit                   stage reached                    setup WNS       s
 004c 0daddb5                  GDS, sign-off slack              +83.5 ps        0               +5.7 ps    0        0       10,539
 005a 44408c3                  GDS, whole sign-off, 5 failed    passed          0               passed     0        0       10,539
 005b 150056e                  GDS, whole sign-off, PASS        +92.7 ps        0               +5.8 ps    0        0       10,539
-006  6db2294                  bench, coverage, mutants passed  not run         not run         not run    not run  not run not run
+006  e5a839b                  bench, coverage, mutants passed  not run         not run         not run    not run  not run not run
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002a and 002b in ``002_clock_tree.rst``, 003 in
