@@ -1168,3 +1168,15 @@ Decisions beyond the plan
      - ``hresetn`` rises two or three hclk edges before the synchronized reset falls. An OKAY for a
        transfer in that gap would hide that it had no effect, and the ERROR keeps the rule that no
        port accepts a transfer while the logic behind it is in reset.
+   * - The index logic lies in the central band at the mouths of the two north channels, and the
+       mover's logic in the upper staging channel, not inside the channels along the pin edges.
+     - The read data pins lie at the lower end of each pin edge, and the compare, insert and
+       overflow logic serves all four ways. Holding the data registers in the channels overflowed
+       global routing or lost setup (`Floorplan and clocking`_).
+   * - Decap cells fill the free rows of the central band and the clock root's area before detailed
+       routing.
+     - The plan named none. The router must see their first-metal shapes, and the datapath and the
+       clock root switch most.
+   * - The outline is fixed in the flow's settings at the figures of RTL freeze.
+     - An outline derived from each netlist would move whenever synthesis changed, and integration
+       plans around it.
