@@ -889,8 +889,10 @@ Placement by unit), so the placement stays as described.
    staging pair         534    26,874    50.3
    summary buffers      278    4,348     15.6
    all, each net once   2,013  65,394    32.5
-   ==================== ====== ========= ======== Every macro has a placement keep-out of 2 um around it. The two summary
-buffers stand two M4 pitches, 0.096 um, apart. Abutted, the lowest pin of the upper buffer would lie
+   ==================== ====== ========= ========
+
+Every macro has a placement keep-out of 2 um around it. The two summary buffers stand two M4
+pitches, 0.096 um, apart. Abutted, the lowest pin of the upper buffer would lie
 0.048 um from the lower buffer's M4 obstruction, closer than the wide-metal spacing of 0.072 um.
 
 .. table:: Pins by edge
