@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Counts the windows of the die that the sign-off drc check judged in the given runs' folders."""
 import argparse
+import collections
 import glob
 import json
 import math
@@ -11,44 +12,57 @@ import klayout.db as db
 
 WINDOW = 10.0
 
+# small shapes sampled in each window, and the margin around a grid cell that whole shapes on its
+# edges reach into, in um
+SAMPLE = 4000
+MARGIN = 0.8
+
 
 def window_cells(folder):
     """Grid cells (column, row) of the windows that one drc run clipped, from their GDS files.
 
-    A window's GDS keeps the die's boundary, and straps that cross the window whole, so the window's
-    columns come from the layers whose shapes span less than 1.5 windows across, and its rows from
-    those that span less than 1.5 windows up.
+    A window's GDS keeps the die's boundary and whole shapes that touch the window, straps that
+    cross the die included, and part of a window may lie over a macro, which has no shapes. Each
+    window is therefore the grid cell, widened by its margin, that holds most of its small shapes.
     """
     cells = set()
     paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     if not paths:
         raise ValueError("%s holds no drc window" % folder)
-    die = None
     for path in paths:
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
         # the die's boundary gives the top cell its size
-        if die is None:
-            die = (top.dbbox().width(), top.dbbox().height())
+        die = (top.dbbox().width(), top.dbbox().height())
         columns = math.ceil(die[0] / WINDOW)
         rows = math.ceil(die[1] / WINDOW)
-        lefts, rights, bottoms, tops = [], [], [], []
+        width = die[0] / columns
+        height = die[1] / rows
+        centres = []
         for layer in layout.layer_indexes():
-            box = top.dbbox_per_layer(layer)
-            if box.empty():
-                continue
-            if box.width() < 1.5 * WINDOW:
-                lefts.append(box.left)
-                rights.append(box.right)
-            if box.height() < 1.5 * WINDOW:
-                bottoms.append(box.bottom)
-                tops.append(box.top)
-        if not lefts or not bottoms:
-            raise ValueError("%s has no layer confined to one window" % path)
-        x = (min(lefts) + max(rights)) / 2
-        y = (min(bottoms) + max(tops)) / 2
-        cells.add((min(columns - 1, int(x / (die[0] / columns))), min(rows - 1, int(y / (die[1] / rows)))))
+            shapes = top.begin_shapes_rec(layer)
+            while not shapes.at_end():
+                box = shapes.shape().dbbox().transformed(shapes.dtrans())
+                if box.width() < 1.0 and box.height() < 1.0:
+                    centres.append(box.center())
+                shapes.next()
+        if not centres:
+            raise ValueError("%s has no small shape to place it by" % path)
+        centres = centres[::max(1, len(centres) // SAMPLE)]
+        candidates = {(min(columns - 1, int(point.x / width)), min(rows - 1, int(point.y / height)))
+                      for point in centres}
+
+        def held(cell):
+            left = cell[0] * width - MARGIN
+            bottom = cell[1] * height - MARGIN
+            return sum(1 for point in centres if left <= point.x <= left + width + 2 * MARGIN
+                       and bottom <= point.y <= bottom + height + 2 * MARGIN)
+
+        best = max(sorted(candidates), key=held)
+        if held(best) < 0.9 * len(centres):
+            raise ValueError("%s fits no grid cell: %d of %d small shapes in the best" % (path, held(best), len(centres)))
+        cells.add(best)
     if len(cells) != len(paths):
         raise ValueError("%d windows of %s fall into %d grid cells" % (len(paths), folder, len(cells)))
     return cells, columns * rows
