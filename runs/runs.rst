@@ -22,8 +22,23 @@ run  commit                   stage reached                    setup WNS       s
 005a 44408c3                  GDS, whole sign-off, 5 failed    passed          0               passed     0        0       10,539
 005b 150056e                  GDS, whole sign-off, PASS        +92.7 ps        0               +5.8 ps    0        0       10,539
 006  e5a839b                  bench, coverage, mutants passed  not run         not run         not run    not run  not run not run
+007a 460f309                  global route, E0 as built        +75.9 ps        0               +10.1 ps   0        not run 10,539
+007b 460f309                  global route, E1 density 0.45    +19.1 ps        0               +10.1 ps   0        not run 10,762
+007c 460f309                  global route, E2 regions         -14.6 ps        -21.1 ps        +7.0 ps    0 (1)    not run 11,227
+007d 460f309                  global route, E3, stopped        not reached     not reached     not run    0 (2)    not run not read
+007e 460f309                  global route, E4 mirrored south  +14.9 ps        0               +10.0 ps   0        not run 10,489
+008  a2c4b9a                  GDS, decap cells                 +89.4 ps        0               +6.9 ps    0        0       10,539
+009  777a005                  placed netlist proved equal      not run         not run         not run    not run  not run not run
+010  a63bdf8                  GDS, drc alone on 10 seeds       not run         not run         not run    not run  0       10,539
+011  a63bdf8                  GDS, whole sign-off, PASS        +92.7 ps        0               +5.8 ps    0        0       10,539
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
-Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002a and 002b in ``002_clock_tree.rst``, 003 in
-``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``, 005a and 005b in ``005_signoff.rst``, 006 in
-``006_mutants_and_counters.rst``.
+(1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
+when the run was stopped during global routing.
+
+Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002a and 002b in
+``002_clock_tree.rst``, 003 in ``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``, 005a
+and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a to 007e in
+``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
+``010_drc_sample.rst`` and 011 in ``011_signoff.rst``. Rows 007a to 007e and 008 come from the flow's
+stage report, rows 005b and 011 from the sign-off command.
