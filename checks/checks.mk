@@ -81,7 +81,7 @@ power_ratio_command = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(1)) CHECK_L
 	CHECK_SDC=constraints/lovat_rwl.sdc CHECK_SPEF=$(strip $(4)) CHECK_SPEF_SOURCE="sign-off extraction" \
 	CHECK_RC=$(CHECK_KIT)/setRC.tcl python3 checks/power_ratio.py --design design.json --netlist $(2) \
 	--models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --work $(3) --simulator "$(CHECK_NETLIST_SIMULATOR)" \
-	--layout "openroad -exit -no_splash -threads $(shell expr $(CHECK_THREADS) / 2)"
+	--layout "openroad -exit -no_splash -threads $(shell expr $(CHECK_THREADS) / 2)" --report $(strip $(5))
 
 # the checks on the final files
 CHECK_RESULTS = $(foreach check,$(CHECKS),$(CHECKS_DIR)/$(check).status)
@@ -104,7 +104,7 @@ $(CHECKS_DIR)/slvt_share.status:
 
 $(CHECKS_DIR)/power_ratio.status: $(CHECK_CELL_MODELS)
 	$(call run_check,power_ratio,$(call power_ratio_command,$(FINAL_DEF),$(FINAL_NETLIST),$(CHECKS_DIR)/power_ratio,\
-	    $(CHECK_SPEF_TT)))
+	    $(CHECK_SPEF_TT),$(CHECKS_DIR)/power_ratio.rpt))
 
 $(CHECKS_DIR)/clock_layers.status:
 	$(call run_check,clock_layers,$(call clock_layers_command,$(FINAL_DEF),$(CHECKS_DIR)/clock_layers.rpt))
@@ -204,7 +204,8 @@ $(FAULTS_DIR)/power_ratio_open_root_gates.result: $(CHECK_CELL_MODELS)
 	@mkdir -p $(FAULTS_DIR)
 	@sed -f tests/cases/power_ratio_open_root_gates.sed $(FINAL_NETLIST) > $(FAULTS_DIR)/power_ratio_open_root_gates.v
 	$(call expect_fault,power_ratio_open_root_gates,$(call power_ratio_command,$(FINAL_DEF),\
-	    $(FAULTS_DIR)/power_ratio_open_root_gates.v,$(FAULTS_DIR)/power_ratio_open_root_gates,),power_ratio FAIL)
+	    $(FAULTS_DIR)/power_ratio_open_root_gates.v,$(FAULTS_DIR)/power_ratio_open_root_gates,,\
+	    $(FAULTS_DIR)/power_ratio_open_root_gates.rpt),power_ratio FAIL)
 
 $(FAULTS_DIR)/clock_layers_trunk_on_m3.result:
 	@mkdir -p $(FAULTS_DIR)

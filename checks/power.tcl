@@ -7,6 +7,16 @@ if {[catch {
         read_liberty $liberty
     }
 
+    # operating point of the views
+    set conditions {}
+    foreach library [get_libs *] {
+        set condition [$library default_operating_conditions]
+        if {$condition eq "NULL"} {
+            error "the Liberty view [get_name $library] gives no operating conditions"
+        }
+        dict incr conditions [format "%.2f V and %.0f C" [$condition voltage] [$condition temperature]]
+    }
+
     # constraints of the functional mode at the typical corner
     set ::env(SIGNOFF_MODE) func
     set ::env(SIGNOFF_ROLE) typical
@@ -33,6 +43,8 @@ if {[catch {
     puts "power ERROR: $message"
     exit 2
 }
+set views [lmap {condition count} $conditions { string cat "$count Liberty views at $condition" }]
+puts "corner: TT ($::env(SIGNOFF_ROLE)), [join $views {, }]"
 puts "activity: $pins pins, $missing without activity"
 puts "parasitics: $parasitics"
 exit 0
