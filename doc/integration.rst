@@ -4,9 +4,264 @@ Lovat-RWL integration notes
 Lovat-RWL is a hard block, ``lovat_rwl``, for the NIC's memory-disaggregation path. It takes
 evicted pages from host DMA on its west edge, sends each as a record to the primary and mirror
 replicas of the RDMA transport on its east edge, and is configured over AHB-Lite on its south edge.
-These notes give what the chip team needs to place, clock, reset, test and power the block, and
-what the host and the transport must guarantee. The ports and registers are specified in the
-Lovat-RWL interface.
+It is one flat level on ASAP7 with nine SRAM macros, a 1.0 GHz core clock ``clk`` and a 250 MHz
+fabric clock ``hclk``, signed off at the aged grade. The ports and registers are specified in the
+Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specification.
+
+Figures that come from sign-off are those of the whole sign-off run of record, |run of record|,
+which ended with every check passed or not applicable. They are defined once, in
+`Figures of record`_, where the release run of the same layout replaces them.
+
+
+Outline
+-------
+
+.. table:: Outline
+
+   ====== ============================== ====================================
+   item   corners, um                    size
+   ====== ============================== ====================================
+   die    (0, 0) to (165.888, 246.240)   165.888 x 246.240 um, 40,848.3 um2
+   core   (2.160, 2.160) to              161.568 x 241.920 um, aspect 1.497
+          (163.728, 244.080)
+   ====== ============================== ====================================
+
+The abstract's origin is the lower left corner of the die, and its size is the die. A margin of one
+row height, 2.16 um, lies between the die edge and the core on every side and holds no cell rows.
+The block needs no keep-out outside its outline. Inside it, every macro has a placement keep-out of
+2 um on each side.
+
+The four 256x128 index macros stand in a row along the north core edge, and the south band holds
+the two 256x64 summary buffers stacked at the west edge, the 256x64 move queue beside them and the
+two 256x128 staging macros at the south-east, every macro in orientation N or FN with its pin edge
+facing a channel of its own logic (Lovat-RWL specification, Floorplan and clocking).
+
+.. figure:: images/lovat_rwl_routed.png
+   :width: 320
+   :alt: routed layout of lovat_rwl
+
+   The routed layout of the run of record (``make flow-picture-final``), with the wiring above M1
+   and the supply nets hidden. The index ways stand along the north edge, the datapath and its
+   decap cells fill the central band, and the summary buffers, the move queue and the staging pair
+   stand in the south band.
+
+
+Pins
+----
+
+The 1,609 signal pins lie on the west, east and south edges, and none on the north edge. On the
+west and east edges they are horizontal M4 and M6 shapes in the central band, between the keep-outs
+of the north and south macros, so that no bus enters behind a macro. On the south edge they are
+vertical M5 shapes in the gap between the south-west and south-east macros. An M4 pin is 0.024 um
+wide and reaches 0.084 um into the block, an M6 pin is 0.032 um wide and 0.069 um deep, and an M5
+pin is 0.024 um wide and 0.084 um deep. Pins on one layer stand at least 0.096 um apart on M4 and
+M5 and 0.128 um apart on M6, every second track, and every pin sits on a routing track of its layer
+(M4 and M5 at a 0.048 um pitch from an offset of 0.012 um, M6 at 0.064 um from 0.016 um).
+
+The pin script shares each free stretch of edge among its interfaces in proportion to their pin
+counts. Each interface's pins start at the south end of its share on the west and east edges and at
+the west end on the south edge. Positions are measured from the die's lower left corner, as y on the
+west and east edges and as x on the south edge.
+
+.. list-table:: Pin map
+   :header-rows: 1
+   :widths: 18 22 8 16 18 7 11
+
+   * - interface
+     - ports
+     - edge
+     - share of the edge, um
+     - pins in the abstract, um
+     - pins
+     - M4 / M6
+   * - read check
+     - ``rc_``
+     - west
+     - 147.8 to 158.1
+     - 147.852 to 153.616
+     - 74
+     - 44 / 30
+   * - host ingress
+     - ``host_``
+     - west
+     - 106.9 to 147.8
+     - 106.860 to 146.704
+     - 295
+     - 169 / 126
+   * - move list
+     - ``mv_``
+     - west
+     - 97.6 to 106.9
+     - 97.644 to 106.768
+     - 67
+     - 38 / 29
+   * - segment summary
+     - ``sum_``
+     - west
+     - 88.3 to 97.6
+     - 88.332 to 91.920
+     - 67
+     - 38 / 29
+   * - primary replica
+     - ``pri_``
+     - east
+     - 137.2 to 158.1
+     - 137.232 to 153.132
+     - 291
+     - 166 / 125
+   * - completions
+     - ``cpl_``
+     - east
+     - 132.5 to 137.2
+     - 132.492 to 136.044
+     - 66
+     - 38 / 28
+   * - mirror replica
+     - ``mir_``
+     - east
+     - 111.6 to 132.5
+     - 111.632 to 132.396
+     - 291
+     - 167 / 124
+   * - compaction request
+     - ``crq_``
+     - east
+     - 109.1 to 111.6
+     - 109.164 to 110.988
+     - 34
+     - 20 / 14
+   * - compaction return
+     - ``crt_``
+     - east
+     - 88.3 to 109.1
+     - 88.332 to 109.072
+     - 291
+     - 167 / 124
+   * - test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - 57.6 to 69.2
+     - 57.612 to 69.132
+     - 34
+     - M5
+   * - clocks and resets
+     - ``hclk``, ``hresetn``, ``rst_n``, ``clk``
+     - south
+     - 69.2 to 71.9
+     - 69.228 to 69.516
+     - 4
+     - M5
+   * - AHB-Lite
+     - ``h*``, ``irq``
+     - south
+     - 71.9 to 104.3
+     - 71.916 to 104.268
+     - 95
+     - M5
+
+The west edge holds 503 pins, the east edge 973 and the south edge 133. The clock and reset pins
+stand at x = 69.228 (``hclk``), 69.324 (``hresetn``), 69.420 (``rst_n``) and 69.516 um (``clk``),
+at the south centre where both clock trees start. The 16 AHB-Lite inputs that the block does not
+read (``haddr[1:0]``, ``htrans[0]``, ``hburst``, ``hprot``, ``hmastlock`` and ``hwdata[7:3]``)
+stand apart at the east end of their group, from x = 100.908 to 104.268 um. They and the reserved
+``mv_tdata[63:32]`` connect to nothing inside the block, so the chip may drive them with any value.
+
+
+Supply pins and grid
+--------------------
+
+The block has one supply, ``VDD`` and ``VSS``, with no power switch. Its supply pins are its top
+straps on M9.
+
+.. table:: Supply pins
+
+   ======= ====== ========= ====== ======= ======= ============================ ================
+   net     layer  direction straps width   pitch   left edges of the straps, um extent in y, um
+   ======= ====== ========= ====== ======= ======= ============================ ================
+   ``VDD`` M9     vertical  8      1.6 um  21.6 um 8.56 + 21.6 k, k = 0 to 7    2.151 to 244.089
+   ``VSS`` M9     vertical  8      1.6 um  21.6 um 5.36 + 21.6 k, k = 0 to 7    2.151 to 244.560
+   ======= ====== ========= ====== ======= ======= ============================ ================
+
+Each ``VSS`` strap has a ``VDD`` strap 1.6 um to its east. The block's own grid continues the
+straps down to the cell rails and the macros.
+
+.. list-table:: Grid of the block
+   :header-rows: 1
+   :widths: 10 14 28 12 12 12 12
+
+   * - layer
+     - direction
+     - use
+     - width, um
+     - spacing, um
+     - pitch, um
+     - offset, um
+   * - M1
+     - horizontal
+     - rails on the cell rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M2
+     - horizontal
+     - rails on the cell rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - vertical
+     - mesh
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - horizontal
+     - mesh
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - vertical
+     - straps
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.0
+   * - M8
+     - horizontal
+     - top straps
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.0
+   * - M9
+     - vertical
+     - top straps and supply pins
+     - 1.6
+     - 1.6
+     - 21.6
+     - 4.0
+
+The pitch holds one strap of each net, the spacing lies between the two, and the offset counts
+from the core's lower left corner. Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7 (cut pitch
+0.078 um), M7 to M8 and M8 to M9 (cut pitch 0.114 um). The macros' supply pins are horizontal M4
+bars, which the M5 straps that pass over them join.
+
+The chip's grid must connect to all 16 straps, along their length. The abstract obstructs every
+layer from M1 to M9 over the whole outline, so the pin shapes are the only places where the chip
+can connect. The chip can continue its own M9 straps over the block exactly on the block's strap
+positions and widths, or land V9 vias on the straps from the Pad layer above. The static drop in
+`Power`_ was computed with each net held ideal over its eight pin shapes, so the chip's drop up to
+each shape adds to it.
+
+The block leaves no routing layer to the chip over it. Signals inside the block use M2 to M7, and M8
+and M9 carry only the supply straps, but the abstract obstructs M1 to M9 over the whole outline, so
+chip signals must route around the block. An abstract that opens M8 or M9 between the straps is not
+among the hand-off views.
 
 
 Clocks
@@ -14,53 +269,80 @@ Clocks
 
 .. table:: Clocks at the block's pins
 
-   ========= ============ ============ ======================= ===============================
-   clock     functional   scan shift   uncertainty, setup and  tree inside the block
+   ========= ============ ============ ======================= ===================================
+   clock     functional   scan shift   uncertainty, setup and  sinks
                                        hold
-   ========= ============ ============ ======================= ===============================
-   ``clk``   1.0 ns       10 ns        30 ps, 10 ps            skew 80 ps, insertion 350 ps
-   ``hclk``  4.0 ns       10 ns        120 ps, 10 ps           register file only
-   ========= ============ ============ ======================= ===============================
+   ========= ============ ============ ======================= ===================================
+   ``clk``   1.0 ns       10 ns        30 ps, 10 ps            every unit but the register file's
+                                                               fabric half
+   ``hclk``  4.0 ns       10 ns        120 ps, 10 ps           the register file's fabric half
+   ========= ============ ============ ======================= ===================================
 
-The two clocks are asynchronous inside the block. Every crossing bit passes a two-flop
-synchronizer, except the snapshot copy, which is held steady and taken on ``hclk`` after its
-synchronized acknowledge (Lovat-RWL specification, Register file and crossings). If the chip
-derives ``hclk`` from ``clk``, it must still deliver it to the ``hclk`` pin as a clock of its own.
-The AHB-Lite ports and ``irq`` are timed against ``hclk`` at the block's pin, and every other
-functional port against ``clk`` at the block's pin. The insertion delay of ``clk`` inside the block
-is at most 350 ps at the slow corner, and every register on a port path lies within 50 ps of the
-mean arrival of its clock at every corner. The chip's clock tree should balance to the block's
-clock pins with that insertion delay in mind.
+Both trees start at the south centre. The ``clk`` trunk runs from the root to six root-level clock
+gates, one for each core unit, on M5 to M7, and leaf trees serve the registers and macros below the
+gates.
+
+.. list-table:: Clock trees in the run of record
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - ``clk``
+     - ``hclk``
+     - limit
+   * - mean arrival at the registers, func at SS (aged)
+     - |clk arrival SS|
+     - |hclk arrival SS|
+     -
+   * - mean arrival, func at TT
+     - |clk arrival TT|
+     - |hclk arrival TT|
+     -
+   * - mean arrival, func at FF
+     - |clk arrival FF|
+     - |hclk arrival FF|
+     -
+   * - mean arrival, func_fresh at SS and FF
+     - |clk arrival fresh|
+     - |hclk arrival fresh|
+     -
+   * - port registers from the mean arrival, func at SS, TT and FF
+     - |clk port skew|
+     - |hclk port skew|
+     - 50 ps and 200 ps
+   * - skew at SS, sign-off
+     - |clk skew|
+     -
+     - 80 ps
+   * - latest arrival over every register and SRAM clock pin, SS, aged
+     - |clk latest arrival|
+     -
+     - 350 ps
+   * - skew over the same pins, latest less earliest arrival
+     - |clk tree skew|
+     -
+     - 80 ps
+   * - largest clock transition at a register, TT
+     - |clock transition|
+     -
+     - 50 ps
+
+The latest arrival and the skew over every register and SRAM clock pin come from the project's
+clock tree check on the layout of record, and the other rows from sign-off.
+
+Port budgets count from the mean arrival of the port's clock at the block's registers, not from the
+clock pin. The chip's clock tree should therefore treat the ``clk`` and ``hclk`` pins as sinks with
+the mean arrivals above as their insertion delays, corner by corner, so that the chip's interface
+registers and the block's registers see one edge.
+
+The two clocks are asynchronous inside the block. Every crossing bit passes a two-flop synchronizer,
+except the snapshot copy, which is held steady and taken on ``hclk`` after its synchronized
+acknowledge (Lovat-RWL specification, Register file and crossings). Each crossing is bounded by a
+maximum delay of 1.0 ns without clock latency, and its hold check is false. The chip may derive
+``hclk`` from ``clk``, but it must deliver it to the ``hclk`` pin as a clock of its own, and its
+constraints must treat the two clocks as asynchronous at the block.
 
 Both clocks must run while either reset is asserted, because every flop has a synchronous reset.
-
-
-Port timing
------------
-
-Every functional port is registered at the block edge. The budgets are the share of the period that
-the chip may use outside the block. The block's figures assume a BUFx2 driver on each input and a
-10 fF load on each output.
-
-.. table:: Budgets outside the block
-
-   ============================================= =========== =================
-   ports                                         clock       budget
-   ============================================= =========== =================
-   ``host_``, ``mv_``, ``sum_``                  clk         400 ps
-   ``rc_``                                       clk         450 ps
-   ``cpl_``, ``crt_``                            clk         500 ps
-   ``pri_``, ``mir_``, ``crq_``                  clk         550 ps
-   AHB-Lite, ``irq``                             hclk        1.8 ns
-   ``scan_in``, ``scan_out``, ``scan_en``,       clk, hclk   5 ns in shift
-   ``test_mode``
-   ============================================= =========== =================
-
-In the functional modes the reset pins are sampled only by the block's reset synchronizers and have
-a 1.0 ns bound on their wires inside the block, with no clocked budget. In test mode they also pass
-the synchronizers and reach the flops and the ready outputs through logic, so in the shift modes
-those paths are bounded by half the shift period, and by the whole period up to the outputs, whose
-budget takes the other half.
 
 
 Resets
@@ -84,11 +366,15 @@ sends from before a core reset.
    ============ ============================ ===========================
 
 The lengths are derived in the Lovat-RWL specification, Resets. In cycles they hold for slower
-clocks. After ``rst_n`` rises, the index sweeps its macros for 256 cycles, and the clk-domain ports
-open at most 259 clk cycles after the rise. The engine then stays disabled until software sets
-CTRL.enable, with START_OFFSET naming a segment that no record before the reset has used. A core
-reset abandons every record in flight and every undelivered summary, and the host must treat their
-pages as not logged.
+clocks. The specification sets no order for the release of the two resets.
+
+After ``rst_n`` rises, the core reset falls two to three ``clk`` edges later, and the index then
+sweeps its macros for 256 cycles. The sweep ends at most 259 ``clk`` edges after the rise of
+``rst_n``. From the next edge on ``rc_req_ready`` is high and completions are taken, and
+``mv_tready`` and ``crt_tready`` rise one cycle later (Lovat-RWL interface, Resets at the ports).
+The engine then stays disabled until software sets CTRL.enable, with START_OFFSET naming a segment
+that no record before the reset has used. A core reset abandons every record in flight and every
+undelivered summary, and the host must treat their pages as not logged.
 
 A fabric reset returns the registers to their defaults and disables the engine at its next record
 boundary, without touching records in flight. Software sets the configuration again afterwards.
@@ -97,65 +383,218 @@ three ``hclk`` edges after ``hresetn`` rises ends with ERROR and has no effect, 
 should come no earlier than the fourth edge. With the bus idle the block drives ``hreadyout`` high
 and ``hresp`` OKAY from the second ``hclk`` edge after power-on, whatever its start state.
 
-
-Test
-----
-
-The block has 16 scan chains with 13,719 flops in all. Chains 0 to 14 hold the ``clk`` flops, 860
-or 861 each, and chain 15 holds the 809 ``hclk`` flops. The 104 flops of the synchronizers and reset
-synchronizers and the macros are outside the chains.
-
-.. table:: Test modes
-
-   ============= =========== ============= ===================================================
-   mode          ``scan_en`` ``test_mode`` behaviour
-   ============= =========== ============= ===================================================
-   functional    0           0             normal operation
-   scan shift    1           1             both clocks at 100 MHz, chains shift, clock gates
-                                           open, resets follow their pins directly
-   ============= =========== ============= ===================================================
-
-``test_mode`` opens every clock gate, at the root and below it, and lets ``rst_n`` and ``hresetn``
-drive the resets without synchronization, so that the scan controller controls every flop. The
-scan outputs are tied low in the RTL. The chains are stitched by location after the first global
-placement, and the routed netlist fixes the order of each chain.
+In the functional modes the reset pins are sampled only by the block's reset synchronizers. They
+have a 1.0 ns bound on their wires inside the block and no clocked budget, so the chip owes them no
+timing relation to either clock. In test mode they also pass the synchronizers and reach the
+flops and the ready outputs through logic. In the shift modes those paths are bounded by 5 ns to
+the flops, 1.0 ns to the synchronizers' first flops and 10 ns to the outputs, of which the outputs'
+own budget takes half.
 
 
-Power
------
+Port timing
+-----------
 
-The block's ``VDD`` and ``VSS`` pins are its top straps on M9, vertical, 1.6 um wide on a 21.6 um
-pitch. The chip's grid connects to these straps. Signals inside the block use M1 to M7 and the
-supply grid M1, M2 and M5 to M9.
+Every functional port is registered at the block edge. The budget is the share of the period that
+the chip may use outside the block, as the maximum input or output delay against the mean arrival
+of the port's clock at the block's registers. The minimum delay is 0 on every port, so an input may
+change as early as that arrival, and the chip's own paths must cover the hold time of its registers
+at the block's outputs.
 
-The block's static IR drop is at most 2.5% of the supply on each rail, measured from its M9 pins,
-with 5 mW in each of the six 256x128 macros and 3 mW in each of the three 256x64 macros. The chip's
-drop from its bumps to these pins adds to the block's, so the chip's own budget must leave 2.5% on
-each rail to the block.
+.. list-table:: Budgets outside the block
+   :header-rows: 1
+   :widths: 20 30 30 8 12
 
-The block carries 20,920 RVT decap cells in the free rows of its central band and of its clock root's
-area, 77.9 pF between ``VDD`` and ``VSS`` at TT and 67.6 pF at SS by ngspice runs of the kit's cell
-netlists (Lovat-RWL specification, Floorplan and clocking). No dynamic drop was analysed, so the
-chip's own decoupling plan should not count on more than this figure.
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - budget
+   * - host ingress
+     - ``host_tdata``, ``host_tuser``, ``host_tlast``, ``host_tvalid``
+     - ``host_tready``
+     - clk
+     - 400 ps
+   * - move list
+     - ``mv_tdata``, ``mv_tlast``, ``mv_tvalid``
+     - ``mv_tready``
+     - clk
+     - 400 ps
+   * - segment summary
+     - ``sum_tready``
+     - ``sum_tdata``, ``sum_tlast``, ``sum_tvalid``
+     - clk
+     - 400 ps
+   * - read check
+     - ``rc_req_valid``, ``rc_req_page``, ``rc_rsp_ready``
+     - ``rc_req_ready``, ``rc_rsp_valid``, ``rc_rsp_status``, ``rc_rsp_offset``
+     - clk
+     - 450 ps
+   * - completions
+     - ``cpl_pri_valid``, ``cpl_pri_offset``, ``cpl_mir_valid``, ``cpl_mir_offset``
+     -
+     - clk
+     - 500 ps
+   * - compaction return
+     - ``crt_tdata``, ``crt_tuser``, ``crt_tlast``, ``crt_tvalid``
+     - ``crt_tready``
+     - clk
+     - 500 ps
+   * - primary and mirror replicas
+     - ``pri_tready``, ``mir_tready``
+     - ``pri_tdata``, ``pri_tuser``, ``pri_tlast``, ``pri_tvalid`` and the same of ``mir_``
+     - clk
+     - 550 ps
+   * - compaction request
+     - ``crq_ready``
+     - ``crq_valid``, ``crq_offset``
+     - clk
+     - 550 ps
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+       ``hmastlock``, ``hwdata``, ``hready``
+     - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - hclk
+     - 1.8 ns
+   * - scan chains 0 to 14
+     - ``scan_in[14:0]``
+     - ``scan_out[14:0]``
+     - clk
+     - 50% of the period
+   * - scan chain 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - hclk
+     - 50% of the period
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     -
+     - clk
+     - 50% of the period
+   * - resets
+     - ``rst_n``, ``hresetn``
+     -
+     -
+     - 1.0 ns wire bound
 
-Each unit of the core runs on its own root-level clock gate, which closes while the unit is idle.
-With clocks running and no traffic, the block's standard-cell power is at most 15% of its power in
-the sustained workload.
+In the shift modes every port's budget is 50% of the 10 ns period, 5 ns. The scan ports keep their
+budget of half the period in the functional modes too, 500 ps on ``clk`` and 2.0 ns on ``hclk``. The
+sign-off modes hold ``scan_en`` and ``test_mode`` constant, so their budget binds only in layout.
+
+The block's figures assume a ``BUFx2_ASAP7_75t_R`` driving each input and a 10 fF load on each
+output, in every mode. The Liberty views were written from the constraints without that driving
+cell, whose delay would otherwise enter every input arc, so a chip timing run with the views applies
+its own drivers to them. The grade's maximum transition, 90 ps on signals and 50 ps on clocks,
+holds inside the block with the assumed driver.
+
+With the budgets met outside it, the block's own margins at the ports in the run of record are
+|port setup|, and |port hold|. The worst hold slack of the whole block is the path from
+``scan_in[15]``, so the chip's source of that pin needs hold margin of its own.
 
 
-Hand-off views
---------------
+Modes and hand-off views
+------------------------
 
-The hand-off consists of the GDS, an abstract LEF with the pins and supply straps, Liberty timing
-models of the block's corners, the routed netlist, its SPEF and the SDC of each mode. The README
-states whether the block is signed off and gives the measured figures.
+.. list-table:: Sign-off modes
+   :header-rows: 1
+   :widths: 14 18 20 36 12
 
-The following figures are estimates and are marked so wherever they appear:
+   * - mode
+     - clocks
+     - held by case analysis
+     - derates
+     - corners
+   * - ``func``
+     - ``clk`` 1.0 ns, ``hclk`` 4.0 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+     - aged: late cell derate +12.35% on every cell at SS and on clock-network cells at FF, +5% on
+       the other cells at FF and on every cell at TT, early cell derate -5%, nets +5% and -5%
+     - SS, TT, FF
+   * - ``func_fresh``
+     - as ``func``
+     - as ``func``
+     - fresh: +5% and -5% on cells and nets
+     - SS, FF
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+     - aged, as ``func``
+     - SS, TT, FF
+   * - ``shift_fresh``
+     - both 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+     - fresh, as ``func_fresh``
+     - SS, FF
 
-* every timing figure through a macro pin, because the SRAM views are typical only, which the flow
-  covers with a further 10% on the macros' derates at every corner,
-* the macros' supply currents of 5 mW and 3 mW in the static IR drop,
-* the delay of the tracker search estimated before layout.
+The SRAMs have typical views only and take a further 10% on their late and early derates at every
+corner. The corners are the kit's SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V
+and 0 C. Sign-off timed setup and hold in every mode at each of its corners (Lovat-RWL
+specification, Modes and the aged grade).
+
+.. list-table:: Hand-off views in ``build/flow/views/``
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - file
+     - mode
+     - corner
+     - content
+   * - ``lovat_rwl.gds``
+     -
+     -
+     - the routed layout, the flow's final GDS. The nine SRAMs are empty cells
+       (``fakeram_256x128``, ``fakeram_256x64``), because the kit gives them as abstracts only.
+       Pin shapes are on datatype 251 and labels on datatype 2 of their metal
+   * - ``lovat_rwl.lef``
+     -
+     -
+     - the abstract: size, signal pins, supply pins and the obstruction of M1 to M9
+   * - ``lovat_rwl.v``
+     -
+     -
+     - the routed netlist without filler, tap and decap cells and without supply ports, with the
+       scan flops stitched
+   * - ``lovat_rwl.spef``
+     -
+     - one for all
+     - the views' own extraction of the routed layout
+   * - ``lovat_rwl_SS.lib``
+     - ``func``
+     - SS
+     - timing model, aged derate on every cell
+   * - ``lovat_rwl_TT.lib``
+     - ``func``
+     - TT
+     - timing model, 5% derate
+   * - ``lovat_rwl_FF.lib``
+     - ``func``
+     - FF
+     - timing model, aged derate on clock-network cells
+   * - ``lovat_rwl_func.sdc``, ``lovat_rwl_func_fresh.sdc``, ``lovat_rwl_shift.sdc``,
+       ``lovat_rwl_shift_fresh.sdc``
+     - one each
+     - SS
+     - constraints of the mode as written at the slow corner
+
+Every view comes from the final database of the layout of record, whose DEF is byte-identical
+to the one that sign-off judged. The Liberty views model the ``func`` mode only. Each was written in
+its own session with the routed layout, the views' SPEF and that corner's cells, so that it holds
+its own corner's delays. A model leaves out path exceptions given with ``-through`` or ``-to``. In
+the ``func`` mode these are only the bounds between ``clk`` and ``hclk``, which join registers
+inside the block. Timing of the shift modes at chip level takes the netlist, the SPEF and the shift
+constraints.
+
+Each SDC view holds its mode's clocks, case analysis, budgets, exceptions and limits as the slow
+corner reads them. The clocks are propagated, and every port budget refers to a register clock pin
+at the mean arrival, against the clock tree as built. The board's driving cell and load stay in. The
+derates are those of the slow corner, so a fast-corner session of ``func`` or ``shift`` must take
+the grade's fast-corner derates instead, which put the aged 12.35% on clock-network cells alone
+(Lovat-RWL specification, Modes and the aged grade).
+
+The SPEF is the views' own extraction with the kit's extraction rules, one for every corner, and it
+is not the sign-off extraction, which sign-off makes afresh in its own run. The two were not
+compared net by net. The views' SPEF holds 71,057 nets with 87.8 pF of net capacitance, coupling
+included, while the sign-off extraction counted |wire capacitance| of wire capacitance over its
+loaded nets.
 
 
 Transport obligations
@@ -185,3 +624,316 @@ Host obligations
 * The host tells summaries from drop reports by bit 63 of a packet's first beat.
 * After a core reset, software enables the engine at a start segment that no record before the
   reset has used.
+
+
+Scan
+----
+
+The block has 16 scan chains with 13,719 scan flops. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 14 hold the ``clk`` flops, cut into fifteen strips of equal count from
+west to east, and chain 15 holds the ``hclk`` flops. Each chain runs up the west half of its strip
+and down the east half, so that it starts and ends near the scan pins. The 104 flops of the
+synchronizers and reset synchronizers and the nine macros are outside the chains.
+
+.. table:: Scan chains
+
+   ==================================== ======== ============ ==================================
+   chains                               clock    flops each   ``scan_out`` after a full shift
+   ==================================== ======== ============ ==================================
+   0, 3, 6, 9, 12                       ``clk``  860          the bits shifted in
+   1, 2, 4, 5, 7, 8, 10, 11, 13, 14     ``clk``  861          their complements
+   15                                   ``hclk`` 809          their complements
+   ==================================== ======== ============ ==================================
+
+The kit's scan flop has an inverting output (QN) only, and the scan input of each flop takes the QN
+of the flop before it, so every stage inverts. The flop at position p, counted from 0 at
+``scan_in``, captures a bit shifted in inverted p times, and a chain of L flops delivers it at
+``scan_out`` inverted L times. On unload, the state of position p reaches ``scan_out`` inverted L -
+p times. Patterns must apply this inversion position by position. The order of each chain is the
+flow's chain list, ``build/flow/scan_chains.txt``, one line per flop with its chain and instance
+name from ``scan_in`` to ``scan_out``, which is not among the hand-off views. The project's scan
+shift check shifts every chain of the routed netlist with this inversion, each clock alone, and
+passed on the layout of record.
+
+.. table:: Test modes
+
+   ============= =========== ============= ===================================================
+   mode          ``scan_en`` ``test_mode`` behaviour
+   ============= =========== ============= ===================================================
+   functional    0           0             normal operation
+   scan shift    1           1             both clocks at up to 100 MHz, chains shift, every
+                                           clock gate open, resets follow their pins directly
+   capture       0           1             flops take their functional inputs, every clock
+                                           gate open, resets follow their pins directly
+   ============= =========== ============= ===================================================
+
+``test_mode`` opens every clock gate, the six root gates and the 804 inferred gates below them, and
+makes the outputs of both reset synchronizers follow ``rst_n`` and ``hresetn`` directly, so that the
+test controller controls every flop. Shift is signed off in the ``shift`` and ``shift_fresh`` modes.
+Capture is not a sign-off mode.
+
+The test controller must:
+
+* hold ``test_mode`` at 1 through the test, and ``scan_en`` at 1 while shifting,
+* shift at 100 MHz or slower, chains 0 to 14 on ``clk`` and chain 15 on ``hclk``. No chain crosses
+  between the clocks, and sign-off timed both at 10 ns in one mode,
+* drive ``scan_in`` and sample ``scan_out`` within half the shift period of the chain's clock,
+* hold ``rst_n`` and ``hresetn`` high while shifting, as the scan shift check does, since in test
+  mode they act on the flops directly,
+* change ``scan_en`` and ``test_mode`` only while the clocks are stopped or at least one shift
+  period before the next clock edge. Sign-off holds both constant, and only layout bounded their
+  paths, to 10 ns,
+* mask the synchronizer flops and the SRAMs, which the chains neither load nor observe, and
+* after test, return ``scan_en`` and ``test_mode`` to 0 and apply the power-on reset of `Resets`_
+  before functional use, because test leaves the flops and the SRAM contents in any state.
+
+
+Power
+-----
+
+The block runs from one supply at the kit's 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. Each unit
+of the core runs on its own root-level clock gate, which closes while the unit is idle.
+
+.. list-table:: Power in the run of record
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - figure
+     - value
+     - conditions
+   * - total, sustained workload
+     - |workload power|
+     - TT, ``func``, the sustained part of the testbench's workload run, sign-off's power check
+   * - of which the nine SRAMs
+     - |macro power|
+     - the typical Liberty views and 5 mW in each 256x128 and 3 mW in each 256x64 macro, an
+       estimate
+   * - standard cells, sustained workload
+     - |full power|
+     - TT, the project's power ratio check, SRAMs excluded
+   * - standard cells, idle with clocks running
+     - |idle power|
+     - as above, with no traffic
+   * - idle over full load
+     - |idle ratio|
+     - at most 15%
+
+The static IR drop in the run of record was |drop VDD| on ``VDD`` and |drop VSS| on ``VSS``,
+against the block's limit of 2.5% of the supply on each rail. It was computed at the TT supply of
+0.70 V with the sustained workload's |workload power|, each net held ideal over its eight M9 pin
+shapes, and 5 mW in each of the six 256x128 macros and 3 mW in each of the three 256x64 macros.
+
+The drops of the chip and the block add. The block's 2.5% on each rail is measured from its M9 pins,
+so the chip's own share is what the chip's total allows after 2.5% for the block, on each rail. The
+block's measured drop is lower, but it rests on the estimated SRAM currents, so the chip should
+leave the whole 2.5% to the block.
+
+The block carries 20,920 RVT decap cells in the free rows of its central band and of its clock
+root's area, 77.9 pF between ``VDD`` and ``VSS`` at TT and 67.6 pF at SS, from ngspice runs of the
+kit's cell netlists (run record Decap cells before detailed routing). No dynamic drop was
+analysed and the decaps are not sized against a droop target, so the chip's decoupling plan should
+not count on more than this figure.
+
+
+What was not analysed or rests on an estimate
+---------------------------------------------
+
+* The SRAMs have typical-only Liberty views. Every timing figure through a macro pin is an estimate,
+  which the grade covers with a further 10% on the macros' derates at every corner, and so are the
+  SRAM power in `Power`_ and the IR drop through them.
+* The SRAM supply currents, 5 mW in each 256x128 and 3 mW in each 256x64 macro, 39 mW in all, are
+  the specification's figures and not the kit's.
+* The SRAMs are black boxes in the GDS, taken as their abstract pins by DRC and LVS. LVS traced the
+  GDS's metal and vias to the cells' pins without extracting devices, because the kit has no LVS
+  deck.
+* Sign-off's DRC judges a sample of windows of about 10 um. The run of record judged
+  |drc windows| with no violation. On the same layout, the whole run's draw and ten further seeds
+  judged 236 of the 425 windows (55.5%), and the windows over macros and in the filler-only
+  channels stayed unjudged (run record DRC sample over further draws).
+* **Whole-die DRC, figure to be entered:** |whole die DRC|.
+* |stock markers| of the 14 rules that stock blocks break too are not judged: V2.M3.AUX.2,
+  V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5,
+  V0.S.1, V1.S.4, LIG.S.4-5 and GATE.S.1.
+* The IR drop is static. Dynamic drop was not analysed.
+* The decap cells' leakage, 0.36 uA at TT from the ngspice runs, is in no power figure, since
+  their Liberty gives them none.
+* Power activity comes from simulations without cell delays, so glitch power is left out.
+* Electromigration was not judged, because ASAP7's technology LEF has no current limits. The IR
+  analysis found at most |grid current| in one resistor of the grid.
+* Antenna effects were not judged. Sign-off reported its antenna check not applicable because the
+  kit has no antenna rules, and the router's antenna step, without rules, found no violation.
+* One set of RC rules serves every corner, so the extraction is the same at SS, TT and FF.
+* |surviving mutants| The survivors are shown equivalent by reasoning and by simulations of RTL
+  copies, which is no formal proof (run record Mutant survivors, counter carry and the host's
+  resend).
+* In the RTL equivalence, |random compare points| (the append unit's stored CRC terms). Both
+  equivalence checks compare the design with ``scan_en`` and ``test_mode`` at 0 and leave out
+  ``scan_out``. Shift rests on the project's scan shift check.
+* The crossing check judges structure only. Pulse widths and the stability of held data rest on
+  the testbench, and the shift modes were not searched.
+* The 64-bit statistics counters carry across bit 32 only in a testbench top that preloads them,
+  outside the sign-off bench, mutant and netlist runs.
+* Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed, the switching of ``scan_en``
+  and ``test_mode`` is not signed off, and no test patterns or fault coverage exist.
+* Neither the Liberty views nor the constraints limit fanout.
+* Hold at FF is thin, |hold FF| aged.
+* The routed design holds 69,176 standard cells against the plan's 50,000, at 53.9% utilization by
+  the project's utilization check against the 52% that the outline is sized for (Lovat-RWL
+  specification, Size).
+
+
+Rebuilding the views
+--------------------
+
+Every target runs from the project's root and writes below ``build/``, which is best a link to a
+folder outside the checkout. The flow and the views run at 8 threads.
+
+.. list-table:: Build targets
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - target
+     - builds
+     - outputs and time
+   * - ``make flow-final``
+     - synthesis to GDS, stage by stage, from ``rtl/``, ``constraints/``, the scripts and settings
+       in ``flow/`` and the tool scripts in ``tools/``. Each stage is redone only when the content
+       of its inputs changes
+     - ``build/flow/final.odb``, ``final.def``, ``final.v``, ``final.gds`` and
+       ``scan_chains.txt``, in about 3 minutes at 8 threads after synthesis
+   * - ``make flow-views``
+     - ``make flow-final``, then every hand-off view (``flow/views.mk``, ``flow/views.tcl``)
+     - ``build/flow/views/`` with a log beside each view, in under 2 minutes (22 s for the views
+       of the layout of record)
+   * - ``make flow-picture-final``
+     - the picture of the routed layout
+     - ``build/flow/final.png`` and the copy in the documents
+   * - ``make signoff``
+     - ``make flow-final``, ``make flow-views``, the whole sign-off run at 8 jobs and the
+       project's own checks (``make check-all``)
+     - ``build/signoff/lovat_rwl/report.json`` with the run's figures, and ``build/checks/``. The
+       sign-off run takes 35 to 50 minutes
+
+.. list-table:: Views and their inputs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - made from
+   * - ``lovat_rwl.gds``
+     - a copy of ``build/flow/final.gds``
+   * - ``lovat_rwl.lef``, ``lovat_rwl.v``
+     - ``build/flow/final.odb`` and the kit's slow-corner Liberty
+   * - ``lovat_rwl.spef``
+     - ``build/flow/final.odb`` and the kit's extraction rules
+   * - ``lovat_rwl_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``build/flow/final.odb``, the views' SPEF, the kit's Liberty of the corner and the
+       constraints with the ``set_driving_cell`` lines removed, in the ``func`` mode, one session a
+       corner
+   * - ``lovat_rwl_MODE.sdc``
+     - ``build/flow/final.odb``, the views' SPEF, the slow-corner Liberty, the constraints and the
+       grade file, one session a mode
+
+Each view is a file target of its own, remade when ``build/flow/final.odb``, ``flow/views.tcl`` or
+``flow/views.mk`` is newer, and the timing views also follow the SPEF and the constraints. A view
+can be made alone by its absolute path under ``build/flow/views/``.
+
+
+Figures of record
+-----------------
+
+Each figure below is defined once here and used wherever it appears above. The figures of the
+release run of the same layout will replace these definitions, and the table shows the values in
+use.
+
+.. |run of record| replace:: run 011 on commit a63bdf8 (run record Whole sign-off from a clean
+   checkout)
+.. |clk arrival SS| replace:: 235.6 ps
+.. |clk arrival TT| replace:: 177.1 ps
+.. |clk arrival FF| replace:: 154.2 ps
+.. |clk arrival fresh| replace:: 228.3 ps and 149.8 ps
+.. |hclk arrival SS| replace:: 110.2 ps
+.. |hclk arrival TT| replace:: 81.3 ps
+.. |hclk arrival FF| replace:: 69.4 ps
+.. |hclk arrival fresh| replace:: 106.9 ps and 67.5 ps
+.. |clk port skew| replace:: 20.8, 14.3 and 12.3 ps
+.. |hclk port skew| replace:: 1.6, 1.8 and 2.0 ps
+.. |clk skew| replace:: 38.4 ps
+.. |clk latest arrival| replace:: 282.5 ps
+.. |clk tree skew| replace:: 44.8 ps
+.. |clock transition| replace:: 26.9 ps
+.. |setup SS| replace:: +92.7 ps
+.. |setup fresh SS| replace:: +120.1 ps
+.. |hold FF| replace:: +5.8 ps
+.. |hold fresh FF| replace:: +9.6 ps
+.. |port setup| replace:: +92.7 ps of setup from ``pri_tready`` and +132.4 ps to ``rc_req_ready``
+   at SS
+.. |port hold| replace:: +5.8 ps of hold from ``scan_in[15]`` and +46.8 ps to ``rc_rsp_offset[15]``
+   at FF
+.. |wire capacitance| replace:: 80.29 pF
+.. |workload power| replace:: 55.89 mW
+.. |macro power| replace:: 43.33 mW
+.. |full power| replace:: 12.536 mW
+.. |idle power| replace:: 1.387 mW
+.. |idle ratio| replace:: 11.1%
+.. |drop VDD| replace:: 0.926% (6.48 mV)
+.. |drop VSS| replace:: 1.019% (7.13 mV)
+.. |grid current| replace:: 1.23 mA on ``VDD`` and 1.49 mA on ``VSS``
+.. |drc windows| replace:: 85 of the die's 425 windows
+.. |whole die DRC| replace:: the flow's deck has not yet been run over the whole die
+.. |stock markers| replace:: 58,154 markers
+.. |surviving mutants| replace:: Three mutants survive, 27 of 30 being caught and 20 of 20 in
+   control logic.
+.. |random compare points| replace:: 321 of 43,281 compare points rest on 20,000 random cycles
+   rather than a proof
+
+.. list-table:: Figures of record
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - run
+     - |run of record|
+   * - setup slack, ``func`` at SS, aged and fresh
+     - |setup SS|, |setup fresh SS|
+   * - hold slack, ``func`` at FF, aged and fresh
+     - |hold FF|, |hold fresh FF|
+   * - port margins, ``func``
+     - |port setup|, |port hold|
+   * - mean arrival of ``clk``, ``func`` at SS, TT and FF
+     - |clk arrival SS|, |clk arrival TT|, |clk arrival FF|
+   * - mean arrival of ``clk``, ``func_fresh`` at SS and FF
+     - |clk arrival fresh|
+   * - mean arrival of ``hclk``, ``func`` at SS, TT and FF
+     - |hclk arrival SS|, |hclk arrival TT|, |hclk arrival FF|
+   * - mean arrival of ``hclk``, ``func_fresh`` at SS and FF
+     - |hclk arrival fresh|
+   * - port registers from the mean arrival, ``clk`` and ``hclk``
+     - |clk port skew|, |hclk port skew|
+   * - skew of ``clk`` at SS, sign-off
+     - |clk skew|
+   * - latest arrival and skew of ``clk`` at SS, the project's check
+     - |clk latest arrival|, |clk tree skew|
+   * - largest clock transition, TT
+     - |clock transition|
+   * - wire capacitance of the sign-off extraction
+     - |wire capacitance|
+   * - power, sustained workload at TT, and the SRAMs' part
+     - |workload power|, |macro power|
+   * - standard-cell power, full load and idle, and their ratio
+     - |full power|, |idle power|, |idle ratio|
+   * - static drop, ``VDD`` and ``VSS``
+     - |drop VDD|, |drop VSS|
+   * - largest current in a grid resistor
+     - |grid current|
+   * - DRC windows judged
+     - |drc windows|
+   * - whole-die DRC
+     - |whole die DRC|
+   * - stock DRC markers, not judged
+     - |stock markers|
+   * - mutants
+     - |surviving mutants|
+   * - RTL equivalence
+     - |random compare points|
