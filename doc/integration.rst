@@ -10,7 +10,7 @@ Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specificatio
 
 Figures that come from sign-off are those of the whole sign-off run of record, |run of record|,
 which ended with every check passed or not applicable. They are defined once, in
-`Figures of record`_, where the release run of the same layout replaces them.
+`Figures of record`_, where the figures of the release run of the same layout will replace them.
 
 
 Outline
