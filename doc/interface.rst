@@ -18,8 +18,9 @@ Ports
 -----
 
 The budget is the share of the clock period that lies outside the block, applied as the input or
-output delay against the clock at the block's pins. In the shift modes every port's budget is
-50% of the 10 ns period.
+output delay against the mean arrival of the port's clock at the block's registers, that is the
+clock at the block's pin delayed by the mean insertion delay of the block's tree. In the shift modes
+every port's budget is 50% of the 10 ns period.
 
 The edge column gives the die edge and the interface's place along it, counted from the north on
 the west and east edges and from the west on the south edge. The west and east interfaces lie in

@@ -12,14 +12,23 @@ view_liberty = $(foreach vt,R L SL,$(foreach group,INVBUF_$(vt)VT_$(1)_nldm_2201
 	$(VIEW_KIT)/lib/NLDM/asap7sc7p5t_$(group))) $(VIEW_SRAM_LIBERTY)
 view_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
-# hand-off views of the final layout
-.PHONY: flow-views flow-view-files
-flow-views: flow-final
-	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow-view-files
-
-flow-view-files: $(VIEWS_DIR)/lovat_rwl.gds $(VIEWS_DIR)/lovat_rwl.lef $(VIEWS_DIR)/lovat_rwl.v \
+VIEW_FILES = $(VIEWS_DIR)/lovat_rwl.gds $(VIEWS_DIR)/lovat_rwl.lef $(VIEWS_DIR)/lovat_rwl.v \
 	$(VIEWS_DIR)/lovat_rwl.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lovat_rwl_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lovat_rwl_$(mode).sdc)
+VIEWS_STAGE_INPUTS = $(FLOW_DIR)/hash/final flow/views.tcl flow/views.mk constraints/lovat_rwl.sdc \
+	constraints/grade.tcl tools/tools.mk
+
+# hand-off views of the final layout, a stage like the others: all are made afresh when the content
+# of the final stage or of these scripts changes
+.PHONY: flow-views flow-views-run flow-view-files
+flow-views: flow-final
+	$(call stage,views,$(VIEWS_STAGE_INPUTS),$(VIEW_FILES))
+
+flow-views-run:
+	rm -rf $(VIEWS_DIR)
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow-view-files
+
+flow-view-files: $(VIEW_FILES)
 
 $(VIEWS_DIR)/lovat_rwl.gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
