@@ -7,6 +7,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include checks/checks.mk
+include flow/reports.mk
 
 .PHONY: all test function-ci
 
