@@ -16,3 +16,13 @@ flow-timing-table:
 	    --timeout $(REPORT_TIMEOUT) --work $(REPORTS_DIR)/timing --log $(REPORTS_DIR)/timing_table.log \
 	    --out $(REPORTS_DIR)/timing_table.rst
 
+# the hand-off Liberty views against flat timing of the routed design, port by port
+REPORT_VIEWS ?= $(patsubst $(CURDIR)/%,%,$(VIEWS_DIR))
+.PHONY: flow-view-compare
+flow-view-compare:
+	@mkdir -p $(REPORTS_DIR)
+	@python3 -B flow/view_compare.py --config $(SIGNOFF_CONFIG) --run $(SIGNOFF_RUN) --views $(REPORT_VIEWS) \
+	    --def $(FINAL_DEF) --lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc \
+	    --grade constraints/grade.tcl --jobs $(REPORT_JOBS) --timeout $(REPORT_TIMEOUT) \
+	    --work $(REPORTS_DIR)/view_compare --log $(REPORTS_DIR)/view_compare.log \
+	    --out $(REPORTS_DIR)/view_compare.rst
