@@ -20,10 +20,13 @@ test: function-ci bench-backdoor flow-ci
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-# the whole sign-off from committed files: layout to GDS, hand-off views, the sign-off command
-# and the project's own checks; SIGNOFF_FLAGS=--record writes the run's figures to runs/
+# the whole sign-off from committed files: layout to GDS, hand-off views, the sign-off command,
+# the project's own checks, the timing table, the views against flat timing and the DRC deck on
+# every window; SIGNOFF_FLAGS=--record writes the run's figures to runs/, --release applies the
+# release bars
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: flow-final flow-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-all
+	$(MAKE) --no-print-directory flow-timing-table flow-view-compare drc-full

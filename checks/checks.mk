@@ -136,6 +136,20 @@ drc-sample:
 	$(KLAYOUT_PYTHON) flow/drc_windows.py --min-share $(DRC_SAMPLE_SHARE) build/signoff/lovat_rwl \
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_SAMPLE_DIR)/seed_$(seed))
 
+# The flow's DRC deck on every window of the die. Sign-off's drc check judges a draw of the windows
+# alone, so this stands in for the rest; the rules whose markers sign-off counted as a stock
+# block's in the given runs are not judged.
+DRC_FULL_DIR ?= build/drc_full
+DRC_FULL_STOCK ?= build/signoff/lovat_rwl
+DRC_FULL_JOBS ?= 12
+DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+drc_full_command = $(KLAYOUT_PYTHON) flow/drc_full.py --gds $(1) --deck $(DRC_DECK) --stock $(DRC_FULL_STOCK) \
+	--work $(2) --jobs $(DRC_FULL_JOBS)
+.PHONY: drc-full
+drc-full:
+	@$(call drc_full_command,build/flow/final.gds,$(DRC_FULL_DIR)) > $(DRC_FULL_DIR).log 2>&1; status=$$?; \
+	    cat $(DRC_FULL_DIR).log; exit $$status
+
 # the floorplan and scan check of the placed design, which CI runs as flow-check-floorplan
 PLACED_DEF ?= build/flow/placed.def
 .PHONY: check-floorplan
@@ -148,7 +162,8 @@ check-floorplan:
 FAULTS_DIR = $(CHECKS_DIR)/faults
 CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_chain reset_unknown_unreset_tlast \
 	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
-	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell drc_sample_one_draw
+	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell drc_sample_one_draw \
+	timing_table_missing_group view_compare_missing_spef drc_full_m3_spacing
 FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
 .PHONY: check-faults $(FAULT_RESULTS)
 
@@ -227,6 +242,29 @@ $(FAULTS_DIR)/decap_missing_cell.result:
 $(FAULTS_DIR)/drc_sample_one_draw.result:
 	$(call expect_fault,drc_sample_one_draw,$(KLAYOUT_PYTHON) flow/drc_windows.py --min-share $(DRC_SAMPLE_SHARE) \
 	    build/signoff/lovat_rwl,drc_windows FAIL: 20.0% of the windows judged)
+
+# The report scripts read a sign-off run, so their bad inputs are damaged copies of the whole run's
+# folder.
+$(FAULTS_DIR)/timing_table_missing_group.result:
+	@python3 tests/cases/signoff_run_copy.py --run $(SIGNOFF_RUN) --out $(FAULTS_DIR)/timing_table_missing_group/run \
+	    --drop-group timing/func/SS/hold.rpt hclk
+	$(call expect_fault,timing_table_missing_group,$(call timing_table_command,\
+	    $(FAULTS_DIR)/timing_table_missing_group/run,$(FAULTS_DIR)/timing_table_missing_group),\
+	    timing/func/SS/hold.rpt: no section of path group hclk)
+
+$(FAULTS_DIR)/view_compare_missing_spef.result:
+	@python3 tests/cases/signoff_run_copy.py --run $(SIGNOFF_RUN) --out $(FAULTS_DIR)/view_compare_missing_spef/run \
+	    --drop parasitics/FF.spef
+	$(call expect_fault,view_compare_missing_spef,$(call view_compare_command,\
+	    $(FAULTS_DIR)/view_compare_missing_spef/run,$(FAULTS_DIR)/view_compare_missing_spef),\
+	    sign-off extraction of FF)
+
+$(FAULTS_DIR)/drc_full_m3_spacing.result:
+	@mkdir -p $(FAULTS_DIR)/drc_full_m3_spacing
+	@$(KLAYOUT_PYTHON) tests/cases/drc_full_m3_spacing.py --gds build/flow/final.gds \
+	    --out $(FAULTS_DIR)/drc_full_m3_spacing/final.gds
+	$(call expect_fault,drc_full_m3_spacing,$(call drc_full_command,$(FAULTS_DIR)/drc_full_m3_spacing/final.gds,\
+	    $(FAULTS_DIR)/drc_full_m3_spacing/work) --window 8 12,fault: M3.S.2 has)
 
 check-faults: $(FAULT_RESULTS)
 	@missed=$$(grep -l missed $(FAULT_RESULTS) | wc -l); \

@@ -7,22 +7,26 @@ report_liberty = $(foreach corner,$(REPORT_CORNERS),--liberty $(corner) "$(call 
 
 # Both reports read a finished sign-off run and the files it was made from, and rebuild nothing.
 
-# worst slacks and paths of the sign-off run, with TNS from own sessions on its extraction
+# worst slacks and paths of sign-off run $(1), with TNS from own sessions on its extraction, into
+# folder $(2)
+timing_table_command = python3 -B flow/timing_table.py --config $(SIGNOFF_CONFIG) --run $(1) --def $(FINAL_DEF) \
+	--lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc --jobs $(REPORT_JOBS) \
+	--timeout $(REPORT_TIMEOUT) --work $(2)/timing --log $(2)/timing_table.log --out $(2)/timing_table.rst
+
 .PHONY: flow-timing-table
 flow-timing-table:
 	@mkdir -p $(REPORTS_DIR)
-	@python3 -B flow/timing_table.py --config $(SIGNOFF_CONFIG) --run $(SIGNOFF_RUN) --def $(FINAL_DEF) \
-	    --lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc --jobs $(REPORT_JOBS) \
-	    --timeout $(REPORT_TIMEOUT) --work $(REPORTS_DIR)/timing --log $(REPORTS_DIR)/timing_table.log \
-	    --out $(REPORTS_DIR)/timing_table.rst
+	@$(call timing_table_command,$(SIGNOFF_RUN),$(REPORTS_DIR))
 
-# the hand-off Liberty views against flat timing of the routed design, port by port
+# the hand-off Liberty views against flat timing of the routed design, port by port, with sign-off
+# run $(1), into folder $(2)
 REPORT_VIEWS ?= $(patsubst $(CURDIR)/%,%,$(VIEWS_DIR))
+view_compare_command = python3 -B flow/view_compare.py --config $(SIGNOFF_CONFIG) --run $(1) --views $(REPORT_VIEWS) \
+	--def $(FINAL_DEF) --lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc \
+	--grade constraints/grade.tcl --jobs $(REPORT_JOBS) --timeout $(REPORT_TIMEOUT) \
+	--work $(2)/view_compare --log $(2)/view_compare.log --out $(2)/view_compare.rst
+
 .PHONY: flow-view-compare
 flow-view-compare:
 	@mkdir -p $(REPORTS_DIR)
-	@python3 -B flow/view_compare.py --config $(SIGNOFF_CONFIG) --run $(SIGNOFF_RUN) --views $(REPORT_VIEWS) \
-	    --def $(FINAL_DEF) --lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc \
-	    --grade constraints/grade.tcl --jobs $(REPORT_JOBS) --timeout $(REPORT_TIMEOUT) \
-	    --work $(REPORTS_DIR)/view_compare --log $(REPORTS_DIR)/view_compare.log \
-	    --out $(REPORTS_DIR)/view_compare.rst
+	@$(call view_compare_command,$(SIGNOFF_RUN),$(REPORTS_DIR))

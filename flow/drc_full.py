@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Runs the flow's KLayout DRC deck on every window of the die and holds the markers to the rules
+that sign-off's drc check counted as a stock block's in its own runs."""
+import argparse
+import collections
+import concurrent.futures
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+WINDOW = 10.0
+
+
+class CannotRun(Exception):
+    pass
+
+
+def flat_deck(deck, copy):
+    """A run-time copy of the deck for one window: flat, in one thread, without tiles."""
+    with open(deck) as handle:
+        text = handle.read()
+    for setting in (r"^tiles\(.*\)$", r"^tile_borders\(.*\)$", r"^deep$", r"^verbose\(.*\)$"):
+        text, count = re.subn(setting, "", text, flags=re.M)
+        if count != 1:
+            raise CannotRun("the deck %s has no single line %s" % (deck, setting))
+    text, count = re.subn(r"^threads\(\d+\)$", "threads(1)", text, flags=re.M)
+    if count != 1:
+        raise CannotRun("the deck %s sets no thread count" % deck)
+    with open(copy, "w") as handle:
+        handle.write(text)
+
+
+def stock_rules(runs):
+    """Rules whose markers sign-off's drc check counted as stock in runs whose drc check passed."""
+    rules = set()
+    for run in runs:
+        try:
+            with open(os.path.join(run, "report.json")) as handle:
+                check = json.load(handle)["checks"]["drc"]
+            with open(os.path.join(run, "drc", "violations.txt")) as handle:
+                lines = handle.read().split("\n")
+        except (OSError, KeyError, ValueError) as error:
+            raise CannotRun("no drc check read from %s: %s" % (run, error))
+        if check.get("status") != "pass":
+            raise CannotRun("the drc check of %s did not pass, so its markers are not all stock" % run)
+        rules |= {line.split()[0] for line in lines if line.strip()}
+    if not rules:
+        raise CannotRun("the given sign-off runs name no stock rule")
+    return rules
+
+
+def window_boxes(gds):
+    layout = db.Layout()
+    layout.read(gds)
+    die = layout.top_cell().dbbox()
+    columns = math.ceil(die.width() / WINDOW)
+    rows = math.ceil(die.height() / WINDOW)
+    width = die.width() / columns
+    height = die.height() / rows
+    return [(column, row, db.DBox(die.left + column * width, die.bottom + row * height,
+                                  die.left + (column + 1) * width, die.bottom + (row + 1) * height))
+            for row in range(rows) for column in range(columns)]
+
+
+def markers(report):
+    """Markers of a flat run's report database as (rule, centre), and the rules that the deck ran."""
+    try:
+        root = ElementTree.parse(report).getroot()
+    except ElementTree.ParseError as error:
+        raise CannotRun("%s does not parse: %s" % (report, error))
+    categories = root.find("categories")
+    items = root.find("items")
+    if categories is None or items is None:
+        raise CannotRun("%s has no categories or items section" % report)
+    # the deck leaves one rule's name blank: that one is named by its description
+    labels = {}
+    for category in categories.iter("category"):
+        name = category.findtext("name", "")
+        labels[name] = name.strip() or category.findtext("description", "").split(" : ")[0].strip()
+    found = []
+    for item in items.iter("item"):
+        rule = labels.get(item.findtext("category", "")[1:-1])
+        numbers = [float(number) for number in
+                   re.findall(r"-?\d+(?:\.\d+)?", item.findtext("values/value", "").split(":", 1)[-1])]
+        if not rule or len(numbers) < 2:
+            raise CannotRun("%s holds a marker without a rule or coordinates" % report)
+        xs, ys = numbers[0::2], numbers[1::2]
+        found.append((rule, ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)))
+    return list(labels.values()), found
+
+
+def judge_window(gds, deck, work, column, row, box, margin, timeout):
+    """Clips the window with its margin, runs the deck, and keeps the markers inside the window."""
+    name = "window_%d_%d" % (column, row)
+    clip_path = os.path.abspath(os.path.join(work, name + ".gds"))
+    report = os.path.abspath(os.path.join(work, name + ".lyrdb"))
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    clipped = layout.clip(top.cell_index(), box.enlarged(margin, margin))
+    options = db.SaveLayoutOptions()
+    options.select_all_cells = False
+    options.add_cell(clipped)
+    layout.write(clip_path, options)
+    if os.path.exists(report):
+        os.remove(report)
+    with open(os.path.join(work, name + ".log"), "w") as handle:
+        try:
+            status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", "in_gds=%s" % clip_path,
+                                     "-rd", "report_file=%s" % report],
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise CannotRun("the deck ran past %d s on %s" % (timeout, name))
+    if status != 0 or not os.path.isfile(report):
+        raise CannotRun("the deck failed on %s, see %s.log" % (name, os.path.join(work, name)))
+    rules, found = markers(report)
+    os.remove(clip_path)
+    inside = [(rule, point) for rule, point in found
+              if box.left <= point[0] < box.right and box.bottom <= point[1] < box.top]
+    return name, rules, inside
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--deck", required=True, help="the flow's KLayout DRC deck")
+    parser.add_argument("--stock", nargs="+", required=True, metavar="RUN",
+                        help="sign-off run folders whose drc check passed")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--margin", type=float, default=1.0, help="um of layout around each window")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for one window")
+    parser.add_argument("--window", nargs=2, type=int, action="append", metavar=("COLUMN", "ROW"),
+                        help="judge only this window, for a bad input")
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.work, exist_ok=True)
+    try:
+        if not os.path.isfile(arguments.gds):
+            raise CannotRun("%s is missing" % arguments.gds)
+        stock = stock_rules(arguments.stock)
+        deck = os.path.abspath(os.path.join(arguments.work, "deck.lydrc"))
+        flat_deck(arguments.deck, deck)
+        every_window = window_boxes(arguments.gds)
+        windows = [window for window in every_window
+                   if not arguments.window or [window[0], window[1]] in arguments.window]
+        if not windows:
+            raise CannotRun("no window of the die is chosen")
+        results = []
+        with concurrent.futures.ProcessPoolExecutor(arguments.jobs) as pool:
+            futures = [pool.submit(judge_window, arguments.gds, deck, arguments.work, column, row, box,
+                                   arguments.margin, arguments.timeout) for column, row, box in windows]
+            try:
+                for future in concurrent.futures.as_completed(futures):
+                    results.append(future.result())
+            except CannotRun:
+                for future in futures:
+                    future.cancel()
+                raise
+        deck_rules = {tuple(sorted(rules)) for _, rules, _ in results}
+        if len(deck_rules) != 1:
+            raise CannotRun("the windows' reports name different rules")
+    except (CannotRun, OSError) as error:
+        print("drc_full ERROR: %s" % error)
+        return 2
+
+    counts = collections.Counter()
+    windows_of = collections.defaultdict(set)
+    first = {}
+    for name, _, inside in sorted(results):
+        for rule, point in inside:
+            counts[rule] += 1
+            windows_of[rule].add(name)
+            first.setdefault(rule, (name, point))
+    with open(os.path.join(arguments.work, "rules.txt"), "w") as summary:
+        summary.write("rule markers windows stock\n")
+        for rule in sorted(counts):
+            summary.write("%s %d %d %s\n" % (rule, counts[rule], len(windows_of[rule]),
+                                             "yes" if rule in stock else "no"))
+    beyond = sorted(rule for rule in counts if rule not in stock)
+    figure = "%d of %d windows judged with the deck's %d rules; %d markers in %d rules that sign-off counted " \
+             "as stock; counts in %s" % (len(results), len(every_window), len(next(iter(deck_rules))),
+                                         sum(counts[rule] for rule in counts if rule in stock),
+                                         len(counts) - len(beyond), os.path.join(arguments.work, "rules.txt"))
+    for rule in beyond:
+        name, point = first[rule]
+        print("fault: %s has %d markers in %d windows, first in %s at %.3f %.3f um"
+              % (rule, counts[rule], len(windows_of[rule]), name, point[0], point[1]))
+    if beyond:
+        print("drc_full FAIL: %d rules with markers beyond the stock ones; %s" % (len(beyond), figure))
+        return 1
+    print("drc_full PASS: no marker beyond the stock rules; %s" % figure)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
