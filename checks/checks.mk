@@ -144,7 +144,7 @@ DRC_FULL_STOCK ?= build/signoff/lovat_rwl
 DRC_FULL_JOBS ?= 12
 DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 drc_full_command = $(KLAYOUT_PYTHON) flow/drc_full.py --gds $(1) --deck $(DRC_DECK) --stock $(DRC_FULL_STOCK) \
-	--work $(2) --jobs $(DRC_FULL_JOBS)
+	--kit-cells flow/drc_kit_cells.txt --work $(2) --jobs $(DRC_FULL_JOBS)
 .PHONY: drc-full
 drc-full:
 	@$(call drc_full_command,build/flow/final.gds,$(DRC_FULL_DIR)) > $(DRC_FULL_DIR).log 2>&1; status=$$?; \
