@@ -583,6 +583,21 @@ the ``func`` mode these are only the bounds between ``clk`` and ``hclk``, which 
 inside the block. Timing of the shift modes at chip level takes the netlist, the SPEF and the shift
 constraints.
 
+The models' setup and hold arcs at the inputs carry the grade's derates of their corner, but their
+clock-to-output arcs carry none. ``make flow-view-compare`` set the views against flat timing of the
+routed design at each corner in the ``func`` mode, with the same port constraints on both sides, at
+53 ports that cover every interface. On the views' own SPEF the input figures agree within
+|view input difference|, while the clock-to-output figures are the flat ones without the derate, so
+the maximum comes out up to |view output max difference| short at SS and the minimum up to
+|view output min difference| long, both optimistic. A chip session that reads the views must
+therefore derate the block's instance as the grade does inside it: at SS a late cell derate of
+1.1235 and an early one of 0.95, at TT 1.05 and 0.95, at FF 1.05 and 0.95 (the grade's aged late
+derate falls on the block's clock cells alone there). With that derate the clock-to-output figures
+agree with flat timing within |view output graded difference| at SS and TT and
+|view output graded difference FF| at FF (Lovat-RWL run record Release 1.0 sign-off). The
+differences between the views' SPEF and the sign-off extraction move the flat figures by at most
+|view extraction difference|.
+
 Each SDC view holds its mode's clocks, case analysis, budgets, exceptions and limits as the slow
 corner reads them. The clocks are propagated, and every port budget refers to a register clock pin
 at the mean arrival, against the clock tree as built. The board's driving cell and load stay in. The
@@ -750,10 +765,14 @@ What was not analysed or rests on an estimate
   |drc windows| with no violation. On the same layout, the whole run's draw and ten further seeds
   judged 236 of the 425 windows (55.5%), and the windows over macros and in the filler-only
   channels stayed unjudged (run record DRC sample over further draws).
-* **Whole-die DRC, figure to be entered:** |whole die DRC|.
-* |stock markers| of the 14 rules that stock blocks break too are not judged: V2.M3.AUX.2,
-  V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5,
-  V0.S.1, V1.S.4, LIG.S.4-5 and GATE.S.1.
+* The flow's DRC deck on every window of the die (``make drc-full``) stands in for the windows
+  that sign-off did not draw. It judged |whole die DRC|. Its windows carry 1 um of layout around
+  them, so ACTIVE.LUP.1, which looks for a substrate tap within 30 um of every device, is judged by
+  neither run. A run of that rule alone on the whole die had not ended after 13 minutes and was
+  stopped.
+* |stock markers| of the 14 rules that stock blocks break too are not judged by sign-off's sample,
+  nor are those rules on the other windows: V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2,
+  V7.M8.AUX.2, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, LIG.S.4-5 and GATE.S.1.
 * The IR drop is static. Dynamic drop was not analysed.
 * The decap cells' leakage, 0.36 uA at TT from the ngspice runs, is in no power figure, since
   their Liberty gives them none.
@@ -834,9 +853,9 @@ folder outside the checkout. The flow and the views run at 8 threads.
      - ``build/flow/final.odb``, the views' SPEF, the slow-corner Liberty, the constraints and the
        grade file, one session a mode
 
-Each view is a file target of its own, remade when ``build/flow/final.odb``, ``flow/views.tcl`` or
-``flow/views.mk`` is newer, and the timing views also follow the SPEF and the constraints. A view
-can be made alone by its absolute path under ``build/flow/views/``.
+The views are a stage of the flow. They are all made afresh when the content of the final stage, of
+``flow/views.tcl``, ``flow/views.mk``, the constraints or the grade file changes, and kept
+otherwise, whatever the files' dates.
 
 
 Figures of record
@@ -880,7 +899,17 @@ use.
 .. |drop VSS| replace:: 1.019% (7.13 mV)
 .. |grid current| replace:: 1.23 mA on ``VDD`` and 1.49 mA on ``VSS``
 .. |drc windows| replace:: 85 of the die's 425 windows
-.. |whole die DRC| replace:: the flow's deck has not yet been run over the whole die
+.. |view input difference| replace:: 19.1 ps of setup and 7.5 ps of hold at SS, with the model the
+   more pessimistic
+.. |view output max difference| replace:: 66.8 ps (``rc_req_ready``)
+.. |view output min difference| replace:: 23.2 ps (``mv_tready``)
+.. |view output graded difference| replace:: 3.6 ps
+.. |view output graded difference FF| replace:: 8.3 ps short on the maximum and 0.2 ps on the
+   minimum
+.. |view extraction difference| replace:: 8.1 ps (setup at ``hsize[0]``, SS)
+.. |whole die DRC| replace:: 425 of the 425 windows and found no marker beyond the rules that
+   sign-off counts as stock, and 108 markers of LIG.LISD.S.7 inside the kit's
+   ``TIELOx1_ASAP7_75t_L`` cells, whose layout breaks that rule when placed alone
 .. |stock markers| replace:: 58,154 markers
 .. |surviving mutants| replace:: Three mutants survive, 27 of 30 being caught and 20 of 20 in
    control logic.
@@ -929,6 +958,14 @@ use.
      - |grid current|
    * - DRC windows judged
      - |drc windows|
+   * - Liberty views against flat timing, inputs, on the views' SPEF
+     - |view input difference|
+   * - Liberty views against flat timing, clock to output, as written
+     - |view output max difference| short, |view output min difference| long
+   * - Liberty views against flat timing, clock to output, with the block derated
+     - |view output graded difference| at SS and TT, |view output graded difference FF| at FF
+   * - views' SPEF against the sign-off extraction, flat figures
+     - |view extraction difference|
    * - whole-die DRC
      - |whole die DRC|
    * - stock DRC markers, not judged
