@@ -12,13 +12,13 @@ exercise its fix. At this revision every testbench run passes in the simulator a
 the simulator every run also passes from three random start states, and in Verilator with every
 clock gate held open, with outputs equal cycle for cycle to the gated runs. Sign-off's bench check
 passes 15 of 15 items, and its mutant check catches 27 of 30 mutants of the whole design and 20 of
-20 of its control logic; the three survivors are equivalent by the reasoning of runs record 006.
-The protocol models pass, and their counterexamples M1 to M4 and P1 to P4 run as directed cases in
-``test=model_cases``. The flow runs to GDS, and the whole sign-off run of the routed design, from a
-clean checkout of commit a63bdf8, passed in every mode and corner, with a worst setup slack of
-+92.7 ps and a worst hold slack of +5.8 ps, estimates where a path touches an SRAM (runs record
-011). The project's scan shift, clock tree, clock layer and floorplan checks passed on the same
-layout.
+20 of its control logic; the three survivors are equivalent by the reasoning of the run record
+Mutant survivors, counter carry and the host's resend. The protocol models pass, and their
+counterexamples M1 to M4 and P1 to P4 run as directed cases in ``test=model_cases``. The flow runs
+to GDS, and the release run of the routed design, from a clean checkout of commit d3f6a19 with the
+release bars, passed in every mode and corner, with a worst setup slack of +92.7 ps and a worst hold
+slack of +5.8 ps, estimates where a path touches an SRAM (run record Release 1.0 sign-off). The
+project's scan shift, clock tree, clock layer and floorplan checks passed on the same layout.
 
 .. list-table:: Review findings
    :header-rows: 1

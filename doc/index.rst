@@ -15,9 +15,10 @@ finished segment to the host.
    integration
    design_review
    models
+   release
 
 The specification holds the architecture made precise, with its floorplan, clocking and derived
 sizes. The interface gives everything seen at the ports and registers, to verify from. The
 integration notes serve the chip team, the design review keeps the findings against the plan
-with the runs that cover them, and the protocol models record the model checking of the ordering
-rules.
+with the runs that cover them, the protocol models record the model checking of the ordering
+rules, and the release note gives the contents and known limits of release 1.0.

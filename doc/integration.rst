@@ -8,9 +8,9 @@ It is one flat level on ASAP7 with nine SRAM macros, a 1.0 GHz core clock ``clk`
 fabric clock ``hclk``, signed off at the aged grade. The ports and registers are specified in the
 Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specification.
 
-Figures that come from sign-off are those of the whole sign-off run of record, |run of record|,
-which ended with every check passed or not applicable. They are defined once, in
-`Figures of record`_, where the figures of the release run of the same layout will replace them.
+Figures that come from sign-off are those of the release run of release 1.0, |run of record|,
+which ended with every check passed or not applicable under the release bars. They are defined
+once, in `Figures of record`_.
 
 
 Outline
@@ -575,8 +575,7 @@ specification, Modes and the aged grade).
      - SS
      - constraints of the mode as written at the slow corner
 
-Every view comes from the final database of the layout of record, whose DEF is byte-identical
-to the one that sign-off judged. The Liberty views model the ``func`` mode only. Each was written in
+Every view comes from the final database of the layout of record, the one that sign-off judged. The Liberty views model the ``func`` mode only. Each was written in
 its own session with the routed layout, the views' SPEF and that corner's cells, so that it holds
 its own corner's delays. A model leaves out path exceptions given with ``-through`` or ``-to``. In
 the ``func`` mode these are only the bounds between ``clk`` and ``hclk``, which join registers
@@ -828,10 +827,12 @@ folder outside the checkout. The flow and the views run at 8 threads.
      - the picture of the routed layout
      - ``build/flow/final.png`` and the copy in the documents
    * - ``make signoff``
-     - ``make flow-final``, ``make flow-views``, the whole sign-off run at 8 jobs and the
-       project's own checks (``make check-all``)
-     - ``build/signoff/lovat_rwl/report.json`` with the run's figures, and ``build/checks/``. The
-       sign-off run takes 35 to 50 minutes
+     - ``make flow-final``, ``make flow-views``, the whole sign-off run at 8 jobs, the project's
+       own checks (``make check-all``), the timing table, the views against flat timing and the
+       DRC deck on every window
+     - ``build/signoff/lovat_rwl/report.json`` with the run's figures, ``build/checks/``,
+       ``build/reports/`` and ``build/drc_full/``. The release run took 66 minutes, 38 of them in
+       the sign-off command
 
 .. list-table:: Views and their inputs
    :header-rows: 1
@@ -861,12 +862,10 @@ otherwise, whatever the files' dates.
 Figures of record
 -----------------
 
-Each figure below is defined once here and used wherever it appears above. The figures of the
-release run of the same layout will replace these definitions, and the table shows the values in
-use.
+Each figure below is defined once here and used wherever it appears above, and the table shows the
+values in use.
 
-.. |run of record| replace:: run 011 on commit a63bdf8 (run record Whole sign-off from a clean
-   checkout)
+.. |run of record| replace:: run 012 on commit d3f6a19 (run record Release 1.0 sign-off)
 .. |clk arrival SS| replace:: 235.6 ps
 .. |clk arrival TT| replace:: 177.1 ps
 .. |clk arrival FF| replace:: 154.2 ps

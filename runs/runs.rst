@@ -31,6 +31,7 @@ run  commit                   stage reached                    setup WNS       s
 009  777a005                  placed netlist proved equal      not run         not run         not run    not run  not run not run
 010  a63bdf8                  GDS, drc alone on 10 seeds       not run         not run         not run    not run  0       10,539
 011  a63bdf8                  GDS, whole sign-off, PASS        +92.7 ps        0               +5.8 ps    0        0       10,539
+012  d3f6a19                  GDS, release sign-off, PASS      +92.7 ps        0               +5.8 ps    0        0       10,539
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -40,5 +41,5 @@ Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002
 ``002_clock_tree.rst``, 003 in ``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``, 005a
 and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a to 007e in
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
-``010_drc_sample.rst`` and 011 in ``011_signoff.rst``. Rows 007a to 007e and 008 come from the flow's
-stage report, rows 005b and 011 from the sign-off command.
+``010_drc_sample.rst``, 011 in ``011_signoff.rst`` and 012 in ``012_release.rst``. Rows 007a to 007e
+and 008 come from the flow's stage report, rows 005b, 011 and 012 from the sign-off command.
