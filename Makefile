@@ -8,6 +8,7 @@ include tb/bench.mk
 include model/model.mk
 include checks/checks.mk
 include flow/reports.mk
+include eco/eco.mk
 
 .PHONY: all test function-ci
 
