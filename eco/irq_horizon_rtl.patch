@@ -5,7 +5,7 @@
    localparam int SLOW_EVENTS = 6;
    localparam int IRQ_SOURCES = 3;
 +  localparam int IRQ_BITS = IRQ_SOURCES + 1;
-+  localparam int EVENT_DROP_HORIZON = 2;
++  localparam int EVENT_DROP_HORIZON = 3;
    localparam int SNAP_WORDS = 8;
    localparam int OCCUPANCY_W = 13;
    localparam int SNAP_W = 32 * SNAP_WORDS + OCCUPANCY_W;
