@@ -13,6 +13,9 @@ expects it on all its inputs.
 Cycle counts in this document are clock edges of the port's clock. The behaviour inside the block
 is specified in the Lovat-RWL specification, which this document cites by section.
 
+The document covers releases 1.0 and 1.1. They differ only in the register file, where release 1.1
+has a new ID value and a fourth interrupt bit for horizon drops (`Registers`_).
+
 
 Ports
 -----
@@ -451,7 +454,7 @@ lie between the south-west and south-east macros.
      - hclk
      - south, 3rd
      - 1.8 ns
-     - write data
+     - write data, bits 7:4 not read (7:3 in release 1.0)
    * - ``hready``
      - 1
      - in
@@ -609,7 +612,7 @@ and checks it when its 129th beat arrives.
 
 A staged record is re-appended if it is live, with a new offset, a new header, the same CRC and
 kind moved. Otherwise it is dropped and counted in DROPS_OVERTAKEN or DROPS_HORIZON. A horizon drop
-is also reported on the summary stream.
+is also reported on the summary stream and, in release 1.1, sets IRQ_STATUS bit 3.
 
 ``crt_tready`` is low from the edge after the append unit takes a staged record until the last of
 its 128 staging reads, which takes longer when the record outputs stall.
@@ -647,7 +650,7 @@ other ``hsize`` completes OKAY, a read returns zero and a write is ignored.
    * - 0x000
      - ID
      - RO
-     - 32'h4C52_0100
+     - 32'h4C52_0110 in release 1.1, 32'h4C52_0100 in release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -663,7 +666,8 @@ other ``hsize`` completes OKAY, a read returns zero and a write is ignored.
    * - 0x010
      - IRQ_STATUS
      - RW1C
-     - bit 0 completion protocol error, bit 1 return CRC error, bit 2 return header error
+     - bit 0 completion protocol error, bit 1 return CRC error, bit 2 return header error, bit 3
+       horizon drop (release 1.1)
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -746,9 +750,10 @@ and then the high word of one counter, with no other low-word read between them,
 value of one instant. The shadow resets to zero in a fabric reset, and a low-word read with another
 ``hsize`` leaves it unchanged.
 
-An event reaches its counter at most 2 clk and 6 hclk cycles (26 ns) after the engine registers
-it. The crossing carries one event every 4 clk and 4 hclk cycles (20 ns) at most, so a burst of n
-events is counted in full at most 26 + 20 (n - 1) ns after its first event.
+An event is taken into its counter at most 2 clk and 5 hclk cycles (22 ns) after the engine
+registers it, and a read returns it from the next hclk edge, 2 clk and 6 hclk cycles (26 ns) after.
+The crossing carries one event every 4 clk and 4 hclk cycles (20 ns) at most, so a read returns a
+burst of n events in full at most 26 + 20 (n - 1) ns after its first event.
 
 The counters at 0x040 to 0x054 are 32 bits, wrap and live on ``clk``. A core reset clears them.
 The registers at 0x040 to 0x060 show the values of the last snapshot, all taken on one clk edge. A
@@ -773,8 +778,17 @@ START_OFFSET while the engine is enabled are stored but take effect only at the 
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event that arrives in the cycle
 of the clearing write leaves its bit set. ``irq`` is high when any bit is set in both IRQ_STATUS
-and IRQ_ENABLE, one hclk cycle after the status, and at most 5 clk and 5 hclk cycles (25 ns) after
-the transfer that causes the event.
+and IRQ_ENABLE, one hclk cycle after the status. For bits 2:0 this is at most 5 clk and 5 hclk
+cycles (25 ns) after the transfer that causes the event.
+
+In release 1.1, bit 3 is set by every moved record that is dropped by the horizon, that is by every
+event that DROPS_HORIZON counts, on the hclk edge on which the counter takes it. A read of
+IRQ_STATUS sampled on that edge already returns the bit, and a read of DROPS_HORIZON returns the
+drop from the next edge.
+``irq`` therefore follows at most 2 clk and 6 hclk cycles (26 ns) after the engine registers a drop
+that finds no earlier drop still crossing, and by then DROPS_HORIZON includes it. In release 1.0,
+bit 3 of IRQ_STATUS and IRQ_ENABLE reads 0 and a write to it is ignored. In both releases a fabric
+reset clears every bit of both registers, and a core reset leaves them.
 
 
 Resets at the ports
@@ -830,7 +844,8 @@ events from then on are counted. The configuration transfer then sends enable = 
 stops at its next record boundary.
 
 Slow events that have not yet crossed when either reset begins are lost, at most those of the last
-20 ns before it plus any backlog. Records in flight at a fabric reset are not affected.
+20 ns before it plus any backlog. In release 1.1 a horizon drop lost in this way does not set
+IRQ_STATUS bit 3 either. Records in flight at a fabric reset are not affected.
 
 
 Where requests meet
