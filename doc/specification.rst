@@ -17,7 +17,8 @@ clock.
 This specification makes the architecture plan precise. Where it departs from the plan, the
 section `Decisions beyond the plan`_ gives the reason. What is seen at the ports and registers is
 specified in the Lovat-RWL interface, and the notes for the chip team are in the Lovat-RWL
-integration notes.
+integration notes. The specification describes release 1.0, and the section `Release 1.1`_ gives
+the functional change of release 1.1.
 
 
 Records and offsets
@@ -161,7 +162,8 @@ For a host page the answer is always to append. The cluster has then, on one clo
 the tracker entry and written the index entry or overflow entry. The append unit writes the summary
 entry in the next cycle, sends the record and increments its next offset. A moved record is either
 appended in the same way, or dropped by the horizon or as overtaken, and a drop uses no offset. A
-horizon drop also queues a drop report (`Summary`_).
+horizon drop also queues a drop report (`Summary`_) and, in release 1.1, sets an interrupt bit
+(`Release 1.1`_).
 
 .. table:: Offset assignment of a host page
 
@@ -476,6 +478,11 @@ the adder. A read of a counter's low word copies its high word into one shadow r
 the six counters, and a read of any high word returns the shadow. Reading the low and then the high
 word therefore gives the value of one edge without stopping the counter.
 
+The interrupt has three sources in release 1.0, the completion protocol errors and the returns'
+CRC and header errors. Each crosses as a sticky flag of its own. Release 1.1 adds the horizon
+drops as a fourth source, taken from the registered arrivals of the DROPS_HORIZON counter, so it
+needs no crossing of its own (`Release 1.1`_).
+
 .. table:: Crossings
 
    ================================= =========== ===============================================
@@ -486,7 +493,8 @@ word therefore gives the value of one edge without stopping the counter.
    snapshot                          both        request toggle to clk, acknowledge toggle back,
                                                  held copy captured on hclk
    slow events                       clk to hclk one toggle per credit, acknowledged back
-   interrupt sources                 clk to hclk sticky flags, crossed as events
+   interrupt sources                 clk to hclk sticky flags, crossed as events, and in
+                                                 release 1.1 the slow event of horizon drops
    core reset and readiness          clk to hclk level through ``lovat_sync``
    fabric reset                      hclk to clk level through ``lovat_sync``
    ================================= =========== ===============================================
@@ -1087,6 +1095,44 @@ RTL freeze
 The RTL is frozen at commit 2b306f7, after the changes that the sign-off reports, the design
 reviews, the protocol models and the testbench called for. A later change of the RTL needs a
 reason from a report, a review or a failing test, and is recorded in the project's runs.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds an interrupt source for horizon drops and a new revision ID. Nothing else in the
+function changes.
+
+.. table:: Changes of release 1.1
+
+   ================================ ============================= =============================
+   item                             release 1.0                   release 1.1
+   ================================ ============================= =============================
+   ID                               32'h4C52_0100                 32'h4C52_0110
+   IRQ_STATUS bit 3                 reads 0, writes ignored       horizon drop, cleared by
+                                                                  writing 1
+   IRQ_ENABLE bit 3                 reads 0, writes ignored       enables bit 3 into ``irq``
+   ================================ ============================= =============================
+
+The horizon drops already reach hclk through the slow-event crossing of the DROPS_HORIZON counter,
+so the register file's fabric half sets IRQ_STATUS bit 3 from that counter's registered arrival, on
+the same edge on which the counter takes the drop. Every moved record dropped by the horizon sets
+the bit, and no synchronizer is added. The bit follows the rules of bits 2:0, so a drop that
+arrives in the cycle of a clearing write leaves it set, and ``irq`` follows one hclk cycle after it.
+A fabric reset clears bit 3 of both registers, and a core reset leaves them. The change adds two
+flops, bit 3 of each register, and the register file now reads ``hwdata[3]``.
+
+From the edge on which the engine registers a drop, the core-side half takes 1 clk cycle to count
+the credit and 1 more to send the toggle. The toggle passes the two-flop synchronizer within three
+hclk edges, the arrival is registered on the fourth, the counter and bit 3 take it on the fifth,
+and ``irq`` rises on the sixth. The latency from the drop to ``irq`` is therefore at most 2 clk and
+6 hclk cycles, one hclk cycle more than for bits 2:0, whose flags are taken without the registered
+arrival. A drop that queues behind earlier drops in the crossing waits up to 20 ns more for each of
+them. The figures at the ports are given in the Lovat-RWL interface, Registers.
+
+Release 1.1 is made as an ECO on release 1.0's routed database. Release 1.0's RTL, testbench and
+scripts stay as they are, so that the build still makes release 1.0's database, and the RTL change
+is a patch in ``eco/`` that the build applies to a copy of the sources.
 
 
 Decisions beyond the plan
