@@ -7,9 +7,9 @@ THREADS = 8
 RTL_SOURCES ?= rtl/lovat_pkg.sv $(filter-out rtl/lovat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl tools/write_views.tcl tools/layout_hooks.tcl
 
-# synthesis into folder $(1)
+# synthesis into folder $(1), of RTL sources $(2) where given, else of the design's RTL
 synthesize = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl $(1) constraints/lovat_rwl.sdc \
-	$(RTL_SOURCES) > $(1)/synth.log 2>&1
+	$(or $(2),$(RTL_SOURCES)) > $(1)/synth.log 2>&1
 
 # ORFS stages, placed and routed by the layout tool
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -30,7 +30,8 @@ check_layout = $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NA
 stage_report = $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1)_report LOVAT_STAGE=$(1) \
 	LOVAT_STAGE_SDC=$(if $(2),$(2),$(1))
 
-# equivalence of netlist $(1) to the RTL, in folder $(2)
+# equivalence of netlist $(1) to the RTL, in folder $(2), with RTL sources $(3) and synthesis hints
+# $(4) where given, else the design's RTL and the flow's hints
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one below. The scan outputs leave both designs, and scan_en and
 # test_mode are held at 0, since the scan swap opens every inferred clock gate in test mode, which
@@ -43,10 +44,10 @@ SRAM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top lovat_rwl $(addprefix --lib ,$(SLOW_LIBERTY) $(SRAM_LIBERTY)) --remove-port scan_out \
-	    --threads $(THREADS) -o $(2)/in/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1
+	    --threads $(THREADS) -o $(2)/in/ref.v $(or $(3),$(RTL_SOURCES)) > $(2)/ref.log 2>&1
 	sed -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	    -e '/^module lovat_rwl/,/);/s/^\( *\)scan_out,\?$$//' $(1) > $(2)/in/netlist.v
-	cp -r $(FLOW_DIR)/synth/hints $(2)/in/hints
+	cp -r $(or $(4),$(FLOW_DIR)/synth/hints) $(2)/in/hints
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
