@@ -41,8 +41,43 @@ eco-source-run:
 eco-synth: eco-source
 	$(call eco_step,synth,$(ECO_DIR)/hash/source $(wildcard constraints/*) $(TOOL_SCRIPTS),$(ECO_DIR)/synth/lovat_rwl.v)
 
-eco-synth-run: RTL_SOURCES = $(ECO_RTL)
 eco-synth-run:
 	rm -rf $(ECO_DIR)/synth
 	mkdir -p $(ECO_DIR)/synth
-	$(call synthesize,$(ECO_DIR)/synth)
+	$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL))
+
+# the ECO on release 1.0's routed database
+# Release 1.0's final database and constraints are copied in as the start, the ECO script writes
+# the filled database of a flow of its own, and the flow's last steps give its report, DEF,
+# netlist and GDS. Release 1.0's files stay as they are.
+ECO_RESULTS = $(ECO_DIR)/orfs/results/asap7/lovat_rwl/base
+ECO_REPORTS = $(ECO_DIR)/orfs/reports/asap7/lovat_rwl/base
+ECO_LAYOUT_INPUTS = $(FLOW_DIR)/hash/final eco/irq_horizon.tcl eco/eco.mk
+.PHONY: eco-layout eco-layout-run
+eco-layout: flow-final
+	$(call eco_step,layout,$(ECO_LAYOUT_INPUTS),$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.gds)
+
+eco-layout-run: FLOW_DIR := $(ECO_DIR)
+eco-layout-run:
+	rm -rf $(ECO_DIR)/orfs $(ECO_DIR)/final.* $(ECO_DIR)/scan_chains.txt
+	mkdir -p $(ECO_RESULTS)
+	cp build/flow/final.odb $(ECO_RESULTS)/6_release.odb
+	cp build/flow/orfs/results/asap7/lovat_rwl/base/6_final.sdc $(ECO_RESULTS)/6_release.sdc
+	cp build/flow/orfs/results/asap7/lovat_rwl/base/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/eco/irq_horizon.tcl RUN_LOG_NAME_STEM=6_eco \
+	    LOVAT_RELEASE_CHAINS=$(CURDIR)/build/flow/scan_chains.txt
+	$(orfs) do-6_final.sdc do-6_report do-gds
+	$(call stage_report,6_final)
+	cp $(ECO_REPORTS)/6_final_figures.rpt $(ECO_DIR)/final.figures.rpt
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	cp $(ECO_REPORTS)/6_eco_cells.txt $(ECO_DIR)/eco_cells.txt
+
+# equivalence of the ECO's netlist to the patched RTL, with release 1.0's synthesis hints, since
+# the netlist keeps release 1.0's clock gates and registers
+.PHONY: eco-equivalence
+eco-equivalence: eco-layout eco-source
+	$(call equivalence,$(ECO_DIR)/final.v,$(realpath $(ECO_DIR))/equivalence,$(ECO_RTL))

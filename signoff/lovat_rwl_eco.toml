@@ -83,3 +83,32 @@ build = "sed -i -f tests/cases/floorplan_wide_die.sed build/eco/placed.def"
 command = "make eco-check-floorplan"
 says = "FAULT floorplan_outline: die"
 needs = ["build/eco/placed.def"]
+
+# release 1.0's routed layout as make rebuilds it
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.u_fabric.irq_status_q[3]$_DFF_P_", "u_regs.u_fabric.irq_enable_q[3]$_DFFE_PP_"]
+reason = "the two flops of IRQ_STATUS and IRQ_ENABLE bit 3 are new sinks of the fabric clock's leaf net that clocks bits 2 to 0; nothing else of the tree changes"
+
+# targets of the ECO, from its plan in the specification
+[[goal]]
+figure = "cells_added"
+min = 28
+max = 28
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 72
