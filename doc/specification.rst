@@ -1134,6 +1134,75 @@ Release 1.1 is made as an ECO on release 1.0's routed database. Release 1.0's RT
 scripts stay as they are, so that the build still makes release 1.0's database, and the RTL change
 is a patch in ``eco/`` that the build applies to a copy of the sources.
 
+ECO plan
+~~~~~~~~
+
+The ECO starts from release 1.0's final database as the build makes it, and its DEF is the start
+of sign-off's frozen check. The patch is written by hand at gate level from the RTL change, and the
+ECO script finds every object that it connects to by query: registers by their RTL names, ports
+through the single buffer or inverter that each drives, and the fabric reset as the net at the D
+pin of ``fabric_in_reset``. The patched copy is synthesized on its own as the reference for
+equivalence and for the cell count, and the equivalence checker proves the ECO's netlist equal to
+the patched RTL.
+
+.. table:: Cells added by the ECO
+
+   ================================== ===== =============================================
+   function                           cells masters
+   ================================== ===== =============================================
+   IRQ_STATUS and IRQ_ENABLE bit 3    2     SDFHx1, clocked from the leaf net of bits 2:0
+   ``hwdata[3]`` input buffer         1     BUFx2
+   write decode of 0x010 and 0x014    4     AND5x1, AND4x1, NOR2x1, AND2x2
+   IRQ_STATUS bit 3 next state        3     AND3x1, OA21x2, NOR2x1
+   IRQ_ENABLE bit 3 next state        6     INVx1 (2), AND2x2, NAND2x1, AOI22x1, NOR2x1
+   ``irq``                            2     NOR3x1, OR2x2
+   read decode of 0x000, 0x010, 0x014 5     AND4x1 (2), OR5x1 (2), NOR2x1
+   ID bit 4                           2     NOR2x1, AO21x1
+   read data bit 3                    3     INVx1, AO22x1, AO31x2
+   total                              28
+   ================================== ===== =============================================
+
+No cell of release 1.0 is removed, resized or moved. The D pins of ``irq``, ``hrdata[3]`` and
+``hrdata[4]`` move to new nets, and their old next-state nets become inputs of the OR term that
+adds bit 3 or the ID bit. The read terms repeat the release 1.0 qualification of a read (selected
+non-sequential or sequential word read, not in fabric reset) for the byte addresses 0x000, 0x010 and
+0x014, where no core-side error can occur. Every cell is an RVT cell outside the flow's
+don't-use list.
+
+Each new cell goes to the nearest free stretch of a row, within the bounding box of the register
+file's flops (x 31.9 to 90.8 um, y 37.3 to 74.5 um), from the centre of the cells and pins that it
+connects to. A stretch is free where only filler and decap cells stand. The register file lies in
+the clock root's decap band, so most stretches are decap cells, with four filler sites at each
+end. Only the filler and decap cells under a new cell are removed, and the gaps that they leave
+beside it are filled again with decap cells where they fit and filler cells elsewhere. The run
+record lists the decap cells removed and the capacitance lost.
+
+Only touched nets are rerouted: the 28 new nets and the 37 nets of release 1.0 that gain or lose a
+pin. These are the fabric reset, the QN nets of ``write_pending_q``, ``write_address_q[9:0]``,
+``event_arrival_q[3]`` and ``irq_status_q[2]``, the buffered AHB-Lite inputs that the decode
+reads (``hsel``, ``htrans[1]``, ``hready``, ``hwrite``, ``hsize``, ``haddr[11:2]``), the
+``hwdata[3]`` port, the old next-state nets of the three flops, and the clock leaf and scan-enable
+nets of the new flops. Their wires are removed, global routing is redone for them alone, and the
+router completes them. The router may also rip up and reroute a few neighbours.
+
+The two new flops are scan flops on fabric chain 15, after ``irq_status_q[2]``, and the chain grows
+from 809 to 811 flops against 860 or 861 on the core chains, 5.8% below the longest. Their clock
+pins join the leaf net that clocks bits 2:0 of the same registers, so the fabric tree gains two
+sinks and no cell.
+
+.. table:: Frozen layout kinds and the ECO's targets
+
+   ======================================= ===============================================
+   item                                     target
+   ======================================= ===============================================
+   ports, pins, pin order, outline          unchanged
+   placement                                no start cell moved or removed
+   clock tree                               unchanged except the two new sinks
+   cells added                              28
+   cells removed, resized, moved            0
+   nets rerouted                            at most 72 (65 touched, room for neighbours)
+   ======================================= ===============================================
+
 
 Decisions beyond the plan
 -------------------------
