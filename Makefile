@@ -14,20 +14,26 @@ include eco/eco.mk
 
 all: bench flow-place
 
-# the test command: bench, coverage, mutants and the lock in sign-off, the backdoor runs of the
-# bench, then the placed flow and its checks
-test: function-ci bench-backdoor flow-ci
+# the test command: bench, coverage, mutants and the lock in sign-off for release 1.0 and for the
+# patched copy of release 1.1, the backdoor runs of the bench, then the placed flow and its checks
+test: function-ci eco-function-ci bench-backdoor flow-ci
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 
-# the whole sign-off from committed files: layout to GDS, hand-off views, the sign-off command,
-# the project's own checks, the timing table, the views against flat timing and the DRC deck on
-# every window; SIGNOFF_FLAGS=--record writes the run's figures to runs/, --release applies the
-# release bars
+# the whole sign-off from committed files: release 1.0's layout to GDS, the ECO of release 1.1 on
+# it, the ECO's hand-off views, the sign-off command on the ECO's configuration, the project's own
+# checks, the timing table, the views against flat timing and the DRC deck on every window;
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/, --release applies the release bars
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: flow-final flow-views
+.PHONY: signoff signoff-release-1.0
+signoff: flow-final eco-layout eco-views eco-equivalence
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-check-all
+	$(MAKE) --no-print-directory eco-reports eco-drc-full
+
+# the same on release 1.0's own layout and configuration
+signoff-release-1.0: flow-final flow-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-all
 	$(MAKE) --no-print-directory flow-timing-table flow-view-compare drc-full

@@ -4,7 +4,8 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_PENDING ?= signoff/pending
 
-# the flow's final files
+# the flow's final files, and the design description of their RTL
+CHECK_DESIGN ?= design.json
 FINAL_DEF ?= build/flow/final.def
 FINAL_NETLIST ?= build/flow/final.v
 FINAL_SCAN_CHAINS ?= build/flow/scan_chains.txt
@@ -13,7 +14,7 @@ FINAL_SCAN_CHAINS ?= build/flow/scan_chains.txt
 # sign-off run's, else from the placement estimate. An extraction older than the final DEF is
 # passed over, because it was made from an earlier layout or from one that a fault has since
 # damaged in place.
-signoff_spef = $(firstword $(foreach spef,$(wildcard build/signoff/lovat_rwl/parasitics/$(1).spef \
+signoff_spef = $(firstword $(foreach spef,$(wildcard $(SIGNOFF_RUN)/parasitics/$(1).spef \
 	build/signoff/*/parasitics/*$(1)*.spef),$(if $(shell test $(spef) -ot $(FINAL_DEF) && echo older),,$(spef))))
 CHECK_SPEF_SS ?= $(call signoff_spef,SS)
 CHECK_SPEF_TT ?= $(call signoff_spef,TT)
@@ -70,7 +71,7 @@ $(CHECK_CELL_MODELS):
 # commands of the checks
 scan_shift_command = python3 checks/scan_shift.py --netlist $(1) --chains $(2) \
 	--models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --work $(3) --simulator "$(CHECK_NETLIST_SIMULATOR)"
-reset_unknown_command = python3 checks/reset_unknown.py --design design.json --rtl $(1) \
+reset_unknown_command = python3 checks/reset_unknown.py --design $(CHECK_DESIGN) --rtl $(1) \
 	--models $(CHECK_SRAM_MODELS) $(CHECK_CLOCK_GATE_MODEL) --work $(2) --simulator "$(CHECK_RTL_SIMULATOR)"
 utilization_command = $(call layout_check,checks/utilization.tcl,$(1),)
 clock_tree_command = CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_SDC=constraints/lovat_rwl.sdc \
@@ -79,7 +80,7 @@ slvt_share_command = python3 checks/slvt_share.py --netlist $(1) --macros $(CHEC
 clock_layers_command = CHECK_REPORT=$(strip $(2)) $(call layout_check,checks/clock_layers.tcl,$(1),)
 power_ratio_command = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(1)) CHECK_LIBERTY="$(call check_liberty,TT)" \
 	CHECK_SDC=constraints/lovat_rwl.sdc CHECK_SPEF=$(strip $(4)) CHECK_SPEF_SOURCE="sign-off extraction" \
-	CHECK_RC=$(CHECK_KIT)/setRC.tcl python3 checks/power_ratio.py --design design.json --netlist $(2) \
+	CHECK_RC=$(CHECK_KIT)/setRC.tcl python3 checks/power_ratio.py --design $(CHECK_DESIGN) --netlist $(2) \
 	--models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --work $(3) --simulator "$(CHECK_NETLIST_SIMULATOR)" \
 	--layout "openroad -exit -no_splash -threads $(shell expr $(CHECK_THREADS) / 2)" --report $(strip $(5))
 
@@ -133,21 +134,22 @@ drc-sample:
 	        signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 3 --out $(DRC_SAMPLE_DIR)/seed_$$seed \
 	        > $(DRC_SAMPLE_DIR)/seed_$$seed.log 2>&1 || exit 1; \
 	done
-	$(KLAYOUT_PYTHON) flow/drc_windows.py --min-share $(DRC_SAMPLE_SHARE) build/signoff/lovat_rwl \
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --min-share $(DRC_SAMPLE_SHARE) $(SIGNOFF_RUN) \
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_SAMPLE_DIR)/seed_$(seed))
 
 # The flow's DRC deck on every window of the die. Sign-off's drc check judges a draw of the windows
 # alone, so this stands in for the rest; the rules whose markers sign-off counted as a stock
 # block's in the given runs are not judged.
 DRC_FULL_DIR ?= build/drc_full
-DRC_FULL_STOCK ?= build/signoff/lovat_rwl
+DRC_FULL_GDS ?= build/flow/final.gds
+DRC_FULL_STOCK ?= $(SIGNOFF_RUN)
 DRC_FULL_JOBS ?= 12
 DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 drc_full_command = $(KLAYOUT_PYTHON) flow/drc_full.py --gds $(1) --deck $(DRC_DECK) --stock $(DRC_FULL_STOCK) \
 	--kit-cells flow/drc_kit_cells.txt --work $(2) --jobs $(DRC_FULL_JOBS)
 .PHONY: drc-full
 drc-full:
-	@$(call drc_full_command,build/flow/final.gds,$(DRC_FULL_DIR)) > $(DRC_FULL_DIR).log 2>&1; status=$$?; \
+	@$(call drc_full_command,$(DRC_FULL_GDS),$(DRC_FULL_DIR)) > $(DRC_FULL_DIR).log 2>&1; status=$$?; \
 	    cat $(DRC_FULL_DIR).log; exit $$status
 
 # the floorplan and scan check of the placed design, which CI runs as flow-check-floorplan
@@ -261,7 +263,7 @@ $(FAULTS_DIR)/view_compare_missing_spef.result:
 
 $(FAULTS_DIR)/drc_full_m3_spacing.result:
 	@mkdir -p $(FAULTS_DIR)/drc_full_m3_spacing
-	@$(KLAYOUT_PYTHON) tests/cases/drc_full_m3_spacing.py --gds build/flow/final.gds \
+	@$(KLAYOUT_PYTHON) tests/cases/drc_full_m3_spacing.py --gds $(DRC_FULL_GDS) \
 	    --out $(FAULTS_DIR)/drc_full_m3_spacing/final.gds
 	$(call expect_fault,drc_full_m3_spacing,$(call drc_full_command,$(FAULTS_DIR)/drc_full_m3_spacing/final.gds,\
 	    $(FAULTS_DIR)/drc_full_m3_spacing/work) --window 8 12,fault: M3.S.2 has)

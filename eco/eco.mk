@@ -81,3 +81,49 @@ eco-layout-run:
 .PHONY: eco-equivalence
 eco-equivalence: eco-layout eco-source
 	$(call equivalence,$(ECO_DIR)/final.v,$(realpath $(ECO_DIR))/equivalence,$(ECO_RTL))
+
+# hand-off views of the ECO's layout, made as release 1.0's are
+ECO_VIEWS_INPUTS = $(ECO_DIR)/hash/layout flow/views.tcl flow/views.mk constraints/lovat_rwl.sdc \
+	constraints/grade.tcl tools/tools.mk
+.PHONY: eco-views eco-views-run
+eco-views: eco-layout
+	$(call eco_step,views,$(ECO_VIEWS_INPUTS),$(ECO_DIR)/views/lovat_rwl.lef $(ECO_DIR)/views/lovat_rwl_FF.lib)
+
+eco-views-run:
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(ECO_DIR) flow-views-run
+
+# the project's checks and reports on the ECO's layout and its sign-off run
+ECO_SIGNOFF_CONFIG = signoff/lovat_rwl_eco.toml
+ECO_CHECK_VARIABLES = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_RUN=build/signoff/lovat_rwl_eco \
+	CHECK_DESIGN=$(patsubst $(CURDIR)/%,%,$(ECO_SOURCE))/design.json FINAL_DEF=build/eco/final.def \
+	FINAL_NETLIST=build/eco/final.v FINAL_SCAN_CHAINS=build/eco/scan_chains.txt CHECKS_DIR=build/eco/checks \
+	REPORTS_DIR=build/eco/reports VIEWS_DIR=$(ECO_DIR)/views \
+	DRC_FULL_GDS=build/eco/final.gds DRC_FULL_DIR=build/eco/drc_full
+.PHONY: eco-check-all eco-reports eco-drc-full eco-check-faults
+eco-check-%: eco-source
+	@$(MAKE) --no-print-directory check-$* $(ECO_CHECK_VARIABLES)
+
+eco-check-all: eco-source
+	@$(MAKE) --no-print-directory check-all $(ECO_CHECK_VARIABLES)
+
+eco-check-faults: eco-source
+	@$(MAKE) --no-print-directory check-faults $(ECO_CHECK_VARIABLES)
+
+eco-reports:
+	@$(MAKE) --no-print-directory flow-timing-table flow-view-compare $(ECO_CHECK_VARIABLES)
+
+eco-drc-full:
+	@$(MAKE) --no-print-directory drc-full $(ECO_CHECK_VARIABLES)
+
+# capacitance of the decap cells before and after the ECO
+.PHONY: eco-decap-capacitance
+eco-decap-capacitance: eco-layout
+	python3 flow/decap_capacitance.py --work $(ECO_DIR)/decap_capacitance --corners TT SS --flavours R \
+	    --jobs 2 --def build/flow/final.def --out $(ECO_DIR)/decap_capacitance_release.csv
+	python3 flow/decap_capacitance.py --work $(ECO_DIR)/decap_capacitance --corners TT SS --flavours R \
+	    --jobs 2 --def $(ECO_DIR)/final.def --out $(ECO_DIR)/decap_capacitance.csv
+
+# sign-off's function checks of the patched copy, for CI
+.PHONY: eco-function-ci
+eco-function-ci: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j 4

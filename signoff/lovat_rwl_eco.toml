@@ -77,12 +77,14 @@ command = "make eco-check-clock-layers"
 says = "fault: trunk net clock_trunk_root_out has"
 needs = ["build/eco/final.def"]
 
+# The floorplan check reads the placed design, which is release 1.0's: the ECO places no cell
+# before routing, and the frozen check holds its outline and pins.
 [[fault]]
 name = "floorplan_wide_die"
-build = "sed -i -f tests/cases/floorplan_wide_die.sed build/eco/placed.def"
-command = "make eco-check-floorplan"
+build = "sed -i -f tests/cases/floorplan_wide_die.sed build/flow/placed.def"
+command = "make check-floorplan"
 says = "FAULT floorplan_outline: die"
-needs = ["build/eco/placed.def"]
+needs = ["build/flow/placed.def"]
 
 # release 1.0's routed layout as make rebuilds it
 [frozen]
