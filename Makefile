@@ -15,8 +15,13 @@ include eco/eco.mk
 all: bench flow-place
 
 # the test command: bench, coverage, mutants and the lock in sign-off for release 1.0 and for the
-# patched copy of release 1.1, the backdoor runs of the bench, then the placed flow and its checks
-test: function-ci eco-function-ci bench-backdoor flow-ci
+# patched copy of release 1.1, the patched bench on its bad copies, the backdoor runs of the bench,
+# then the placed flow and its checks
+test: function-ci eco-function-ci eco-bench-faults-ci bench-backdoor flow-ci
+
+.PHONY: eco-bench-faults-ci
+eco-bench-faults-ci:
+	$(MAKE) --no-print-directory -j 5 eco-bench-faults
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4

@@ -165,6 +165,8 @@ at the south centre where both clock trees start. The 16 AHB-Lite inputs that th
 read (``haddr[1:0]``, ``htrans[0]``, ``hburst``, ``hprot``, ``hmastlock`` and ``hwdata[7:3]``)
 stand apart at the east end of their group, from x = 100.908 to 104.268 um. They and the reserved
 ``mv_tdata[63:32]`` connect to nothing inside the block, so the chip may drive them with any value.
+Release 1.1 reads ``hwdata[3]``, which keeps its pin, so 15 of those inputs stay unread there and
+the chip must now drive ``hwdata[3]`` as AHB-Lite requires.
 
 
 Supply pins and grid

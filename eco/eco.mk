@@ -76,11 +76,12 @@ eco-layout-run:
 	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 	cp $(ECO_REPORTS)/6_eco_cells.txt $(ECO_DIR)/eco_cells.txt
 
-# equivalence of the ECO's netlist to the patched RTL, with release 1.0's synthesis hints, since
-# the netlist keeps release 1.0's clock gates and registers
+# equivalence of the ECO's netlist to the patched RTL, with the hints of the patched copy's
+# synthesis; with release 1.0's hints the proof ends undecided, since they name no relation for the
+# two new registers
 .PHONY: eco-equivalence
-eco-equivalence: eco-layout eco-source
-	$(call equivalence,$(ECO_DIR)/final.v,$(realpath $(ECO_DIR))/equivalence,$(ECO_RTL))
+eco-equivalence: eco-layout eco-synth
+	$(call equivalence,$(ECO_DIR)/final.v,$(realpath $(ECO_DIR))/equivalence,$(ECO_RTL),$(realpath $(ECO_DIR))/synth/hints)
 
 # hand-off views of the ECO's layout, made as release 1.0's are
 ECO_VIEWS_INPUTS = $(ECO_DIR)/hash/layout flow/views.tcl flow/views.mk constraints/lovat_rwl.sdc \
@@ -127,3 +128,31 @@ eco-decap-capacitance: eco-layout
 .PHONY: eco-function-ci
 eco-function-ci: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j 4
+
+# the patched bench on bad copies of the patched RTL: each must end in BENCH FAIL with its message
+# (tests/cases/README.rst); release_1_0 takes the ECO's RTL patch out again
+ECO_BENCH_FAULTS = release_1_0 wrong_event clear_ignores_bit3 clear_beats_event late_by_one_hclk
+eco_bench_fault_says_release_1_0 = register 000 reads 4c520100, expected 4c520110
+eco_bench_fault_says_wrong_event = register 010 stays at 00000000, expected 00000008
+eco_bench_fault_says_clear_ignores_bit3 = irq is 1 after 00000008 was written to 010, expected 0
+eco_bench_fault_says_clear_beats_event = IRQ_STATUS reads 00000000 two edges after a clear on the edge of the drop's arrival
+eco_bench_fault_says_late_by_one_hclk = for a drop that arrived at
+.PHONY: eco-bench-faults
+eco-bench-faults: $(foreach fault,$(ECO_BENCH_FAULTS),eco-bench-fault-$(fault))
+	@echo "eco bench faults: all $(words $(ECO_BENCH_FAULTS)) caught"
+
+eco-bench-fault-%: eco-source
+	rm -rf $(ECO_DIR)/bench_faults/$*
+	mkdir -p $(ECO_DIR)/bench_faults
+	cp -r $(ECO_SOURCE) $(ECO_DIR)/bench_faults/$*
+	if [ $* = release_1_0 ]; then patch -R -p1 -d $(ECO_DIR)/bench_faults/$* < eco/irq_horizon_rtl.patch; \
+	else patch -p1 -d $(ECO_DIR)/bench_faults/$* < tests/cases/eco_irq_$*.patch; fi
+	@if $(MAKE) --no-print-directory -C $(ECO_DIR)/bench_faults/$* -f tb/bench.mk -I $(CURDIR) BENCH_THREADS=2 \
+	    BENCH_DIR=$(ECO_DIR)/bench_faults/$*/bench $(ECO_DIR)/bench_faults/$*/bench/verilator/irq_horizon.log \
+	    > $(ECO_DIR)/bench_faults/$*/make.log 2>&1; then \
+	    echo "eco bench fault $*: the bench passed"; exit 1; fi
+	@test -s $(ECO_DIR)/bench_faults/$*/bench/verilator/irq_horizon.log.part || \
+	    { echo "eco bench fault $*: the bench did not run, see $(ECO_DIR)/bench_faults/$*/make.log"; exit 1; }
+	@grep -F -q "$(eco_bench_fault_says_$*)" $(ECO_DIR)/bench_faults/$*/bench/verilator/irq_horizon.log.part || \
+	    { echo "eco bench fault $*: no line says '$(eco_bench_fault_says_$*)'"; exit 1; }
+	@echo "eco bench fault $*: caught ($(eco_bench_fault_says_$*))"

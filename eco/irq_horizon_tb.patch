@@ -1,6 +1,6 @@
 diff -ru a/design.json b/design.json
---- a/design.json	2026-12-23 15:48:20.434980471 +0000
-+++ b/design.json	2026-12-23 15:54:43.969387097 +0000
+--- a/design.json
++++ b/design.json
 @@ -75,7 +75,8 @@
        "+test=registers",
        "+test=backpressure",
@@ -12,8 +12,8 @@ diff -ru a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ru a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-23 15:48:20.433881423 +0000
-+++ b/tb/bench.mk	2026-12-23 15:54:43.969125417 +0000
+--- a/tb/bench.mk
++++ b/tb/bench.mk
 @@ -12,7 +12,7 @@
  	tb/lovat_rwl_tb.sv
  BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) $(wildcard tb/*.svh) tb/bench.mk
@@ -24,8 +24,8 @@ diff -ru a/tb/bench.mk b/tb/bench.mk
  BENCH_VERILATOR = verilator $(BENCH_VERILATOR_OPTIONS) --top-module lovat_rwl_tb
  
 diff -ru a/tb/lovat_ahb_master.sv b/tb/lovat_ahb_master.sv
---- a/tb/lovat_ahb_master.sv	2026-12-23 15:48:20.433978425 +0000
-+++ b/tb/lovat_ahb_master.sv	2026-12-23 15:50:54.268998328 +0000
+--- a/tb/lovat_ahb_master.sv
++++ b/tb/lovat_ahb_master.sv
 @@ -120,6 +120,24 @@
      second_error = hresp;
    endtask
@@ -52,8 +52,8 @@ diff -ru a/tb/lovat_ahb_master.sv b/tb/lovat_ahb_master.sv
    task automatic transfer_behind_other(input int other_waits, input bit write, input logic [11:0] address,
                                         input logic [31:0] write_data, output logic [31:0] read_data,
 diff -ru a/tb/lovat_model.sv b/tb/lovat_model.sv
---- a/tb/lovat_model.sv	2026-12-23 15:48:20.434080506 +0000
-+++ b/tb/lovat_model.sv	2026-12-23 16:35:41.306961542 +0000
+--- a/tb/lovat_model.sv
++++ b/tb/lovat_model.sv
 @@ -25,6 +25,7 @@
      logic [23:0] stamp_low;
      logic [23:0] stamp_high;
@@ -246,8 +246,8 @@ diff -ru a/tb/lovat_model.sv b/tb/lovat_model.sv
            // now known not to be an overtaken drop
            drops_overtaken.high -= 1;
 diff -ru a/tb/lovat_rwl_tb_tasks.svh b/tb/lovat_rwl_tb_tasks.svh
---- a/tb/lovat_rwl_tb_tasks.svh	2026-12-23 15:48:20.434524708 +0000
-+++ b/tb/lovat_rwl_tb_tasks.svh	2026-12-23 16:29:43.941386364 +0000
+--- a/tb/lovat_rwl_tb_tasks.svh
++++ b/tb/lovat_rwl_tb_tasks.svh
 @@ -40,6 +40,8 @@
      logic [11:0] address;
      logic [31:0] data;
@@ -369,8 +369,8 @@ diff -ru a/tb/lovat_rwl_tb_tasks.svh b/tb/lovat_rwl_tb_tasks.svh
      // neither an enable nor a snapshot request in the tail starts anything
      do_fabric_reset_before(1);
 diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
---- a/tb/lovat_rwl_tb_tests.svh	2026-12-23 15:48:20.434586353 +0000
-+++ b/tb/lovat_rwl_tb_tests.svh	2026-12-23 16:36:12.816871749 +0000
+--- a/tb/lovat_rwl_tb_tests.svh
++++ b/tb/lovat_rwl_tb_tests.svh
 @@ -12,6 +12,7 @@
      if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
      if ($value$plusargs("period_ns=%f", period_value)) clk_period = period_value;
@@ -403,7 +403,7 @@ diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
  
      // the stamp belongs to the list's first beat, even when later entries wait
      fill_set_and_deliver(310, 20, horizon_page, horizon_offset);
-@@ -553,6 +557,347 @@
+@@ -553,6 +557,350 @@
      host_resends_on = 0;
      check_resends(24);
      check_counters();
@@ -644,10 +644,13 @@ diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
 +        end
 +      end
 +    endcase
++    // The engine registers the drop and the report on one clk edge, and the summary unit presents
++    // the report at least one clk cycle later, so the bound of 2 clk and 6 hclk cycles from the drop
++    // is at most 1 clk and 6 hclk cycles from the report's first edge.
 +    latency = irq_rise_ns - report_edge_ns;
 +    if (latency > horizon_irq_worst) horizon_irq_worst = latency;
-+    if (irq_rise_ns < released || latency > 2.0 * clk_period + 7.0 * hclk_period) begin
-+      bench_fail($sformatf("irq rose %0.2f ns after the drop report, more than 2 clk and 7 hclk cycles", latency));
++    if (irq_rise_ns < released || latency > 1.0 * clk_period + 6.0 * hclk_period) begin
++      bench_fail($sformatf("irq rose %0.2f ns after the drop report, more than 1 clk and 6 hclk cycles", latency));
 +    end
 +
 +    model.horizon_seen(outcome != 0);
@@ -751,7 +754,7 @@ diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
    endtask
  
    // a write in the first hclk cycle after the fabric reset ends with ERROR and no effect, or takes
-@@ -565,7 +910,7 @@
+@@ -565,7 +913,7 @@
      if (!error) model_write(address, value);
      case (address)
        REG_START_OFFSET: reg_expect(address, model.reg_start);
@@ -760,7 +763,7 @@ diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
        default: bench_fail($sformatf("no read-back for a first-cycle write to %03h", address));
      endcase
    endtask
-@@ -835,7 +1180,9 @@
+@@ -835,7 +1183,9 @@
      reg_write(REG_START_OFFSET, 32'h1234_56FF);
      reg_expect(REG_START_OFFSET, 32'h1234_5600);
      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -772,8 +775,8 @@ diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
      reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
      reg_expect(REG_IRQ_STATUS, 32'h0);
 diff -ru a/tb/lovat_tb_pkg.sv b/tb/lovat_tb_pkg.sv
---- a/tb/lovat_tb_pkg.sv	2026-12-23 15:48:20.434739019 +0000
-+++ b/tb/lovat_tb_pkg.sv	2026-12-23 15:48:28.482985280 +0000
+--- a/tb/lovat_tb_pkg.sv
++++ b/tb/lovat_tb_pkg.sv
 @@ -54,7 +54,7 @@
      return REG_RECORDS_APPENDED + 12'(8 * index + 4);
    endfunction
@@ -792,8 +795,8 @@ diff -ru a/tb/lovat_tb_pkg.sv b/tb/lovat_tb_pkg.sv
    // crc-32c, reflected 0x82F63B78
    function automatic logic [31:0] crc32c_byte(input logic [31:0] crc, input logic [7:0] data);
 diff -ru a/tb/lovat_transport.sv b/tb/lovat_transport.sv
---- a/tb/lovat_transport.sv	2026-12-23 15:48:20.434790095 +0000
-+++ b/tb/lovat_transport.sv	2026-12-23 15:50:18.297502804 +0000
+--- a/tb/lovat_transport.sv
++++ b/tb/lovat_transport.sv
 @@ -37,6 +37,7 @@
  );
  
