@@ -194,3 +194,83 @@ the port budgets against edge registers, the one-cycle tracker search (about 580
 and 640 ps at 64 with RVT cells, estimated), the west-to-east hops, the 1.0 ns bound on crossings,
 the insertion delay, static drop with M9 straps, and the aged hold derate at FF, which covers the
 fresh one.
+
+Release 1.1
+-----------
+
+Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 3 for the horizon drops and changes the ID (Lovat-RWL
+specification, Release 1.1). The change was worked through case by case before the patched
+testbench was written, and each case names the run of the patched testbench that exercises it. The
+patched bench also runs on five bad copies of the patched RTL (``make eco-bench-faults``, listed
+with the project's bad inputs), and each case names the copy that breaks it where there is one.
+
+.. list-table:: Cases of release 1.1
+   :header-rows: 1
+   :widths: 5 33 31 21 10
+
+   * - id
+     - case
+     - rule
+     - test or run
+     - status
+   * - C1
+     - A horizon drop arrives at hclk in the cycle of a write of 1 to IRQ_STATUS bit 3, or one
+       cycle before or after it.
+     - As for bits 2:0, an event in the cycle of the clearing write leaves the bit set; an event
+       one cycle earlier is cleared, one later sets the bit again.
+     - ``test=irq_horizon``: 24 clearing writes at four phases of the drop against hclk and six
+       delays, each told apart by reads of DROPS_HORIZON on the next two edges; bad copy
+       ``eco_irq_clear_beats_event``
+     - passes
+   * - C2
+     - A horizon drop is made while the fabric reset is asserted.
+     - A fabric reset clears both registers and the slow-event counters; the event is lost, as its
+       count is, and ``irq`` stays low after the reset.
+     - ``test=irq_horizon``: a drop released 80 cycles into a 400 ns fabric reset, then
+       IRQ_STATUS, IRQ_ENABLE and DROPS_HORIZON read 0 and enabling bit 3 leaves ``irq`` low
+     - passes
+   * - C3
+     - A core reset comes while bit 3 is set and enabled.
+     - A core reset leaves both registers, so ``irq`` stays high through it.
+     - ``test=irq_horizon``: a core reset of 120 cycles with bit 3 set and enabled, registers read
+       during and after it, ``irq`` watched for a fall
+     - passes
+   * - C4
+     - The source is taken from the wrong slow event: the first RTL patch set bit 3 from the
+       overtaken drops, the slow event next to it in the crossing.
+     - Bit 3 follows the event that DROPS_HORIZON counts, and only that one.
+     - ``test=irq_horizon`` and ``test=compaction`` (bit 3 read against DROPS_HORIZON throughout
+       the compaction workload); bad copy ``eco_irq_wrong_event``
+     - fixed in the patch, passes
+   * - C5
+     - Writes of 0 to bit 3, or of 1 to the other bits only, and IRQ_ENABLE with bit 3 alone or
+       without it.
+     - Only a 1 in bit 3 clears it; ``irq`` is high when bit 3 is set in both registers, one hclk
+       cycle after the status or the enable changes.
+     - ``test=irq_horizon``, ``test=registers`` (IRQ_ENABLE reads back 4'hF and 4'h8); bad copy
+       ``eco_irq_clear_ignores_bit3``
+     - passes
+   * - C6
+     - The latency from the drop to ``irq``, with no earlier drop still crossing.
+     - At most 2 clk and 6 hclk cycles (26 ns). Bit 3 is set on the hclk edge on which
+       DROPS_HORIZON counts the drop, not later.
+     - ``test=irq_horizon``: from the first edge of the drop report, which trails the drop by at
+       least one clk cycle, at most 1 clk and 6 hclk cycles; worst 19.87 ns; bad copy
+       ``eco_irq_late_by_one_hclk``, caught by the same-edge check
+     - passes
+   * - C7
+     - The first write after a fabric reset, which may end with ERROR, now carries bit 3 of
+       IRQ_ENABLE.
+     - A write that ends with ERROR has no effect; one that is taken sets bit 3 like the others.
+     - ``test=resets``, whose write to IRQ_ENABLE in the first hclk cycle after a fabric reset
+       now writes 4'hD and reads all four bits back
+     - passes
+   * - C8
+     - The ID read by software that tells the releases apart.
+     - ID reads 32'h4C52_0110; every other reset value is release 1.0's.
+     - ``test=irq_horizon`` and ``test=registers``; the bench on release 1.0's RTL fails on the ID
+     - passes
+
+Not run: a drop that queues behind earlier drops in the crossing is not timed against its bound;
+the compaction workload makes such bursts, but the bench checks bit 3 there only against the
+counter it reads with it, not against a time.

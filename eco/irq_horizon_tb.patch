@@ -763,6 +763,15 @@ diff -ru a/tb/lovat_rwl_tb_tests.svh b/tb/lovat_rwl_tb_tests.svh
        default: bench_fail($sformatf("no read-back for a first-cycle write to %03h", address));
      endcase
    endtask
+@@ -630,7 +978,7 @@
+     hresetn = 1;
+     model.fabric_reset_release();
+     core_reset_end();
+-    first_cycle_write(REG_IRQ_ENABLE, 32'h5);
++    first_cycle_write(REG_IRQ_ENABLE, 32'hD);
+     page_waits_for_enable(page_in_set(95, 950));
+     quiesce(4000);
+     check_counters();
 @@ -835,7 +1183,9 @@
      reg_write(REG_START_OFFSET, 32'h1234_56FF);
      reg_expect(REG_START_OFFSET, 32'h1234_5600);
