@@ -30,8 +30,10 @@ def run(command, log, timeout, folder):
 
 
 def bench_files(design_path):
+    # the design description's paths count from the project's root, where make runs, as in
+    # sign-off, and not from its own folder: the patched copy's lies below build/
     design = json.loads(Path(design_path).read_text())
-    root = Path(design_path).resolve().parent
+    root = Path.cwd()
     bench = design["bench"]
     files = ["+incdir+%s" % (root / folder) for folder in bench.get("inc", [])]
     files += [str(root / name) for name in bench["files"]]

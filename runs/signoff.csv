@@ -20,3 +20,25 @@ lovat_rwl,setup_slack_ns,0.092738
 lovat_rwl,synth_cells,41554
 lovat_rwl,timed_endpoints,120580
 lovat_rwl,wire_length_um,526498
+lovat_rwl_eco,bench_cycles_per_record,129
+lovat_rwl_eco,bench_full_end_ns,14634
+lovat_rwl_eco,bench_full_start_ns,8958
+lovat_rwl_eco,bench_horizon_irq_ns,19.87
+lovat_rwl_eco,bench_idle_end_ns,2365.5
+lovat_rwl_eco,bench_idle_start_ns,365.5
+lovat_rwl_eco,bench_loaded_cycles_per_record,129
+lovat_rwl_eco,bench_loaded_read_check_cycles,6
+lovat_rwl_eco,bench_read_check_cycles,5
+lovat_rwl_eco,cell_area_um2,10542
+lovat_rwl_eco,core_area_um2,39086.5
+lovat_rwl_eco,die_area_um2,40848.3
+lovat_rwl_eco,excepted_endpoints,10238
+lovat_rwl_eco,exceptions,13
+lovat_rwl_eco,hold_slack_ns,0.005797
+lovat_rwl_eco,max_delays_ns,16
+lovat_rwl_eco,period_ns,1
+lovat_rwl_eco,power_mw,55.8873
+lovat_rwl_eco,setup_slack_ns,0.092738
+lovat_rwl_eco,synth_cells,41577
+lovat_rwl_eco,timed_endpoints,120596
+lovat_rwl_eco,wire_length_um,527228
