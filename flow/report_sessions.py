@@ -23,13 +23,42 @@ def file_hash(path):
     return digest.hexdigest()
 
 
-def read_config(path):
-    with open(need_file(path, "sign-off configuration"), "rb") as stream:
+def merge(into, settings):
+    """Adds one file's settings to those read so far: tables merge and lists add up."""
+    for key, value in settings.items():
+        if key == "include":
+            continue
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value)
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        else:
+            raise ReportError(f"sign-off setting {key} is given twice")
+
+
+def read_included(path, what, seen):
+    """A configuration file's settings with those of every file that it includes."""
+    if path in seen:
+        raise ReportError(f"{path} includes itself")
+    with open(need_file(path, what), "rb") as stream:
         settings = tomllib.load(stream)
-    included = settings.get("include")
-    if included:
-        with open(need_file(included, "included sign-off configuration"), "rb") as stream:
-            settings["included"] = tomllib.load(stream)
+    included = settings.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    merged = {}
+    for name in included:
+        merge(merged, read_included(name, "included sign-off configuration", seen | {path}))
+    merge(merged, settings)
+    return merged
+
+
+# The configuration with every included file merged in; "included" holds the same settings, as
+# the locked limits' part is read from there.
+def read_config(path):
+    settings = read_included(path, "sign-off configuration", frozenset())
+    settings["included"] = settings
     return settings
 
 
@@ -44,11 +73,11 @@ def mode_clocks(settings, mode):
 # The sign-off run must have read this very layout and constraint file, or its figures would be
 # set beside sessions of another design.
 def check_layout(report, report_file, run, layout, sdc):
+    # The frozen check adds its start DEF to the inputs, so the layout is looked up by its path.
     inputs = report.get("inputs", {})
-    layouts = [key for key in inputs if key.endswith(".def")]
-    if len(layouts) != 1 or sdc not in inputs:
-        raise ReportError(f"{report_file} lists no single DEF and no {sdc} among its inputs")
-    for path, recorded in [(layout, inputs[layouts[0]]), (sdc, inputs[sdc])]:
+    if layout not in inputs or sdc not in inputs:
+        raise ReportError(f"{report_file} lists {layout} or {sdc} not among its inputs")
+    for path, recorded in [(layout, inputs[layout]), (sdc, inputs[sdc])]:
         if file_hash(need_file(path, "input")) != recorded:
             raise ReportError(f"{path} differs from the file that the sign-off run in {run} read")
 
