@@ -28,14 +28,15 @@ function-ci:
 
 # the whole sign-off from committed files: release 1.0's layout to GDS, the ECO of release 1.1 on
 # it, the ECO's hand-off views, the sign-off command on the ECO's configuration, the project's own
-# checks, the timing table, the views against flat timing and the DRC deck on every window;
+# checks, the timing table, the views against flat timing, the slack at the ECO's registers, the
+# decap capacitance before and after the ECO and the DRC deck on every window;
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/, --release applies the release bars
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-release-1.0
 signoff: flow-final eco-layout eco-views eco-equivalence
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-check-all
-	$(MAKE) --no-print-directory eco-reports eco-drc-full
+	$(MAKE) --no-print-directory eco-reports eco-paths eco-decap-capacitance eco-drc-full
 
 # the same on release 1.0's own layout and configuration
 signoff-release-1.0: flow-final flow-views

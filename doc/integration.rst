@@ -10,7 +10,44 @@ Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specificatio
 
 Figures that come from sign-off are those of the release run of release 1.0, |run of record|,
 which ended with every check passed or not applicable under the release bars. They are defined
-once, in `Figures of record`_.
+once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`_ says so.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed block, and the chip sees three changes.
+
+- Registers: IRQ_STATUS bit 3 is set by every moved record that the horizon drops and cleared by
+  writing 1; IRQ_ENABLE bit 3 enables it into ``irq``. ``irq`` follows at most 2 clk and 6 hclk
+  cycles (26 ns) after the engine registers a drop that finds no earlier drop crossing. ID reads
+  32'h4C52_0110. Both bits reset to 0 with the fabric reset and are kept through a core reset
+  (Lovat-RWL interface, Registers).
+- Pins: the outline, every pin's place, layer and order, and the supply pins are release 1.0's.
+  ``hwdata[3]``, unread in release 1.0, now feeds an input buffer at x = 86.1 um, y = 37.0 um,
+  and the chip must drive it as AHB-Lite requires.
+- Views: the LEF abstract is byte for byte release 1.0's, so the chip's floorplan and routing
+  need no change. The GDS, netlist, SPEF and Liberty views change, and the SDC of each mode is
+  release 1.0's byte for byte. In the Liberty views ``hwdata[3]`` gains setup and hold arcs to
+  ``hclk`` and 5.78 fF of input capacitance at SS (0.0095 fF before, as a pin with no load;
+  ``hwdata[2]`` has 0.77 fF). Its tables ask for 184.0 to 231.4 ps of setup and up to 54.3 ps of
+  hold at SS, and 66.2 to 93.5 ps of setup and 14.6 to 45.5 ps of hold at FF, within the range of
+  the other ``hwdata`` bits (up to 529.3 ps of setup at SS and 53.5 ps of hold at FF). Inside the
+  block, under the constraints' port budget, the path from ``hwdata[3]`` has 19.5 ps of hold slack
+  at FF and 1,739.3 ps of setup slack at SS in the ``func`` mode.
+
+Every worst slack by mode and corner, the clock tree's skew and insertion within 0.1 ps, the static
+IR drop, the workload power and the idle power ratio of release 1.1's sign-off equal release
+1.0's; the run record ECO of release 1.1, in ``runs/``, sets them side by side, with the 28 cells
+that the ECO added, the 20 decap cells it took out (40 fF of 67.64 pF at SS) and the chains of 811
+to 861 flops.
+
+.. figure:: images/lovat_rwl_eco_area.png
+   :width: 320
+   :alt: the ECO's cells in the register file's rows
+
+   The register file's rows from x = 66 to 94 um and y = 30 to 56 um in release 1.1, with the 28
+   cells of the ECO highlighted and the wiring hidden (``make eco-picture``).
 
 
 Outline

@@ -1,12 +1,76 @@
-Lovat-RWL release 1.0
-=====================
+Lovat-RWL releases
+==================
+
+.. contents::
+   :local:
+
+Release 1.1
+-----------
+
+Release 1.1 of ``lovat_rwl`` adds an interrupt on horizon drops and a new revision ID, and is
+made as an ECO on release 1.0's routed database (Lovat-RWL specification, Release 1.1).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ==================================== ====================================
+item                    release 1.0                          release 1.1
+======================= ==================================== ====================================
+ID                      32'h4C52_0100                        32'h4C52_0110
+IRQ_STATUS bit 3        reads 0, writes ignored              set by each horizon drop, cleared by
+                                                             writing 1
+IRQ_ENABLE bit 3        reads 0, writes ignored              enables bit 3 into ``irq``
+``hwdata[3]``           unread                               read, by one new input buffer
+standard cells          69,176                               69,204 (28 added, none removed,
+                                                             resized or moved)
+scan chains             809 to 861 flops (6.0% apart)        811 to 861 flops (5.8% apart)
+decap cells             20,920, 67.64 pF at SS               20,918, 67.60 pF at SS
+LEF abstract, SDC       —                                    unchanged, byte for byte
+GDS, netlist, SPEF,     —                                    rebuilt from the ECO's database
+Liberty views
+======================= ==================================== ====================================
+
+Contents
+~~~~~~~~
+
+============================= ====================================================================
+item                          where
+============================= ====================================================================
+release 1.0's sources         unchanged, as listed for release 1.0 below
+RTL and testbench change      ``eco/irq_horizon_rtl.patch`` and ``eco/irq_horizon_tb.patch``,
+                              applied by ``make eco-source`` to a copy in ``build/eco/src``
+ECO stage                     ``eco/irq_horizon.tcl`` and ``eco/eco.mk``, on release 1.0's final
+                              database as ``make flow-final`` rebuilds it
+hand-off views                ``make eco-views``, in ``build/eco/views/``
+sign-off configuration        ``signoff/lovat_rwl_eco.toml``, with the locked limits, the settings
+                              shared with release 1.0 and the frozen check
+reports                       ``make signoff``: as for release 1.0, and the slack at the ECO's
+                              registers and the decap capacitance before and after
+============================= ====================================================================
+
+Sign-off run
+~~~~~~~~~~~~
+
+The ECO's sign-off run on commit 2c88630 (run record ECO of release 1.1) passed every check but
+faults, mended at 5742c35, after which the faults check passed alone. The release run of release
+1.1 is still to be made.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.0's known limits hold for release 1.1 with its own figures, and one more: a horizon drop
+that queues behind earlier drops in the slow-event crossing reaches ``irq`` up to 20 ns later for
+each of them, which no bench run times.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``lovat_rwl`` is commit d3f6a19. It is the routed block on ASAP7 at a 1.0 GHz core
 clock and a 250 MHz fabric clock, signed off at the aged grade in the four modes ``func``,
 ``func_fresh``, ``shift`` and ``shift_fresh`` at SS, TT and FF.
 
 Contents
---------
+~~~~~~~~
 
 ============================= ====================================================================
 item                          where
@@ -21,15 +85,16 @@ hand-off views                ``make flow-views``: GDS, LEF abstract, Liberty at
                               FF, routed netlist, SPEF and the SDC of each mode, in
                               ``build/flow/views/``
 sign-off configuration        ``signoff/``, with the locked limits and the pending list
-reports                       ``make signoff``: the timing table by mode and corner, the power
-                              ratio by group, the clock-net layers by class, the views against
-                              flat timing and the DRC deck on every window
+reports                       ``make signoff-release-1.0`` (``make signoff`` at d3f6a19): the
+                              timing table by mode and corner, the power ratio by group, the
+                              clock-net layers by class, the views against flat timing and the
+                              DRC deck on every window
 documents                     specification, interface, integration notes, design review,
                               protocol models
 ============================= ====================================================================
 
 Sign-off run
-------------
+~~~~~~~~~~~~
 
 The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of d3f6a19 with an
 empty build folder and an empty ``HOME``. It rebuilt the layout and the views and ended
@@ -52,7 +117,7 @@ standard-cell instances                 69,176 routed
 ======================================= ===========================================
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Sign-off's DRC check judges a draw of the die's 10 um windows, and eleven draws judged 236 of
   the 425. This stands in ``signoff/pending`` as ``drc_sample``, marked as a limit of the command.

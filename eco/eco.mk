@@ -156,3 +156,28 @@ eco-bench-fault-%: eco-source
 	@grep -F -q "$(eco_bench_fault_says_$*)" $(ECO_DIR)/bench_faults/$*/bench/verilator/irq_horizon.log.part || \
 	    { echo "eco bench fault $*: no line says '$(eco_bench_fault_says_$*)'"; exit 1; }
 	@echo "eco bench fault $*: caught ($(eco_bench_fault_says_$*))"
+
+# setup at SS and hold at FF, in the func mode, at the registers that the ECO adds or feeds anew,
+# on the ECO's sign-off extraction
+ECO_PATH_RUNS = func:SS:slow func:FF:fast
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_DIR)/paths
+	@for run in $(ECO_PATH_RUNS); do \
+	    IFS=: read mode corner role <<< "$$run"; \
+	    case $$corner in SS) liberty="$(call check_liberty,SS)";; FF) liberty="$(call check_liberty,FF)";; esac; \
+	    TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(ECO_DIR)/final.def TIMING_LIBERTY="$$liberty" \
+	    TIMING_SPEF=build/signoff/lovat_rwl_eco/parasitics/$$corner.spef TIMING_SDC=constraints/lovat_rwl.sdc \
+	    TIMING_MODE=$$mode TIMING_ROLE=$$role openroad -exit -no_splash -threads 2 eco/eco_paths.tcl \
+	        > $(ECO_DIR)/paths/$$mode.$$corner.log 2>&1 || { echo "eco paths: $$mode $$corner failed, see $(ECO_DIR)/paths/$$mode.$$corner.log"; exit 1; }; \
+	    grep -q '^eco paths: ' $(ECO_DIR)/paths/$$mode.$$corner.log || { echo "eco paths: $$mode $$corner ended early"; exit 1; }; \
+	    grep '^eco path' $(ECO_DIR)/paths/$$mode.$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done
+
+# the picture of the ECO's area, with the added cells highlighted
+.PHONY: eco-picture
+eco-picture: eco-layout
+	LEF_FILES="$(LEF_FILES)" DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/eco_area.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS) eco/picture.tcl \
+	    > $(ECO_DIR)/eco_area.png.log 2>&1
+	convert $(ECO_DIR)/eco_area.png -resize 50% -colors 128 doc/images/lovat_rwl_eco_area.png
