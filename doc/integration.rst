@@ -37,8 +37,9 @@ Release 1.1 is an ECO on release 1.0's routed block, and the chip sees three cha
   at FF and 1,739.3 ps of setup slack at SS in the ``func`` mode.
 
 Every worst slack by mode and corner, the clock tree's skew and insertion within 0.1 ps, the static
-IR drop, the workload power and the idle power ratio of release 1.1's sign-off equal release
-1.0's; the run record ECO of release 1.1, in ``runs/``, sets them side by side, with the 28 cells
+IR drop, the workload power and the idle power ratio of release 1.1's release run (run 014 on
+commit 302ca0b) equal release 1.0's; the run record ECO of release 1.1, in ``runs/``, sets them
+side by side, with the 28 cells
 that the ECO added, the 20 decap cells it took out (40 fF of 67.64 pF at SS) and the chains of 811
 to 861 flops.
 
@@ -865,13 +866,22 @@ folder outside the checkout. The flow and the views run at 8 threads.
    * - ``make flow-picture-final``
      - the picture of the routed layout
      - ``build/flow/final.png`` and the copy in the documents
+   * - ``make eco-views``
+     - release 1.1: ``make flow-final``, the ECO on its database (``make eco-layout``), then every
+       hand-off view of the ECO's layout, made as release 1.0's are
+     - ``build/eco/views/``, in about 30 s after the ECO's 30 s
    * - ``make signoff``
-     - ``make flow-final``, ``make flow-views``, the whole sign-off run at 8 jobs, the project's
-       own checks (``make check-all``), the timing table, the views against flat timing and the
-       DRC deck on every window
-     - ``build/signoff/lovat_rwl/report.json`` with the run's figures, ``build/checks/``,
-       ``build/reports/`` and ``build/drc_full/``. The release run took 66 minutes, 38 of them in
-       the sign-off command
+     - release 1.1: ``make flow-final``, the ECO, ``make eco-views``, the ECO's proof, the whole
+       sign-off run of ``signoff/lovat_rwl_eco.toml`` at 8 jobs, the project's own checks, the
+       timing table, the views against flat timing, the slack at the ECO's registers, the decap
+       capacitance and the DRC deck on every window
+     - ``build/signoff/lovat_rwl_eco/report.json`` with the run's figures and ``build/eco/``. The
+       release run of release 1.1 took 76 minutes
+   * - ``make signoff-release-1.0``
+     - the same for release 1.0 on ``build/flow/`` and ``signoff/lovat_rwl.toml``
+     - ``build/signoff/lovat_rwl/report.json``, ``build/checks/``, ``build/reports/`` and
+       ``build/drc_full/``. Release 1.0's release run took 66 minutes, 38 of them in the sign-off
+       command
 
 .. list-table:: Views and their inputs
    :header-rows: 1

@@ -51,9 +51,29 @@ reports                       ``make signoff``: as for release 1.0, and the slac
 Sign-off run
 ~~~~~~~~~~~~
 
-The ECO's sign-off run on commit 2c88630 (run record ECO of release 1.1) passed every check but
-faults, mended at 5742c35, after which the faults check passed alone. The release run of release
-1.1 is still to be made.
+Release 1.1 is commit 302ca0b. The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of 302ca0b with an empty build folder and an empty ``HOME``. It rebuilt release
+1.0's layout, whose DEF is release 1.0's byte for byte, then the ECO, its views and its proof, and
+ended ``SIGNOFF PASS lovat_rwl_eco: 31 passed; not applicable: antenna, rebuilt, levels`` with the
+frozen check applied and passing. The project's seven checks, the timing table, the comparison of
+the views with flat timing, the slack at the ECO's registers, the decap capacitance and the DRC deck
+on all 425 windows passed on the same layout. The run record Release 1.1 sign-off in ``runs/``
+keeps the report lines, and the run record ECO of release 1.1 the tables before and after.
+
+======================================= ===========================================
+figure                                  release 1.1
+======================================= ===========================================
+setup slack, func at SS, aged and fresh +92.7 ps, +120.1 ps
+hold slack, func at FF, aged and fresh  +5.8 ps, +9.6 ps
+total negative slack, every mode        0
+frozen check                            28 cells added, 0 removed, resized or
+                                        moved, 68 nets rerouted
+clock skew and insertion of clk at SS   44.8 ps and 282.4 ps (own check)
+idle over full-load standard-cell power 11.1%, at most 15%
+static IR drop, VDD and VSS             0.926% and 1.019%, at most 2.5%
+decap capacitance at SS                 67.60 pF (40 fF less than release 1.0)
+standard-cell instances                 69,204 routed
+======================================= ===========================================
 
 Known limits
 ~~~~~~~~~~~~

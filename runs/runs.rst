@@ -34,6 +34,8 @@ run  commit                   stage reached                    setup WNS       s
 012  d3f6a19                  GDS, release sign-off, PASS      +92.7 ps        0               +5.8 ps    0        0       10,539
 013  2c88630                  ECO of release 1.1, sign-off,    +92.7 ps        0               +5.8 ps    0        0       10,542
                               faults failed
+014  302ca0b                  ECO of release 1.1, release      +92.7 ps        0               +5.8 ps    0        0       10,542
+                              sign-off, PASS
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -43,6 +45,6 @@ Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002
 ``002_clock_tree.rst``, 003 in ``003_routing.rst``, 004a to 004c in ``004_signoff_slack.rst``, 005a
 and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a to 007e in
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
-``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst`` and 013 in
-``013_eco_release_1_1.rst``. Rows 007a to 007e
-and 008 come from the flow's stage report, rows 005b, 011, 012 and 013 from the sign-off command.
+``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
+``013_eco_release_1_1.rst`` and 014 in ``014_release_1_1.rst``. Rows 007a to 007e
+and 008 come from the flow's stage report, rows 005b and 011 to 014 from the sign-off command.
