@@ -80,5 +80,18 @@ Not run or not judged
 ``make check-faults`` and ``make eco-bench-faults`` were not part of the release run; the sign-off
 faults check planted its ten faults, and CI runs the bench's bad copies. Sign-off's DRC sample
 judged 85 of 425 windows, so ``drc_sample`` stays in ``signoff/pending`` as a limit of the command,
-with ``make eco-drc-full`` as its stand-in. Release 1.0's configuration was not run on this
-commit (``make signoff-release-1.0``); its layout is the DEF above, byte for byte.
+with ``make eco-drc-full`` as its stand-in. The whole of release 1.0's configuration (``make
+signoff-release-1.0``) was not run on this commit; its layout is the DEF above, byte for byte, and
+in the working tree of commit 4b8ac67 ``signoff run signoff/lovat_rwl.toml --only
+placement,routing,grid,slack`` passed all four on it in 8 minutes (setup +92.7 ps, hold +5.8 ps),
+beside CI's function checks of that configuration.
+
+CI
+--
+
+The same commit passed ``.ci/run`` in a fresh clone with an empty environment and ``HOME`` in 22
+minutes 36 seconds: sign-off's lock (not applicable there, with no lock beside the clone), design,
+bench, coverage and mutant checks on release 1.0's sources and on the patched copy, the patched
+bench on its five bad copies (all caught), the backdoor counter-carry runs, and release 1.0's flow
+through detailed placement with its layout checks, the floorplan and scan check, the equivalence
+of the placed netlist and the early sign-off of the placed DEF.
