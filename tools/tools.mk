@@ -7,12 +7,16 @@ THREADS = 8
 RTL_SOURCES ?= rtl/lovat_pkg.sv $(filter-out rtl/lovat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl tools/write_views.tcl tools/layout_hooks.tcl
 
+# constraints and flow configuration of the grade being built
+LOVAT_CONSTRAINTS ?= constraints/lovat_rwl.sdc
+LOVAT_CONFIG ?= flow/config.mk
+
 # synthesis into folder $(1), of RTL sources $(2) where given, else of the design's RTL
-synthesize = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl $(1) constraints/lovat_rwl.sdc \
+synthesize = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(LOVAT_CONSTRAINTS) \
 	$(or $(2),$(RTL_SOURCES)) > $(1)/synth.log 2>&1
 
 # ORFS stages, placed and routed by the layout tool
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LOVAT_CONFIG) \
 	WORK_HOME=$(FLOW_DIR)/orfs FLOW_BUILD=$(FLOW_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # DEF and netlist of database $(1), named $(2).def and $(2).v
