@@ -5,7 +5,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set shift [expr {$mode in {shift shift_fresh}}]
 
 # core clock
-set core_period [expr {$shift ? 10000 : 1000}]
+# A faster grade's constraint file sets the functional period before it sources this one, and
+# the bounds of the resets and crossings below follow it.
+if {![info exists core_function_period]} {
+    set core_function_period 1000
+}
+set core_period [expr {$shift ? 10000 : $core_function_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -130,11 +135,11 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 set resets [get_ports {rst_n hresetn}]
 if {$mode in {func func_fresh}} {
-    set_max_delay -ignore_clock_latency 1000 -from $resets
+    set_max_delay -ignore_clock_latency $core_function_period -from $resets
 } else {
     set_max_delay -ignore_clock_latency 5000 -from $resets
     set_max_delay -ignore_clock_latency 10000 -from $resets -to [all_outputs]
-    set_max_delay -ignore_clock_latency 1000 -from $resets \
+    set_max_delay -ignore_clock_latency $core_function_period -from $resets \
         -to [get_pins {u_core_reset_sync.first_stage*/D u_fabric_reset_sync.first_stage*/D}]
 }
 set_false_path -hold -from $resets
@@ -142,7 +147,7 @@ set_false_path -hold -from $resets
 # clock domain crossings
 # clk and hclk are asynchronous, and every crossing passes a lovat_sync synchronizer. The bound
 # keeps data that is held beside a toggle within one core cycle of the toggle; hold does not apply.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_function_period -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_function_period -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
