@@ -74,15 +74,15 @@ scan_shift_command = python3 checks/scan_shift.py --netlist $(1) --chains $(2) \
 reset_unknown_command = python3 checks/reset_unknown.py --design $(CHECK_DESIGN) --rtl $(1) \
 	--models $(CHECK_SRAM_MODELS) $(CHECK_CLOCK_GATE_MODEL) --work $(2) --simulator "$(CHECK_RTL_SIMULATOR)"
 utilization_command = $(call layout_check,checks/utilization.tcl,$(1),)
-clock_tree_command = CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_SDC=constraints/lovat_rwl.sdc \
+clock_tree_command = CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_SDC=$(LOVAT_CONSTRAINTS) \
 	$(call layout_check,checks/clock_tree.tcl,$(1),$(2))
 slvt_share_command = python3 checks/slvt_share.py --netlist $(1) --macros $(CHECK_MACROS)
 clock_layers_command = CHECK_REPORT=$(strip $(2)) $(call layout_check,checks/clock_layers.tcl,$(1),)
 power_ratio_command = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(1)) CHECK_LIBERTY="$(call check_liberty,TT)" \
-	CHECK_SDC=constraints/lovat_rwl.sdc CHECK_SPEF=$(strip $(4)) CHECK_SPEF_SOURCE="sign-off extraction" \
+	CHECK_SDC=$(LOVAT_CONSTRAINTS) CHECK_SPEF=$(strip $(4)) CHECK_SPEF_SOURCE="sign-off extraction" \
 	CHECK_RC=$(CHECK_KIT)/setRC.tcl python3 checks/power_ratio.py --design $(CHECK_DESIGN) --netlist $(2) \
 	--models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) --work $(3) --simulator "$(CHECK_NETLIST_SIMULATOR)" \
-	--layout "openroad -exit -no_splash -threads $(shell expr $(CHECK_THREADS) / 2)" --report $(strip $(5))
+	--run "+test=workload$(if $(CHECK_PERIOD_NS), +period_ns=$(CHECK_PERIOD_NS))" --layout "openroad -exit -no_splash -threads $(shell expr $(CHECK_THREADS) / 2)" --report $(strip $(5))
 
 # the checks on the final files
 CHECK_RESULTS = $(foreach check,$(CHECKS),$(CHECKS_DIR)/$(check).status)

@@ -47,10 +47,12 @@ def section(text, name):
     return match.group(1)
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
+    for path in paths:
+        with open(path) as handle:
+            lines = handle.readlines()
+        for line in lines:
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -422,7 +424,7 @@ def main():
         description="Holds a placed lovat_rwl and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="flow settings, a later file over an earlier")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     try:

@@ -10,9 +10,9 @@ LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_2
 	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
 
 SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard constraints/*) $(TOOL_SCRIPTS)
-FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth flow/config.mk flow/scan_swap.tcl flow/regions.tcl \
+FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth $(sort flow/config.mk $(LOVAT_CONFIG)) flow/scan_swap.tcl flow/regions.tcl \
 	flow/floorplan.tcl flow/pdn.tcl $(wildcard constraints/*) $(TOOL_SCRIPTS)
-GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl
+GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl $(LOVAT_GLOBAL_INPUTS)
 PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl
 CTS_INPUTS = $(FLOW_DIR)/hash/place flow/clock.tcl flow/post_cts.tcl flow/report.tcl tools/layout_hooks.tcl
 GRT_INPUTS = $(FLOW_DIR)/hash/cts flow/post_grt.tcl
@@ -79,7 +79,7 @@ flow-floorplan-run:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/global.* $(FLOW_DIR)/placed.*
 	mkdir -p $(ORFS_RESULTS)
 	cp $(FLOW_DIR)/synth/lovat_rwl.v $(ORFS_RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/constraints/lovat_rwl.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(LOVAT_CONSTRAINTS)" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(orfs) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_DIR)/floorplan.odb

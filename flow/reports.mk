@@ -10,7 +10,7 @@ report_liberty = $(foreach corner,$(REPORT_CORNERS),--liberty $(corner) "$(call 
 # worst slacks and paths of sign-off run $(1), with TNS from own sessions on its extraction, into
 # folder $(2)
 timing_table_command = python3 -B flow/timing_table.py --config $(SIGNOFF_CONFIG) --run $(1) --def $(FINAL_DEF) \
-	--lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc --jobs $(REPORT_JOBS) \
+	--lefs $(CHECK_LEFS) $(report_liberty) --sdc $(LOVAT_CONSTRAINTS) --jobs $(REPORT_JOBS) \
 	--timeout $(REPORT_TIMEOUT) --work $(2)/timing --log $(2)/timing_table.log --out $(2)/timing_table.rst
 
 .PHONY: flow-timing-table
@@ -22,7 +22,7 @@ flow-timing-table:
 # run $(1), into folder $(2)
 REPORT_VIEWS ?= $(patsubst $(CURDIR)/%,%,$(VIEWS_DIR))
 view_compare_command = python3 -B flow/view_compare.py --config $(SIGNOFF_CONFIG) --run $(1) --views $(REPORT_VIEWS) \
-	--def $(FINAL_DEF) --lefs $(CHECK_LEFS) $(report_liberty) --sdc constraints/lovat_rwl.sdc \
+	--def $(FINAL_DEF) --lefs $(CHECK_LEFS) $(report_liberty) --sdc $(LOVAT_CONSTRAINTS) \
 	--grade constraints/grade.tcl --jobs $(REPORT_JOBS) --timeout $(REPORT_TIMEOUT) \
 	--work $(2)/view_compare --log $(2)/view_compare.log --out $(2)/view_compare.rst
 

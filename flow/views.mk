@@ -15,8 +15,8 @@ view_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 VIEW_FILES = $(VIEWS_DIR)/lovat_rwl.gds $(VIEWS_DIR)/lovat_rwl.lef $(VIEWS_DIR)/lovat_rwl.v \
 	$(VIEWS_DIR)/lovat_rwl.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lovat_rwl_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lovat_rwl_$(mode).sdc)
-VIEWS_STAGE_INPUTS = $(FLOW_DIR)/hash/final flow/views.tcl flow/views.mk constraints/lovat_rwl.sdc \
-	constraints/grade.tcl tools/tools.mk
+VIEWS_STAGE_INPUTS = $(FLOW_DIR)/hash/final flow/views.tcl flow/views.mk \
+	$(sort constraints/lovat_rwl.sdc $(LOVAT_CONSTRAINTS)) constraints/grade.tcl tools/tools.mk
 
 # hand-off views of the final layout, a stage like the others: all are made afresh when the content
 # of the final stage or of these scripts changes
@@ -35,11 +35,15 @@ $(VIEWS_DIR)/lovat_rwl.gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
 # The timing views come from constraints without the board's driving cell, whose delay would
-# otherwise enter every arc of the model.
+# otherwise enter every arc of the model. A grade's own constraint file sources the copy.
+VIEW_CONSTRAINTS = $(VIEWS_DIR)/constraints/$(notdir $(LOVAT_CONSTRAINTS))
 $(VIEWS_DIR)/constraints/lovat_rwl.sdc: constraints/lovat_rwl.sdc constraints/grade.tcl
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp constraints/grade.tcl $(VIEWS_DIR)/constraints/grade.tcl
 	grep -v set_driving_cell constraints/lovat_rwl.sdc > $@
+
+$(VIEWS_DIR)/constraints/lovat_rwl_%.sdc: constraints/lovat_rwl_%.sdc $(VIEWS_DIR)/constraints/lovat_rwl.sdc
+	cp $< $@
 
 $(VIEWS_DIR)/lovat_rwl.lef $(VIEWS_DIR)/lovat_rwl.v $(VIEWS_DIR)/lovat_rwl.spef: $(VIEWS_DIR)/lovat_rwl.%: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS_DIR)
@@ -47,13 +51,14 @@ $(VIEWS_DIR)/lovat_rwl.lef $(VIEWS_DIR)/lovat_rwl.v $(VIEWS_DIR)/lovat_rwl.spef:
 	    VIEW_RULES=$(VIEW_KIT)/rcx_patterns.rules VIEW_OUT=$@ $(call layout_script,flow/views.tcl,$@.log)
 
 # one session for each corner, so that each view holds its own corner's delays
-$(VIEWS_DIR)/lovat_rwl_%.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/lovat_rwl.spef $(VIEWS_DIR)/constraints/lovat_rwl.sdc
+$(VIEWS_DIR)/lovat_rwl_%.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/lovat_rwl.spef $(VIEW_CONSTRAINTS)
 	VIEW=lib VIEW_CORNER=$* VIEW_ROLE=$(call view_role,$*) VIEW_MODE=func VIEW_LIBERTY="$(call view_liberty,$*)" \
 	    VIEW_DATABASE=$(FLOW_DIR)/final.odb VIEW_SPEF=$(VIEWS_DIR)/lovat_rwl.spef \
-	    VIEW_SDC=$(VIEWS_DIR)/constraints/lovat_rwl.sdc VIEW_OUT=$@ $(call layout_script,flow/views.tcl,$@.log)
+	    VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_OUT=$@ $(call layout_script,flow/views.tcl,$@.log)
 
 # constraints of each mode as the slow corner reads them, port budgets against the built tree
-$(VIEWS_DIR)/lovat_rwl_%.sdc: $(VIEW_INPUTS) $(VIEWS_DIR)/lovat_rwl.spef constraints/lovat_rwl.sdc constraints/grade.tcl
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lovat_rwl_$(mode).sdc): $(VIEWS_DIR)/lovat_rwl_%.sdc: $(VIEW_INPUTS) \
+	    $(VIEWS_DIR)/lovat_rwl.spef $(LOVAT_CONSTRAINTS) constraints/lovat_rwl.sdc constraints/grade.tcl
 	VIEW=sdc VIEW_MODE=$* VIEW_ROLE=slow VIEW_LIBERTY="$(call view_liberty,SS)" \
 	    VIEW_DATABASE=$(FLOW_DIR)/final.odb VIEW_SPEF=$(VIEWS_DIR)/lovat_rwl.spef \
-	    VIEW_SDC=constraints/lovat_rwl.sdc VIEW_OUT=$@ $(call layout_script,flow/views.tcl,$@.log)
+	    VIEW_SDC=$(LOVAT_CONSTRAINTS) VIEW_OUT=$@ $(call layout_script,flow/views.tcl,$@.log)

@@ -1,0 +1,99 @@
+GRADE_DIR ?= $(CURDIR)/build/grade_1200
+GRADE_CONFIG = flow/config_1200.mk
+GRADE_CONSTRAINTS = constraints/lovat_rwl_1200.sdc
+GRADE_PERIOD_NS = 0.833
+GRADE_SIGNOFF_CONFIG = signoff/lovat_rwl_1200.toml
+GRADE_SIGNOFF_RUN = build/signoff/lovat_rwl_1200
+
+# the 1.2 GHz grade: release 1.1's patched sources, synthesized and laid out anew at the grade's
+# period, in release 1.1's outline with its pins
+grade_flow = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(GRADE_DIR) LOVAT_CONFIG=$(GRADE_CONFIG) \
+	LOVAT_CONSTRAINTS=$(GRADE_CONSTRAINTS) LOVAT_GLOBAL_INPUTS="flow/pins_frozen.tcl build/eco/final.def" \
+	RTL_SOURCES="$(ECO_RTL)"
+
+GRADE_STAGES = synth floorplan global place cts grt route eco final views
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-design grade-equivalence grade-early grade-picture
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: eco-source eco-layout
+	$(grade_flow) flow-$*
+
+# design description of the grade: the patched copy's, with the core clock at the grade's period
+grade-design: eco-source
+	@mkdir -p $(GRADE_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    clock = design["clocks"][0]; assert clock["port"] == "clk"; \
+	    clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
+	    design["flow"] = {"config": sys.argv[3], "sdc": [sys.argv[4]]}; \
+	    json.dump(design, open(sys.argv[5], "w"), indent=2)' \
+	    $(ECO_SOURCE)/design.json $(GRADE_PERIOD_NS) $(GRADE_CONFIG) $(GRADE_CONSTRAINTS) $(GRADE_DIR)/design.json
+
+# equivalence of the grade's routed netlist to the patched RTL
+grade-equivalence: grade-final
+	$(call equivalence,$(GRADE_DIR)/final.v,$(realpath $(GRADE_DIR))/equivalence,$(ECO_RTL),$(realpath $(GRADE_DIR))/synth/hints)
+
+grade-early: grade-place grade-design
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_DIR)/placed.def -j 4 --out build/signoff/grade_early
+
+# the routed layout, and the small copy for the documents
+grade-picture: grade-final
+	LEF_FILES="$(LEF_FILES)" DEF=$(GRADE_DIR)/final.def IMAGE=$(GRADE_DIR)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(GRADE_DIR)/final.png.log 2>&1
+	convert $(GRADE_DIR)/final.png -resize 50% -colors 64 doc/images/lovat_rwl_1200_routed.png
+
+# the project's checks and reports on the grade's layout and its sign-off run
+GRADE_CHECK_VARIABLES = SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) \
+	CHECK_DESIGN=$(patsubst $(CURDIR)/%,%,$(GRADE_DIR))/design.json FINAL_DEF=build/grade_1200/final.def \
+	FINAL_NETLIST=build/grade_1200/final.v FINAL_SCAN_CHAINS=build/grade_1200/scan_chains.txt \
+	CHECKS_DIR=build/grade_1200/checks REPORTS_DIR=build/grade_1200/reports VIEWS_DIR=$(GRADE_DIR)/views \
+	DRC_FULL_GDS=build/grade_1200/final.gds DRC_FULL_DIR=build/grade_1200/drc_full \
+	LOVAT_CONSTRAINTS=$(GRADE_CONSTRAINTS) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS)
+.PHONY: grade-check-all grade-reports grade-drc-full grade-check-faults grade-check-floorplan
+grade-check-%: grade-design
+	@$(MAKE) --no-print-directory check-$* $(GRADE_CHECK_VARIABLES)
+
+grade-check-all: grade-design
+	@$(MAKE) --no-print-directory check-all $(GRADE_CHECK_VARIABLES)
+
+grade-check-faults: grade-design
+	@$(MAKE) --no-print-directory check-faults $(GRADE_CHECK_VARIABLES)
+
+grade-reports:
+	@$(MAKE) --no-print-directory flow-timing-table flow-view-compare $(GRADE_CHECK_VARIABLES)
+
+grade-drc-full:
+	@$(MAKE) --no-print-directory drc-full $(GRADE_CHECK_VARIABLES)
+
+# the floorplan and scan check of the grade's placed design, as it stands
+grade-check-floorplan:
+	python3 flow/check_floorplan.py --def $(GRADE_DIR)/placed.def --config flow/config.mk $(GRADE_CONFIG) \
+	    --lef $(LEF_FILES) > $(GRADE_DIR)/placed.floorplan.txt; status=$$?; \
+	    cat $(GRADE_DIR)/placed.floorplan.txt; exit $$status
+
+# the endpoints of a routed layout that miss the grade's period, sorted into the classes of the
+# grade's plan: release 1.1's layout as the start, and the grade's own
+GRADE_CLASS_RUNS = func:SS:slow func_fresh:SS:slow func:FF:fast
+grade_classes = @mkdir -p $(2); for run in $(GRADE_CLASS_RUNS); do \
+	    IFS=: read mode corner role <<< "$$run"; \
+	    case $$corner in SS) liberty="$(call check_liberty,SS)";; FF) liberty="$(call check_liberty,FF)";; esac; \
+	    TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(1) TIMING_LIBERTY="$$liberty" \
+	    TIMING_SPEF=$(3) TIMING_SDC=$(GRADE_CONSTRAINTS) TIMING_MODE=$$mode TIMING_ROLE=$$role \
+	    TIMING_ENDPOINTS=$(2)/$$mode.$$corner.tsv TIMING_SETUP_BELOW=50 TIMING_HOLD_BELOW=5 \
+	    openroad -exit -no_splash -threads 4 flow/endpoint_slack.tcl > $(2)/$$mode.$$corner.log 2>&1 & \
+	done; wait; for run in $(GRADE_CLASS_RUNS); do \
+	    IFS=: read mode corner role <<< "$$run"; \
+	    grep -q '^session hold endpoints' $(2)/$$mode.$$corner.log || { echo "classes: $$mode $$corner failed, see $(2)/$$mode.$$corner.log"; exit 1; }; \
+	    python3 flow/path_classes.py $(2)/$$mode.$$corner.tsv --title "$$mode at $$corner" \
+	        --setup-below 50 --hold-below 5 || exit 1; echo; \
+	done | tee $(2)/classes.rst
+
+.PHONY: grade-classes-release-1.1 grade-classes
+grade-classes-release-1.1: eco-layout
+	$(call grade_classes,build/eco/final.def,build/grade_1200/classes_release_1_1,$(ECO_RESULTS)/6_final.spef)
+
+grade-classes:
+	$(call grade_classes,build/grade_1200/final.def,build/grade_1200/classes,$(GRADE_DIR)/orfs/results/asap7/lovat_rwl/base/6_final.spef)
+
+# sign-off's lock and design checks of the grade, for CI
+.PHONY: grade-function-ci
+grade-function-ci: grade-design
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/grade_function -j 4
