@@ -98,5 +98,8 @@ export LOVAT_DECAP_MARGIN_SITES = 4
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
 	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
+# repair on the routed database
+export LOVAT_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

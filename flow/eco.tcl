@@ -30,17 +30,36 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
 }
 
+# Returns the signal ports that meet logic with no buffer or inverter between, which placement's
+# repair can leave where it moves a port buffer's loads onto the port itself.
+proc unbuffered_ports {} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend found [$net getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # violations
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [limit_violations]
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations" $setup $hold $limits]
+set ports [unbuffered_ports]
+puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations, %d ports without a buffer" \
+    $setup $hold $limits [llength $ports]]
 
 # repair and incremental route
 # Each kind of violation is repaired only where it fails, without the margins of the earlier
 # stages, which on routed parasitics would buffer thousands of met hold ends. Only nets whose pins
 # were changed or moved lose their wires, so the rest of the routing stays.
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+if {$setup < 0 || $hold < 0 || $limits > 0 || [llength $ports] > 0} {
     set before [connections]
     # Only the filler cells leave; the decap cells are spacers too, and stay where they are.
     foreach inst [$block getInsts] {
@@ -49,6 +68,16 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
         }
     }
     global_route -start_incremental
+    # A port buffer lengthens a path that the repair before routing left short, so setup is
+    # measured again once the buffers stand.
+    foreach net $ports {
+        insert_buffer -buffer_cell $::env(LOVAT_PORT_BUFFER) -net $net -buffer_name eco_port_buffer \
+            -net_name eco_port_net
+    }
+    if {[llength $ports] > 0} {
+        set setup [worst_slack -max]
+        puts [format "eco: setup WNS %.1f ps with the port buffers" $setup]
+    }
     if {$limits > 0} {
         repair_design
     }
