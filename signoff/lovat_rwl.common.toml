@@ -22,26 +22,26 @@ role = "typical"
 name = "FF"
 role = "fast"
 
-# aged functional mode, the main one
+# aged functional mode, the main one; each configuration names its constraint file
 [[mode]]
 name = "func"
-sdc = ["constraints/lovat_rwl.sdc"]
+sdc = ["$mode_sdc"]
 corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "func_fresh"
-sdc = ["constraints/lovat_rwl.sdc"]
+sdc = ["$mode_sdc"]
 corners = ["SS", "FF"]
 
 # scan shift at 10 ns on both clocks, with scan_en and test_mode at 1
 [[mode]]
 name = "shift"
-sdc = ["constraints/lovat_rwl.sdc"]
+sdc = ["$mode_sdc"]
 corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift_fresh"
-sdc = ["constraints/lovat_rwl.sdc"]
+sdc = ["$mode_sdc"]
 corners = ["SS", "FF"]
 
 # scan chains exist only in the layout

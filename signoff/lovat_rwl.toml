@@ -1,6 +1,10 @@
 include = ["signoff/lovat_rwl.limits.toml", "signoff/lovat_rwl.common.toml"]
 design = "design.json"
 
+# constraints of every mode
+[vars]
+mode_sdc = "constraints/lovat_rwl.sdc"
+
 [files]
 synth = "build/flow/synth/lovat_rwl.v"
 def = "build/flow/final.def"

@@ -1,6 +1,10 @@
 include = ["signoff/lovat_rwl.limits.toml", "signoff/lovat_rwl.common.toml"]
 design = "build/eco/src/design.json"
 
+# constraints of every mode
+[vars]
+mode_sdc = "constraints/lovat_rwl.sdc"
+
 # release 1.1, made as an ECO on release 1.0's routed database, and the patched copy of the
 # sources with its own synthesis
 [files]
