@@ -100,6 +100,7 @@ override export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_
 
 # repair on the routed database
 export LOVAT_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export LOVAT_ECO_REPAIRS = 3
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

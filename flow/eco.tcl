@@ -25,11 +25,6 @@ proc limit_violations {} {
     return [regexp -all {VIOLATED} $text]
 }
 
-# parasitics of the routed design
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
-}
-
 # Returns the signal ports that meet logic with no buffer or inverter between, which placement's
 # repair can leave where it moves a port buffer's loads onto the port itself.
 proc unbuffered_ports {} {
@@ -47,19 +42,37 @@ proc unbuffered_ports {} {
     return $found
 }
 
-# violations
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set limits [limit_violations]
-set ports [unbuffered_ports]
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations, %d ports without a buffer" \
-    $setup $hold $limits [llength $ports]]
+# Reads the routed design's parasitics for both corners, from the SPEF of the routing stage in the
+# first round and from a fresh extraction after a round's rerouting.
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
 
-# repair and incremental route
+# rounds of repair and incremental route
 # Each kind of violation is repaired only where it fails, without the margins of the earlier
 # stages, which on routed parasitics would buffer thousands of met hold ends. Only nets whose pins
-# were changed or moved lose their wires, so the rest of the routing stays.
-if {$setup < 0 || $hold < 0 || $limits > 0 || [llength $ports] > 0} {
+# were changed or moved lose their wires, so the rest of the routing stays. The repair estimates
+# the nets that it reroutes, so a round can leave a few ps; the next one starts from the layout
+# extracted afresh.
+read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.spef
+set repairs $::env(LOVAT_ECO_REPAIRS)
+for {set round 1} {$round <= $repairs + 1} {incr round} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    set limits [limit_violations]
+    set ports [unbuffered_ports]
+    puts [format "eco: round %d, setup WNS %.1f ps, hold WNS %.1f ps, %d limit violations, %d ports without a buffer" \
+        $round $setup $hold $limits [llength $ports]]
+    if {$setup >= 0 && $hold >= 0 && $limits == 0 && [llength $ports] == 0} {
+        break
+    }
+    if {$round > $repairs} {
+        puts "eco: violations left after $repairs rounds of repair"
+        break
+    }
+
     set before [connections]
     # Only the filler cells leave; the decap cells are spacers too, and stay where they are.
     foreach inst [$block getInsts] {
@@ -97,13 +110,19 @@ if {$setup < 0 || $hold < 0 || $limits > 0 || [llength $ports] > 0} {
         }
         incr changed
     }
-    puts "eco: $changed nets rerouted"
+    puts "eco: round $round, $changed nets rerouted"
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
-} else {
+
+    set spef $::env(RESULTS_DIR)/5_4_eco_round_$round.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics $spef
+}
+if {$round == 1} {
     puts "eco: nothing to repair"
 }
 
