@@ -165,7 +165,7 @@ FAULTS_DIR = $(CHECKS_DIR)/faults
 CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_chain reset_unknown_unreset_tlast \
 	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
 	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell drc_sample_one_draw \
-	timing_table_missing_group view_compare_missing_spef drc_full_m3_spacing
+	timing_table_missing_group view_compare_missing_spef drc_full_m3_spacing sync_settling_open_reset_sync
 FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
 .PHONY: check-faults $(FAULT_RESULTS)
 
@@ -267,6 +267,15 @@ $(FAULTS_DIR)/drc_full_m3_spacing.result:
 	    --out $(FAULTS_DIR)/drc_full_m3_spacing/final.gds
 	$(call expect_fault,drc_full_m3_spacing,$(call drc_full_command,$(FAULTS_DIR)/drc_full_m3_spacing/final.gds,\
 	    $(FAULTS_DIR)/drc_full_m3_spacing/work) --window 8 12,fault: M3.S.2 has)
+
+$(FAULTS_DIR)/sync_settling_open_reset_sync.result:
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/sync_settling_open_reset_sync.sed $(FINAL_DEF) > $(FAULTS_DIR)/sync_settling_open_reset_sync.def
+	$(call expect_fault,sync_settling_open_reset_sync,TIMING_LEFS="$(CHECK_LEFS)" \
+	    TIMING_DEF=$(FAULTS_DIR)/sync_settling_open_reset_sync.def TIMING_LIBERTY="$(call check_liberty,SS)" \
+	    TIMING_SPEF=$(CHECK_SPEF_SS) TIMING_SDC=$(LOVAT_CONSTRAINTS) TIMING_MODE=func TIMING_ROLE=slow \
+	    TIMING_REPORT=$(FAULTS_DIR)/sync_settling_open_reset_sync.rpt \
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) flow/sync_settling.tcl,second stage of u_core_reset_sync)
 
 check-faults: $(FAULT_RESULTS)
 	@missed=$$(grep -l missed $(FAULT_RESULTS) | wc -l); \

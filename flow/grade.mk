@@ -97,3 +97,25 @@ grade-classes:
 .PHONY: grade-function-ci
 grade-function-ci: grade-design
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/grade_function -j 4
+
+# the grade's LEF abstract against release 1.1's: the same outline and the same pins, shape for shape
+.PHONY: grade-lef-compare
+grade-lef-compare:
+	python3 flow/lef_compare.py build/eco/views/lovat_rwl.lef $(GRADE_DIR)/views/lovat_rwl.lef --macro lovat_rwl
+
+# settling time of every synchronizer's first stage at SS aged, for layout $(1) with parasitics $(3)
+# and constraints $(4), into folder $(2)
+sync_settling = @mkdir -p $(2); TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(1) TIMING_LIBERTY="$(call check_liberty,SS)" \
+	TIMING_SPEF=$(3) TIMING_SDC=$(4) TIMING_MODE=func TIMING_ROLE=slow TIMING_REPORT=$(2)/paths.rpt \
+	openroad -exit -no_splash -threads 4 flow/sync_settling.tcl > $(2)/settling.log 2>&1 \
+	&& grep -q '^settling summary' $(2)/settling.log || { echo "settling: failed, see $(2)/settling.log"; exit 1; }; \
+	grep -E '^settling (least|summary)' $(2)/settling.log
+
+.PHONY: grade-sync-settling-release-1.1 grade-sync-settling
+grade-sync-settling-release-1.1: eco-layout
+	$(call sync_settling,build/eco/final.def,build/grade_1200/settling_release_1_1/1000,$(ECO_RESULTS)/6_final.spef,constraints/lovat_rwl.sdc)
+	$(call sync_settling,build/eco/final.def,build/grade_1200/settling_release_1_1/833,$(ECO_RESULTS)/6_final.spef,$(GRADE_CONSTRAINTS))
+
+grade-sync-settling:
+	$(call sync_settling,build/grade_1200/final.def,build/grade_1200/settling,$(firstword $(wildcard \
+	    $(GRADE_SIGNOFF_RUN)/parasitics/SS.spef) $(GRADE_DIR)/orfs/results/asap7/lovat_rwl/base/6_final.spef),$(GRADE_CONSTRAINTS))

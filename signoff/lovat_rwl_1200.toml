@@ -88,6 +88,14 @@ command = "make grade-check-floorplan"
 says = "FAULT floorplan_outline: die"
 needs = ["build/grade_1200/placed.def"]
 
+# the LEF abstract holds release 1.1's outline and pins
+[[fault]]
+name = "lef_clk_pin_moved"
+build = "sed -i -f tests/cases/lef_clk_pin_moved.sed build/grade_1200/views/lovat_rwl.lef"
+command = "make grade-lef-compare"
+says = "lef compare FAIL: pin clk differs"
+needs = ["build/grade_1200/views/lovat_rwl.lef", "build/eco/views/lovat_rwl.lef"]
+
 # release 1.1's routed layout as make rebuilds it: the grade keeps its outline and pins
 [frozen]
 start = "build/eco/final.def"

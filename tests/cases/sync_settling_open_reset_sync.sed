@@ -1,0 +1,1 @@
+s/ ( u_core_reset_sync\.second_stage\$_DFF_P_ D )//
