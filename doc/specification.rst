@@ -1204,6 +1204,148 @@ sinks and no cell.
    ======================================= ===============================================
 
 
+1.2 GHz grade
+-------------
+
+Release 1.2 adds a second grade of the block: release 1.1's function, RTL and tracker size (50
+entries) with the core clock at 833 ps, 1.2 GHz, signed off at the same aged grade. It is a new
+implementation from synthesis in release 1.1's outline, with release 1.1's pins shape for shape,
+so that a chip can put the faster grade in release 1.1's place. Release 1.1 stays the 1.0 GHz part.
+
+.. table:: The grade against the 1.0 GHz part
+
+   ================================== ============================ ============================
+   item                               1.0 GHz part                 1.2 GHz grade
+   ================================== ============================ ============================
+   core clock, ``func`` modes          1,000 ps                     833 ps
+   core-clock port budgets             400 to 550 ps                400 to 550 ps, unchanged
+   fabric clock, shift clocks          4 ns, 10 ns                  4 ns, 10 ns
+   reset and crossing bounds           1,000 ps                     833 ps
+   SRAM current for the static drop    5 and 3 mW                   6 and 3.6 mW
+   constraints                         ``lovat_rwl.sdc``            ``lovat_rwl_1200.sdc``
+   flow configuration                  ``config.mk``                ``config_1200.mk``
+   ================================== ============================ ============================
+
+The grade's constraint file sets the functional period and sources the shared constraints, so
+every other constraint, the grade's derates among them, is the 1.0 GHz part's. Its flow
+configuration includes the 1.0 GHz part's and sets only the constraints and the pins. The pin
+script takes every signal pin's layer, shape and place from release 1.1's routed DEF as the build
+makes it, and fixes it before placement.
+
+Path classes at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before the grade was built, release 1.1's routed layout was timed with the grade's constraints on
+its own extraction (``make grade-classes-release-1.1``), and every endpoint below 0 ps of setup or
+hold slack was sorted by unit and kind of path. At SS aged 1,307 endpoints fail, with a worst slack
+of -78.2 ps. The fresh SS corner fails on 631 endpoints, at -48.3 ps, nearly all of them in the
+first two classes, and hold at FF fails nowhere, since hold does not depend on the period.
+
+.. table:: Failing endpoints of release 1.1's layout at 833 ps, ``func``, SS aged
+
+   ========================================== ========= ========== ========
+   class                                      endpoints worst, ps  TNS, ps
+   ========================================== ========= ========== ========
+   ``pri_tready``, ``mir_tready`` into the    621       -78.2      -32,005
+   output slices' data enables
+   other core-clock port paths (read-check    182       -66.2      -3,706
+   counters, ``sum_tready``, completion
+   offsets)
+   CRC-32C terms of the ingress FIFO and      251       -75.1      -4,644
+   the return check
+   tracker search, key to match vector        0         +3.2       0
+   tracker completions (rotating selects)     119       -69.1      -2,287
+   index ways and read check                  120       -68.2      -3,273
+   SRAM output paths                          0         above +50  0
+   crossings between clk and hclk, 833 ps     0         above +50  0
+   bound
+   other logic                                14        -30.4      -145
+   hold at FF, aged and fresh                 0         above +5   0
+   ========================================== ========= ========== ========
+
+The first class is the one that the 1.0 GHz part's worst path belongs to. ``pri_tready`` arrives
+550 ps after the mean clock edge and selects, through a buffer tree, the load of both data
+registers of its output slice, about 770 enables. At 833 ps the tree keeps 253 ps after the
+uncertainty where it had 420 ps, and it used 327.
+
+Levers
+~~~~~~
+
+Each class is taken with the levers in this order, and a later one only where a report of the
+earlier ones shows the class still failing.
+
+.. table:: Levers by class and the gain expected
+
+   ======================= ============================================== ======================
+   class                   lever                                          gain expected
+   ======================= ============================================== ======================
+   every class             synthesis at 833 ps, which sizes and           part of each miss
+                           restructures the deep logic (CRC trees,
+                           comparators) for the new clock
+   every class             Vt assignment by synthesis and by the          15 to 30% of the
+                           layout's timing repair: LVT at about 80% and   delay of a path that
+                           SLVT at about 68% of an RVT cell's delay at    takes it, within the
+                           SS, in the same footprint, so at no area       SLVT cap
+   ready into the slices   placement: none, since the slices already      none
+                           stand at the east edge beside their pins
+   ready into the slices   clock tree: no useful skew, because the        under 20 ps
+                           slices' registers are port registers, which
+                           must stay within 41.6 ps (5% of 833 ps) of
+                           the mean arrival, and stand within 17.6 ps
+   ready into the slices   RTL, only if the first three fail: a read      the whole class
+                           pointer that takes ``tready`` off the data
+                           enables, as a patch of its own
+   ======================= ============================================== ======================
+
+Vt costs leakage rather than area. At TT an LVT cell leaks about 10 and an SLVT cell about 100
+times as much as its RVT twin (INVx2: 98 pW, 971 pW and 10.1 nW), so 10,000 SLVT cells add about
+0.1 mW to both windows of the power ratio, whose idle window drew 1.39 mW in release 1.1. Useful
+skew would cost hold at FF, where the 1.0 GHz part has 5.8 ps, and is not used.
+
+Budgets
+~~~~~~~
+
+The budgets are counted at the grade's first synthesis and held in every run of the grade.
+
+.. table:: Budgets of the grade
+
+   ======================== ====================== ===================== ==========================
+   item                     release 1.1            first synthesis       budget
+   ======================== ====================== ===================== ==========================
+   cells                    41,577 synthesized,    41,518 synthesized    at most 76,000 routed
+                            69,204 routed                                (limit 100,000)
+   standard-cell area       8,154 um2 after the    8,183 um2 after the   at most 10,573 um2 routed,
+                            scan swap, 10,542      scan swap             54% of the core with the
+                            routed                                       macros
+   core scan flops          12,910                 12,910                at most 13,510, 901 a
+                                                                         chain
+   fabric scan flops        811                    811                   811, on chain 15
+   SLVT share               4.6% routed            6.3%                  at most 20%, under the cap
+                                                                         of 25%
+   idle over full load      0.111                  known after layout    at most 0.15
+   hold buffers             4,095                  known after layout    at most 5,000
+   ======================== ====================== ===================== ==========================
+
+The area budget is the upper edge of the utilization band of 52% within 2 points, on the core of
+39,086.6 um2 with 10,533.6 um2 of macros. The core flops are bounded because the fabric chain
+stays at 811 flops and the 16 scan ports are frozen, so the core chains can grow to about 901
+flops each before they leave the 10% balance.
+
+Crossings
+~~~~~~~~~
+
+Every crossing bound of the grade is derived from its core period. The snapshot copy is loaded
+one clk cycle before its acknowledge toggles, and the configuration's hold register and the event
+data are held beside their toggles in the same way, so a wire delay of at most one core cycle keeps
+each of them steady before its toggle can arrive (`Register file and crossings`_). At the grade
+that cycle is 833 ps, so the ``set_max_delay -ignore_clock_latency`` bound of both directions is
+833 ps. A bound of 1,000 ps, copied from the 1.0 GHz part, would let such data arrive 167 ps after
+the toggle's cycle. The bound on the reset pins' wires to their synchronizers is the same period.
+The hclk-domain receivers keep their 4 ns cycle, so only the first stages of clk-domain
+synchronizers lose settling time at the grade, by the 167 ps of the shorter cycle. The run record
+of the grade gives each synchronizer's settling time at SS aged at both grades.
+
+
 Decisions beyond the plan
 -------------------------
 
