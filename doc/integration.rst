@@ -10,7 +10,8 @@ Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specificatio
 
 Figures that come from sign-off are those of the release run of release 1.0, |run of record|,
 which ended with every check passed or not applicable under the release bars. They are defined
-once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`_ says so.
+once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`_ says so. None
+of them applies to the 1.2 GHz grade of release 1.2 (`1.2 GHz grade`_).
 
 
 Release 1.1
@@ -49,6 +50,44 @@ to 861 flops.
 
    The register file's rows from x = 66 to 94 um and y = 30 to 56 um in release 1.1, with the 28
    cells of the ECO highlighted and the wiring hidden (``make eco-picture``).
+
+
+1.2 GHz grade
+-------------
+
+Release 1.2 is a second grade of release 1.1. It has the same function, registers, ID and 50 tracker
+entries, and runs ``clk`` at 0.833 ns (1.2 GHz) in the functional modes. It keeps release 1.1's
+outline, pins and pin order, so a chip can put it in release 1.1's place (Lovat-RWL interface,
+1.2 GHz grade).
+
+Budgets
+~~~~~~~
+
+Every core-clock port keeps the 1.0 GHz part's budget in ps, as `Port timing`_ gives it, because the
+chip's wires to the same pins do not get shorter with the clock. Against the 0.833 ns period the
+budgets take 48% to 66% of the cycle, where they took 40% to 55% at 1.0 ns, so the paths inside the
+block lose the whole 167 ps of the shorter cycle. ``hclk`` stays at 4.0 ns (250 MHz) with the
+AHB-Lite budget of 1.8 ns, and scan shift stays at 10 ns (100 MHz) on both clocks with half the
+period on every port, so the test controller's obligations in `Scan`_ do not change.
+
+Three figures follow the core period. The bound on the reset wires inside the block is 0.833 ns
+where `Resets`_ gives 1.0 ns, the bound on each crossing between ``clk`` and ``hclk`` is 0.833 ns
+where `Clocks`_ gives 1.0 ns, and the scan ports' budget in the functional modes on ``clk`` is half
+of 0.833 ns where `Port timing`_ gives 500 ps. The minimum reset lengths of `Resets`_ hold in
+cycles, and their times at 1.0 ns are longer than the grade needs, so a reset sequence made for the
+1.0 GHz part also serves the grade.
+
+Rate against round trip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transport's round trip obligation (`Transport obligations`_) stays in cycles, so in time it is
+shorter at the grade than at 1.0 ns. The testbench's runs keep the round trip at 6,191 cycles and
+therefore measure the 129 cycles a record at each grade's own period. A transport that meets the
+obligation in time at 1.0 ns but not at 0.833 ns lowers the grade's rate without harm. The round
+trip in microseconds up to which each grade sustains 129 cycles a record, and the rate of each at
+the 1.0 GHz part's round trip, are given in the Lovat-RWL interface, Sustained rate. They are
+derived from the tracker entry's lifetime in the Lovat-RWL specification, Sizes and margins, and
+were not simulated.
 
 
 Outline

@@ -13,8 +13,11 @@ expects it on all its inputs.
 Cycle counts in this document are clock edges of the port's clock. The behaviour inside the block
 is specified in the Lovat-RWL specification, which this document cites by section.
 
-The document covers releases 1.0 and 1.1. They differ only in the register file, where release 1.1
-has a new ID value and a fourth interrupt bit for horizon drops (`Registers`_).
+The document covers releases 1.0, 1.1 and 1.2. Releases 1.0 and 1.1 differ only in the register
+file, where release 1.1 has a new ID value and a fourth interrupt bit for horizon drops
+(`Registers`_). Release 1.2 is a second grade of release 1.1 with a 1.2 GHz core clock (`1.2 GHz
+grade`_). What this document says of release 1.1 holds for the 1.2 GHz grade too, and the 1.0 GHz
+part means releases 1.0 and 1.1.
 
 
 Ports
@@ -370,7 +373,7 @@ lie between the south-west and south-east macros.
      -
      - south, 2nd
      -
-     - core clock, 1.0 ns
+     - core clock, 1.0 ns (0.833 ns in the 1.2 GHz grade)
    * - ``rst_n``
      - 1
      - in
@@ -540,6 +543,46 @@ entry is freed 2 cycles after the edge on which its second completion is sampled
 
 The window is taken in modular order from the oldest to the newest offset in flight.
 
+Sustained rate
+~~~~~~~~~~~~~~
+
+At full rate each output carries one record every 129 cycles, its 128 page beats and the header
+beat. The round trip of an output runs from the edge on which a record's header beat is taken at
+its pins to the edge on which the record's completion is sampled. Each record holds a tracker entry
+from its offset assignment until 2 cycles after its second completion, and the 50 entries sustain
+129 cycles a record up to a round trip that is the same number of cycles at both grades (Lovat-RWL
+specification, Sizes and margins, Tracker entries). In time that round trip scales with the core
+period.
+
+A longer round trip lowers the rate without harm. Offset assignment then waits for an entry to
+free, so ``host_tready`` stays low for longer and staged moved records wait, and each entry that
+frees lets one record go. The time per record is then the entry's lifetime divided by 50. No record
+is lost or reordered, and nothing is counted as an error.
+
+.. table:: Sustained rate against the round trip, 50 tracker entries, derived and not simulated
+
+   ============== =========== ============================== ======== ======== ==========
+   grade          round trip  case                           cycles a ns a     million
+                                                             record   record   records a
+                                                                               second
+   ============== =========== ============================== ======== ======== ==========
+   1.0 GHz part   6.19 us     testbench, 6,191 cycles        129      129      7.75
+   1.0 GHz part   6.31 us     longest at 129 cycles a        129      129      7.75
+                              record
+   1.2 GHz grade  5.16 us     testbench, 6,191 cycles        129      107.5    9.31
+   1.2 GHz grade  5.26 us     longest at 129 cycles a        129      107.5    9.31
+                              record
+   1.2 GHz grade  6.19 us     testbench round trip at        151      126      7.93
+                              1.0 ns
+   ============== =========== ============================== ======== ======== ==========
+
+Every figure of the table is derived from the tracker entry's lifetime and the throughput formula
+of the Lovat-RWL specification, Sizes and margins, and none was simulated. The testbench's workload
+run keeps its round trip at 6,191 cycles, so at each grade's own period it measures the 129 cycles
+a record of the testbench rows. Between 5.26 us and 6.31 us the grade's time per record rises from
+107.5 ns but stays below 129 ns. Beyond 6.31 us the tracker limits both grades, and the grade stays
+the faster at every round trip.
+
 Read checks
 ~~~~~~~~~~~
 
@@ -650,7 +693,7 @@ other ``hsize`` completes OKAY, a read returns zero and a write is ignored.
    * - 0x000
      - ID
      - RO
-     - 32'h4C52_0110 in release 1.1, 32'h4C52_0100 in release 1.0
+     - 32'h4C52_0110 in releases 1.1 and 1.2, 32'h4C52_0100 in release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -946,3 +989,22 @@ must accept either order, and the result is always one of the outcomes of a sequ
      - The high word comes from the shadow, so the pair gives the value at the low-word read.
    * - low-word reads of two counters before a high-word read
      - The shared shadow holds the high word of the counter whose low word was read last.
+
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade, release 1.2, runs ``clk`` at 0.833 ns in the functional modes. Its function,
+registers and ID are release 1.1's, with ``TRACKER_ENTRIES`` at 50, so software sees the same
+register map and ID 32'h4C52_0110 and cannot tell the grades apart by it. Its outline, pins and pin
+order are release 1.1's.
+
+Every core-clock port keeps its budget in ps (`Ports`_), because the chip's wires to the same pins
+do not get shorter with the clock. ``hclk`` stays at 4.0 ns with the AHB-Lite budget of 1.8 ns, and
+scan shift stays at 10 ns on both clocks with half the period on every port. The wire bound of
+``rst_n`` and ``hresetn`` follows the core period and is 0.833 ns.
+
+Cycle counts in this document hold at both grades. The times in ns given beside them are the
+1.0 GHz part's. They are sums of clk and hclk cycles, and the grade's clk cycles are shorter, so
+each of them is also a bound for the grade. In cycles the sustained rate and the round trip that
+sustains it are the same at both grades, and in time they differ (`Sustained rate`_).
