@@ -20,6 +20,28 @@ lovat_rwl,setup_slack_ns,0.092738
 lovat_rwl,synth_cells,41554
 lovat_rwl,timed_endpoints,120580
 lovat_rwl,wire_length_um,526498
+lovat_rwl_1200,bench_cycles_per_record,129
+lovat_rwl_1200,bench_full_end_ns,12205.9
+lovat_rwl_1200,bench_full_start_ns,7477.8
+lovat_rwl_1200,bench_horizon_irq_ns,19.53
+lovat_rwl_1200,bench_idle_end_ns,1988.7
+lovat_rwl_1200,bench_idle_start_ns,320.7
+lovat_rwl_1200,bench_loaded_cycles_per_record,129
+lovat_rwl_1200,bench_loaded_read_check_cycles,6
+lovat_rwl_1200,bench_read_check_cycles,5
+lovat_rwl_1200,cell_area_um2,10408.7
+lovat_rwl_1200,core_area_um2,39086.5
+lovat_rwl_1200,die_area_um2,40848.3
+lovat_rwl_1200,excepted_endpoints,10238
+lovat_rwl_1200,exceptions,13
+lovat_rwl_1200,hold_slack_ns,0.009125
+lovat_rwl_1200,max_delays_ns,15.833
+lovat_rwl_1200,period_ns,0.833
+lovat_rwl_1200,power_mw,66.8244
+lovat_rwl_1200,setup_slack_ns,0.000715
+lovat_rwl_1200,synth_cells,41509
+lovat_rwl_1200,timed_endpoints,120596
+lovat_rwl_1200,wire_length_um,509278
 lovat_rwl_eco,bench_cycles_per_record,129
 lovat_rwl_eco,bench_full_end_ns,14634
 lovat_rwl_eco,bench_full_start_ns,8958
