@@ -10,6 +10,7 @@ from report_sessions import ReportError, check_layout, mode_clocks, need_file, r
 
 ROLES = {"slow", "typical", "fast"}
 REPORT_ROUNDING_PS = 0.05
+TIMER_WARNING = re.compile(r"^\[WARNING STA-\d+\] .*\n", re.M)
 SESSION_LINE = re.compile(r"^session (setup|hold) worst (\S+) total (\S+) from (\S+) to (\S+)$")
 
 
@@ -46,6 +47,9 @@ def modes_and_corners(settings, config):
 def read_paths(path, path_type):
     with open(need_file(path, "timing report"), encoding="utf-8") as stream:
         text = stream.read()
+    # The timer's warnings, such as STA-1010 for two clocks without a common period at the 1.2 GHz
+    # grade, stand ahead of the paths and are taken out; any other text there fails the report.
+    text = TIMER_WARNING.sub("", text)
     paths = []
     for block in re.split(r"\n(?=Startpoint: )", text.strip()):
         if not block.startswith("Startpoint: "):
