@@ -274,3 +274,101 @@ with the project's bad inputs), and each case names the copy that breaks it wher
 Not run: a drop that queues behind earlier drops in the crossing is not timed against its bound;
 the compaction workload makes such bursts, but the bench checks bit 3 there only against the
 counter it reads with it, not against a time.
+
+
+1.2 GHz grade
+-------------
+
+Release 1.2 is a second grade of release 1.1 with the core clock at 833 ps, laid out anew in
+release 1.1's outline with its pins (Lovat-RWL specification, 1.2 GHz grade). The request was
+worked through before the grade's plan was written, and cases G1 to G5 come from that reading.
+Cases G6 to G11 were found while the grade was built and signed off. Each case names the run or
+check that covers it. The figures are those of the grade's record (run record 1.2 GHz grade) and
+of its release run.
+
+.. list-table:: Cases of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 5 33 31 21 10
+
+   * - id
+     - case
+     - rule
+     - test or run
+     - status
+   * - G1
+     - Release 1.1 routes at 53.92% of a core sized for 52%, and paths with +92.7 ps at 1.0 ns
+       lose 167 ps at 833 ps, so upsizing and repair buffers could leave the band.
+     - Close by Vt assignment first, in the same footprints; hold the band of 52% within 2
+       points, and list utilization as a miss rather than widen it.
+     - ``make grade-check-utilization``: 53.58% routed, 10,408.7 um2 of cells; SLVT 8.2%
+     - passes
+   * - G2
+     - With the port budgets kept in ps, ``pri_tready`` and ``mir_tready`` into the output slices'
+       enables keep 253 ps where they used 327 ps.
+     - The plan names the class and its miss (621 endpoints, -78.2 ps on release 1.1's layout).
+     - sign-off's slack check in ``func`` at SS; ``make grade-classes``: 0 failing, worst +8.1 ps
+     - passes
+   * - G3
+     - The fabric chain stays at 811 flops and the 16 scan ports are frozen, so more than about
+       600 new core flops break the chains' 10% balance.
+     - At most 600 core flops over release 1.1's; the grade adds none.
+     - ``make grade-check-floorplan``: chains of 811 to 861 flops; ``make grade-check-scan-shift``
+     - passes
+   * - G4
+     - The crossing bound of 1,000 ps copied into the grade's constraints lets data held beside a
+       toggle arrive 167 ps after the toggle's cycle.
+     - Every crossing bound follows the core period: 833 ps. The first stages of clk-domain
+       synchronizers lose 167 ps of settling time.
+     - sign-off's sdc, constrained and crossings checks; ``make grade-sync-settling`` and
+       ``make grade-sync-settling-release-1.1``
+     - passes
+   * - G5
+     - The testbench's round trip is fixed in cycles, 5.16 us at 833 ps against 6.19 us at
+       1.0 ns, so the bench alone does not show the rate at the 1.0 GHz part's round trip.
+     - The interface states the rate against the round trip in microseconds for both grades,
+       derived from the tracker's formula.
+     - Lovat-RWL interface, Sustained rate (derived, not simulated); ``test=workload`` at 833 ps
+       measures 129 cycles a record
+     - derived only
+   * - G6
+     - Placement's repair moved the loads of the ``crt_tvalid`` port buffer onto the port, which
+       sign-off's port-buffer check fails.
+     - The ECO stage gives any such port a buffer, measures setup again and repairs it.
+     - sign-off's electrical check, ``port_buffers``
+     - fixed, passes
+   * - G7
+     - ``crt_tvalid`` and ``mv_tvalid`` enable the mover's root clock gate, and the completion
+       valids the tracker's, within their port budgets. The gate's clock arrives about 185 ps
+       before the mean register arrival that the budgets count from, which leaves about 75 ps
+       for a port buffer, two gates and the wire.
+     - Closed by the implementation with no RTL change; the margin is the thinnest of the grade.
+       Repair with a 20 ps margin, port nets held from the first repair and an ECO margin of
+       10 ps each made it worse (run record 1.2 GHz grade).
+     - sign-off's slack check in ``func`` at SS: worst setup +0.7 ps on this path
+     - passes, thin
+   * - G8
+     - Half of 833 ps is not a whole number of ps, and the constraints' integer arithmetic gives
+       the scan ports' functional budget as 416 ps against the limits' 50%.
+     - Sign-off's sdc check takes 416 ps as half the period.
+     - sign-off's sdc check, 43 of 43 items
+     - passes
+   * - G9
+     - Software reads the same ID, 32'h4C52_0110, from both grades.
+     - By the request the grade keeps release 1.1's function and ID, so the grade cannot be told
+       apart by a register; the interface says so.
+     - none
+     - open by design
+   * - G10
+     - Offset assignment allocates only while the tracker is not full, and the not-full flag is
+       registered on the freeing edge, so an entry may be held about 5 cycles longer than the
+       specification's lifetime of round trip plus 136 cycles.
+     - The rate figures of the interface are rounded so that they hold for either count.
+     - reading of the specification and RTL only; no run at the round trip's limit
+     - not run
+   * - G11
+     - The pin placer places the pins anew from each netlist, so a new synthesis moves them.
+     - The grade takes every signal pin's layer and shape from release 1.1's routed DEF and fixes
+       it before placement.
+     - sign-off's frozen check (ports, pins, pin order, outline); ``make grade-lef-compare`` and
+       its bad input ``lef_clk_pin_moved``
+     - passes
