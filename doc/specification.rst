@@ -1312,7 +1312,7 @@ The budgets are counted at the grade's first synthesis and held in every run of 
    ======================== ====================== ===================== ==========================
    item                     release 1.1            first synthesis       budget
    ======================== ====================== ===================== ==========================
-   cells                    41,577 synthesized,    41,518 synthesized    at most 76,000 routed
+   cells                    41,577 synthesized,    41,509 synthesized    at most 76,000 routed
                             69,204 routed                                (limit 100,000)
    standard-cell area       8,154 um2 after the    8,183 um2 after the   at most 10,573 um2 routed,
                             scan swap, 10,542      scan swap             54% of the core with the

@@ -36,6 +36,20 @@ run  commit                   stage reached                    setup WNS       s
                               faults failed
 014  302ca0b                  ECO of release 1.1, release      +92.7 ps        0               +5.8 ps    0        0       10,542
                               sign-off, PASS
+015a work tree before 7d22962 1.2 GHz grade, GDS, sign-off     passed          0               +9.1 ps    0        0       10,409
+                              slack passed, electrical failed
+015b 9e76b90                  1.2 GHz grade, GDS, whole        +0.7 ps         0               +9.1 ps    0        0       10,409
+                              sign-off, PASS
+015c work tree before 7d22962 1.2 GHz grade, GDS, scan half    -1.7 ps (flow)  -1.7 ps (flow)  +3.9 ps    0        0       10,460
+                              period unrounded
+015d work tree before 7d22962 1.2 GHz grade, global route,     -24.0 ps (flow) not read        +1.3 ps    not read not run 10,294
+                              repair margin 20 ps, stopped                                      (CTS)                      (CTS)
+015e work tree before 7d22962 1.2 GHz grade, clock tree, port  -50.5 ps (flow) -519.4 ps       +2.9 ps    not run  not run 10,314
+                              nets held, stopped                               (flow)                                      (CTS)
+015f work tree before 7d22962 1.2 GHz grade, GDS, ECO margin   -19.6 ps (flow) -2,218 ps       +6.2 ps    0        0       10,460
+                              10 ps                                            (flow)
+015g work tree before d6ff3ea 1.2 GHz grade, GDS, ECO in       -1.7 ps (flow)  -1.7 ps (flow)  +3.9 ps    0        0       10,460
+                              rounds
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -46,5 +60,7 @@ Records: 000 in ``000_trial_synthesis.rst``, 001 in ``001_clock_gates.rst``, 002
 and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a to 007e in
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
-``013_eco_release_1_1.rst`` and 014 in ``014_release_1_1.rst``. Rows 007a to 007e
-and 008 come from the flow's stage report, rows 005b and 011 to 014 from the sign-off command.
+``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
+``015_grade_1200.rst``. Rows 007a to 007e,
+008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
+015a and 015b from the sign-off command.
