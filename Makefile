@@ -35,7 +35,7 @@ function-ci:
 # --release applies the release bars
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-release-1.1 signoff-release-1.0
-signoff: grade-final grade-views eco-views grade-equivalence
+signoff: grade-design grade-final grade-views eco-views grade-equivalence
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory grade-check-all grade-check-floorplan grade-lef-compare
 	$(MAKE) --no-print-directory grade-reports grade-classes grade-sync-settling grade-drc-full
