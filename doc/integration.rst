@@ -11,7 +11,7 @@ Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specificatio
 Figures that come from sign-off are those of the release run of release 1.0, |run of record|,
 which ended with every check passed or not applicable under the release bars. They are defined
 once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`_ says so. None
-of them applies to the 1.2 GHz grade of release 1.2 (`1.2 GHz grade`_).
+of them applies to the 1.2 GHz grade of release 1.2, whose own figures are in `1.2 GHz grade`_.
 
 
 Release 1.1
@@ -76,6 +76,48 @@ where `Clocks`_ gives 1.0 ns, and the scan ports' budget in the functional modes
 of 0.833 ns where `Port timing`_ gives 500 ps. The minimum reset lengths of `Resets`_ hold in
 cycles, and their times at 1.0 ns are longer than the grade needs, so a reset sequence made for the
 1.0 GHz part also serves the grade.
+
+Views
+~~~~~
+
+``make grade-views`` writes the grade's views into ``build/grade_1200/views/`` as ``make
+flow-views`` does for release 1.0: the GDS, the LEF abstract, the netlist, the SPEF, a Liberty
+model for each of SS, TT and FF, each from a session with that corner alone, and the SDC of each
+mode. The LEF abstract is release 1.1's byte for byte, so its outline, pins, layers and
+obstructions are unchanged and a chip floorplan made for release 1.1 takes the grade as it is
+(``make grade-lef-compare`` holds the outline and pins). Every other view is the grade's own. The
+SDC of ``func`` and ``func_fresh`` defines ``clk`` at 833 ps and bounds the crossings and the
+reset wires at 833 ps; its port budgets are release 1.1's in ps, taken against the grade's own
+reference register. In every mode the budgets count from
+the grade's own reference register, and the crossing bounds and the reset wires' bound to their
+synchronizers follow the functional period, in the shift modes too.
+
+The Liberty models carry the grade's derates in their setup and hold arcs but not in their
+clock-to-output arcs, as release 1.1's do, so the chip must derate the block's instance as
+`Modes and hand-off views`_ says. Set against flat timing of the routed grade in ``func``
+(``make grade-reports``, on the release run's extraction), the largest differences without that
+derate are -54.3 ps at SS, on the clock-to-output arc of ``mv_tready``, +20.6 ps at TT and
+-23.4 ps at FF.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+============================================ ===================================================
+figure                                       1.2 GHz grade, release run
+============================================ ===================================================
+setup slack, ``func`` at SS, aged and fresh  +0.7 ps and +19.1 ps
+hold slack, ``func`` at FF, aged and fresh   +9.1 ps and +9.1 ps
+clock skew and insertion of clk at SS        47.1 ps and 284.4 ps (own check), 40.8 ps sign-off
+port registers from the mean arrival         17.9 ps, within 41.6 ps (5% of 833 ps)
+idle over full-load standard-cell power      0.115 (1.725 over 15.037 mW at TT)
+static IR drop, worst rail                   1.39% (9.7 mV)
+standard-cell instances and area             68,297 and 10,408.7 um2 (53.58%)
+============================================ ===================================================
+
+The worst setup path runs from ``crt_tvalid`` into the enable of the mover's root-level clock
+gate, whose clock arrives earlier than the registers' from which the port budget counts. The chip
+must therefore hold the compaction return's budget of 500 ps for ``crt_tvalid`` exactly; the other
+return ports, ``cpl_*`` and ``mv_tvalid``, feed root gates in the same way with a few ps more.
 
 Rate against round trip
 ~~~~~~~~~~~~~~~~~~~~~~~

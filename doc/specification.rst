@@ -1346,6 +1346,22 @@ synchronizers lose settling time at the grade, by the 167 ps of the shorter cycl
 of the grade gives each synchronizer's settling time at SS aged at both grades.
 
 
+As built
+~~~~~~~~
+
+The first two levers closed every class of the plan in the first layout run: synthesis at 833 ps,
+with the Vt that synthesis and the layout's repair choose, gives 68,297 routed cells and
+10,408.7 um2 (53.58%), fewer than release 1.1, with 8.21% SLVT cells. No placement, clock-tree or
+RTL lever was used. The layout brought up a class that the plan did not list: ports whose valid
+enables a root-level clock gate, ``crt_tvalid`` and ``mv_tvalid`` into the mover's gate and the
+completion valids into the tracker's. The gate's clock arrives about 185 ps before the registers'
+mean arrival, from which the port budgets count, so a 500 ps input keeps about 75 ps for its port
+buffer, the enable's gates and the wire. The grade closes this class at +0.7 ps, and attempts at
+more margin by repair margins and held port nets made it worse. The ECO stage gives a port whose
+buffer the repair removed a buffer again, and repairs in rounds on fresh extractions. The run
+record 1.2 GHz grade gives the attempts and the figures.
+
+
 Decisions beyond the plan
 -------------------------
 
