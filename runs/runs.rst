@@ -50,6 +50,8 @@ run  commit                   stage reached                    setup WNS       s
                               10 ps                                            (flow)
 015g work tree before d6ff3ea 1.2 GHz grade, GDS, ECO in       -1.7 ps (flow)  -1.7 ps (flow)  +3.9 ps    0        0       10,460
                               rounds
+016  22ee979                  1.2 GHz grade, release           +0.7 ps         0               +9.1 ps    0        0       10,409
+                              sign-off, PASS
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -61,6 +63,6 @@ and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a t
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
 ``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
-``015_grade_1200.rst``. Rows 007a to 007e,
+``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``. Rows 007a to 007e,
 008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
-015a and 015b from the sign-off command.
+015a, 015b and 016 from the sign-off command.
