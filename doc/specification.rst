@@ -1362,6 +1362,98 @@ buffer the repair removed a buffer again, and repairs in rounds on fresh extract
 record 1.2 GHz grade gives the attempts and the figures.
 
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a new layout of the 1.2 GHz grade with release 1.1's function, outline and pins,
+on the grade's limits. It takes the class of port-fed root clock-gate enables off its 75 ps at the
+cause. Its own constraint file gives the core scan ports the exact half of 833 ps, 416.5 ps,
+through a variable that the shared constraints read, where the grade's integer half gave 416 ps.
+
+Port paths into root-level gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit's ``clock_request`` is the OR of its registered busy flag and every input valid that can
+change its state (`Power and clock gating`_), so a port valid reaches the enable of the unit's
+root-level gate through a few gates. The gate sits on the trunk, ahead of its leaf tree, so its
+clock arrives well before the registers' mean arrival, from which the port budgets count. Every
+such path was listed on release 1.2's routed layout with the sign-off extraction, ``func`` at SS
+aged, by ``flow/root_gate_ports.tcl``.
+
+.. table:: Port paths into root gate enables, release 1.2's layout
+
+   ========== ================== ========= ================== ========
+   unit       port               budget,   gate clock before  slack,
+                                 ps        the mean, ps       ps
+   ========== ================== ========= ================== ========
+   mover      ``crt_tvalid``     500       156.6              +0.7
+   tracker    ``cpl_mir_valid``  500       138.1              +20.2
+   tracker    ``cpl_pri_valid``  500       138.1              +21.6
+   append     ``host_tvalid``    400       158.1              +48.6
+   read check ``rc_req_valid``   450       114.9              +60.0
+   mover      ``mv_tvalid``      400       156.6              +63.2
+   ========== ================== ========= ================== ========
+
+The index and the summary take no port into their enables. The mean register arrival here is
+259.2 ps, over the 12,995 registers of clk. The ICG's setup at SS aged is about 40 ps, so the
+gate's enable must settle about 200 ps before the registers' edge.
+
+Levers
+~~~~~~
+
+Two families of lever are judged at placement and after the clock tree, each by these paths.
+
+.. table:: Levers for the port-fed gate enables
+
+   ==================== ================================================= =======================
+   lever                change                                            gain expected
+   ==================== ================================================= =======================
+   clock structure      the mover's and the tracker's root gates copied   25 to 50 ps on the
+                        for each region of their loads, each copy at      copied units' paths,
+                        the centre of its group with a smaller tree,      none on the others
+                        its trunk on M5 to M7 like the others
+   RTL                  no port term in any ``clock_request``: a port     the whole class, at
+                        term is dropped where a registered term covers    the cost of the moved
+                        every cycle in which the port can change the      flops' idle clock
+                        unit's state, or else the first presentation is
+                        captured in flops on the ungated clock, which
+                        wake the gate from a register
+   ==================== ================================================= =======================
+
+The RTL lever is a patch of its own on top of release 1.1's patched copy. It keeps the behaviour
+at every port cycle for cycle, the ID 32'h4C52_0110 and the move list's stamp on its first beat
+(`Ordering rules`_), and it must pass the locked testbench with its comparison against
+``clock_request`` tied high, coverage and mutants. Once the class is lifted the next class is
+``pri_tready`` and ``mir_tready`` into the output slices, at +8.1 ps on release 1.2's layout, with
+the levers of the grade's plan.
+
+Goals and budgets
+~~~~~~~~~~~~~~~~~
+
+The goals are the project's own figures, read by ``flow/goals.py`` (``make respin-goals``) from a
+sign-off run's extraction and timing of ``func`` at SS aged and from the constraints as read. A
+layout made a second time with one stated perturbation, a different pinned thread count, is timed
+by sign-off's extraction and slack check and held to the same goals.
+
+.. table:: Goals of release 1.2.1
+
+   ============================================ ================== ======================
+   figure                                       release 1.2        goal
+   ============================================ ================== ======================
+   worst port path into a root gate enable      +0.7 ps            at least +20 ps
+   worst setup, ``func`` at SS aged             +0.7 ps            at least +5 ps
+   core scan ports' functional budget           416 ps             416.5 ps
+   hold at FF, fresh and aged                   +9.1 ps            met
+   ============================================ ================== ======================
+
+Every run keeps the grade's budgets: at most 76,000 routed cells, 10,573 um2 of standard-cell
+area, 13,510 core scan flops (901 a chain) with the fabric chain at 811, SLVT at most 20%, an idle
+ratio of at most 0.15 at 833 ps, at most 5,000 hold buffers, skew at most 80 ps and insertion at
+most 350 ps at SS, and every port register within 41.6 ps of its clock's mean arrival at every
+corner. Both levers move port registers' clock arrivals, so the last is checked in every run. A
+goal missed after three attempts at the cause stands as a listed miss with its best figure.
+
+
 Decisions beyond the plan
 -------------------------
 
