@@ -10,6 +10,7 @@ include checks/checks.mk
 include flow/reports.mk
 include eco/eco.mk
 include flow/grade.mk
+include respin/respin.mk
 
 .PHONY: all test function-ci
 

@@ -109,7 +109,7 @@ if {[catch {
     # are found by name and held to a clock gate master.
     set root_gates {}
     foreach inst [$block getInsts] {
-        if {[string match u_cg_*.u_gate [$inst getName]]} {
+        if {[string match u_cg_*.u_gate* [$inst getName]]} {
             if {![is_gate $inst]} {
                 error "root-level gate [$inst getName] is a [[$inst getMaster] getName], not a clock gate"
             }

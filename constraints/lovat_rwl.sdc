@@ -57,6 +57,12 @@ proc port_budget {clock budget inputs outputs} {
 }
 
 set core_half [expr {$core_period / 2}]
+
+# A grade may give the core scan ports the exact half of its functional period, since the
+# integer half of an odd period in ps rounds in the block's favour.
+if {[info exists core_function_half] && !$shift} {
+    set core_half $core_function_half
+}
 set fabric_half [expr {$fabric_period / 2}]
 
 # host ingress

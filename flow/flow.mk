@@ -10,7 +10,7 @@ LEF_FILES = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_2
 	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
 
 SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard constraints/*) $(TOOL_SCRIPTS)
-FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth $(sort flow/config.mk $(LOVAT_CONFIG)) flow/scan_swap.tcl flow/regions.tcl \
+FLOORPLAN_INPUTS = $(FLOW_DIR)/hash/synth $(sort flow/config.mk $(LOVAT_CONFIG_BASES) $(LOVAT_CONFIG)) flow/scan_swap.tcl flow/regions.tcl \
 	flow/floorplan.tcl flow/pdn.tcl $(wildcard constraints/*) $(TOOL_SCRIPTS)
 GLOBAL_INPUTS = $(FLOW_DIR)/hash/floorplan flow/pins.tcl flow/scan_stitch.tcl $(LOVAT_GLOBAL_INPUTS)
 PLACE_INPUTS = $(FLOW_DIR)/hash/global flow/check_layout.tcl

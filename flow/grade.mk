@@ -1,34 +1,40 @@
 GRADE_DIR ?= $(CURDIR)/build/grade_1200
 GRADE_CONFIG = flow/config_1200.mk
+GRADE_CONFIG_BASES =
 GRADE_CONSTRAINTS = constraints/lovat_rwl_1200.sdc
 GRADE_PERIOD_NS = 0.833
 GRADE_SIGNOFF_CONFIG = signoff/lovat_rwl_1200.toml
 GRADE_SIGNOFF_RUN = build/signoff/lovat_rwl_1200
+GRADE_SOURCE_STEP = eco-source
+GRADE_SOURCE = $(ECO_SOURCE)
+GRADE_RTL = $(ECO_RTL)
+GRADE_PICTURE = doc/images/lovat_rwl_1200_routed.png
+GRADE_BUILD = $(patsubst $(CURDIR)/%,%,$(GRADE_DIR))
 
 # the 1.2 GHz grade: release 1.1's patched sources, synthesized and laid out anew at the grade's
 # period, in release 1.1's outline with its pins
-grade_flow = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(GRADE_DIR) LOVAT_CONFIG=$(GRADE_CONFIG) \
+grade_flow = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(GRADE_DIR) LOVAT_CONFIG=$(GRADE_CONFIG) LOVAT_CONFIG_BASES="$(GRADE_CONFIG_BASES)" \
 	LOVAT_CONSTRAINTS=$(GRADE_CONSTRAINTS) LOVAT_GLOBAL_INPUTS="flow/pins_frozen.tcl build/eco/final.def" \
-	RTL_SOURCES="$(ECO_RTL)"
+	RTL_SOURCES="$(GRADE_RTL)"
 
 GRADE_STAGES = synth floorplan global place cts grt route eco final views
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-design grade-equivalence grade-early grade-picture
-$(addprefix grade-,$(GRADE_STAGES)): grade-%: eco-source eco-layout
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_SOURCE_STEP) eco-layout
 	$(grade_flow) flow-$*
 
 # design description of the grade: the patched copy's, with the core clock at the grade's period
-grade-design: eco-source
+grade-design: $(GRADE_SOURCE_STEP)
 	@mkdir -p $(GRADE_DIR)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    clock = design["clocks"][0]; assert clock["port"] == "clk"; \
 	    clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
 	    design["flow"] = {"config": sys.argv[3], "sdc": [sys.argv[4]]}; \
 	    json.dump(design, open(sys.argv[5], "w"), indent=2)' \
-	    $(ECO_SOURCE)/design.json $(GRADE_PERIOD_NS) $(GRADE_CONFIG) $(GRADE_CONSTRAINTS) $(GRADE_DIR)/design.json
+	    $(GRADE_SOURCE)/design.json $(GRADE_PERIOD_NS) $(GRADE_CONFIG) $(GRADE_CONSTRAINTS) $(GRADE_DIR)/design.json
 
 # equivalence of the grade's routed netlist to the patched RTL
 grade-equivalence: grade-final
-	$(call equivalence,$(GRADE_DIR)/final.v,$(realpath $(GRADE_DIR))/equivalence,$(ECO_RTL),$(realpath $(GRADE_DIR))/synth/hints)
+	$(call equivalence,$(GRADE_DIR)/final.v,$(realpath $(GRADE_DIR))/equivalence,$(GRADE_RTL),$(realpath $(GRADE_DIR))/synth/hints)
 
 grade-early: grade-place grade-design
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_DIR)/placed.def -j 4 --out build/signoff/grade_early
@@ -38,14 +44,14 @@ grade-picture: grade-final
 	LEF_FILES="$(LEF_FILES)" DEF=$(GRADE_DIR)/final.def IMAGE=$(GRADE_DIR)/final.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
 	    > $(GRADE_DIR)/final.png.log 2>&1
-	convert $(GRADE_DIR)/final.png -resize 50% -colors 64 doc/images/lovat_rwl_1200_routed.png
+	convert $(GRADE_DIR)/final.png -resize 50% -colors 64 $(GRADE_PICTURE)
 
 # the project's checks and reports on the grade's layout and its sign-off run
 GRADE_CHECK_VARIABLES = SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) \
-	CHECK_DESIGN=$(patsubst $(CURDIR)/%,%,$(GRADE_DIR))/design.json FINAL_DEF=build/grade_1200/final.def \
-	FINAL_NETLIST=build/grade_1200/final.v FINAL_SCAN_CHAINS=build/grade_1200/scan_chains.txt \
-	CHECKS_DIR=build/grade_1200/checks REPORTS_DIR=build/grade_1200/reports VIEWS_DIR=$(GRADE_DIR)/views \
-	DRC_FULL_GDS=build/grade_1200/final.gds DRC_FULL_DIR=build/grade_1200/drc_full \
+	CHECK_DESIGN=$(GRADE_BUILD)/design.json FINAL_DEF=$(GRADE_BUILD)/final.def \
+	FINAL_NETLIST=$(GRADE_BUILD)/final.v FINAL_SCAN_CHAINS=$(GRADE_BUILD)/scan_chains.txt \
+	CHECKS_DIR=$(GRADE_BUILD)/checks REPORTS_DIR=$(GRADE_BUILD)/reports VIEWS_DIR=$(GRADE_DIR)/views \
+	DRC_FULL_GDS=$(GRADE_BUILD)/final.gds DRC_FULL_DIR=$(GRADE_BUILD)/drc_full \
 	LOVAT_CONSTRAINTS=$(GRADE_CONSTRAINTS) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS)
 .PHONY: grade-check-all grade-reports grade-drc-full grade-check-faults grade-check-floorplan
 grade-check-%: grade-design
@@ -65,7 +71,7 @@ grade-drc-full:
 
 # the floorplan and scan check of the grade's placed design, as it stands
 grade-check-floorplan:
-	python3 flow/check_floorplan.py --def $(GRADE_DIR)/placed.def --config flow/config.mk $(GRADE_CONFIG) \
+	python3 flow/check_floorplan.py --def $(GRADE_DIR)/placed.def --config flow/config.mk $(GRADE_CONFIG_BASES) $(GRADE_CONFIG) \
 	    --lef $(LEF_FILES) > $(GRADE_DIR)/placed.floorplan.txt; status=$$?; \
 	    cat $(GRADE_DIR)/placed.floorplan.txt; exit $$status
 
@@ -91,12 +97,12 @@ grade-classes-release-1.1: eco-layout
 	$(call grade_classes,build/eco/final.def,build/grade_1200/classes_release_1_1,$(ECO_RESULTS)/6_final.spef)
 
 grade-classes:
-	$(call grade_classes,build/grade_1200/final.def,build/grade_1200/classes,$(GRADE_DIR)/orfs/results/asap7/lovat_rwl/base/6_final.spef)
+	$(call grade_classes,$(GRADE_BUILD)/final.def,$(GRADE_BUILD)/classes,$(GRADE_DIR)/orfs/results/asap7/lovat_rwl/base/6_final.spef)
 
 # sign-off's lock and design checks of the grade, for CI
 .PHONY: grade-function-ci
 grade-function-ci: grade-design
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/grade_function -j 4
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/$(notdir $(GRADE_SIGNOFF_RUN))_function -j 4
 
 # the grade's LEF abstract against release 1.1's: the same outline and the same pins, shape for shape
 .PHONY: grade-lef-compare
@@ -117,5 +123,5 @@ grade-sync-settling-release-1.1: eco-layout
 	$(call sync_settling,build/eco/final.def,build/grade_1200/settling_release_1_1/833,$(ECO_RESULTS)/6_final.spef,$(GRADE_CONSTRAINTS))
 
 grade-sync-settling:
-	$(call sync_settling,build/grade_1200/final.def,build/grade_1200/settling,$(firstword $(wildcard \
+	$(call sync_settling,$(GRADE_BUILD)/final.def,$(GRADE_BUILD)/settling,$(firstword $(wildcard \
 	    $(GRADE_SIGNOFF_RUN)/parasitics/SS.spef) $(GRADE_DIR)/orfs/results/asap7/lovat_rwl/base/6_final.spef),$(GRADE_CONSTRAINTS))

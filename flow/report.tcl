@@ -80,7 +80,7 @@ proc clock_branch {inst} {
             return port
         }
         set name [$driver getName]
-        if {[string match u_cg_*.u_gate $name] || $name eq "clock_free"} {
+        if {[string match u_cg_*.u_gate* $name] || $name eq "clock_free"} {
             return $name
         }
         if {[string match ICG* [[$driver getMaster] getName]]} {
