@@ -125,11 +125,12 @@ Rate against round trip
 The transport's round trip obligation (`Transport obligations`_) stays in cycles, so in time it is
 shorter at the grade than at 1.0 ns. The testbench's runs keep the round trip at 6,191 cycles and
 therefore measure the 129 cycles a record at each grade's own period. A transport that meets the
-obligation in time at 1.0 ns but not at 0.833 ns lowers the grade's rate without harm. The round
-trip in microseconds up to which each grade sustains 129 cycles a record, and the rate of each at
-the 1.0 GHz part's round trip, are given in the Lovat-RWL interface, Sustained rate. They are
-derived from the tracker entry's lifetime in the Lovat-RWL specification, Sizes and margins, and
-were not simulated.
+obligation in time at 1.0 ns but not at 0.833 ns can lower the grade's rate without harm. The
+round trip in microseconds up to which each grade sustains 129 cycles a record, and the rate of each
+at the 1.0 GHz part's round trip, are given in the Lovat-RWL interface, Sustained rate. They are
+derived from the tracker entry's lifetime in the Lovat-RWL specification, Sizes and margins, which
+counts the cycles from an entry's free to its next allocation and whose steps are read from the
+RTL. The testbench's runs do not measure them.
 
 
 Outline

@@ -549,10 +549,10 @@ Sustained rate
 At full rate each output carries one record every 129 cycles, its 128 page beats and the header
 beat. The round trip of an output runs from the edge on which a record's header beat is taken at
 its pins to the edge on which the record's completion is sampled. Each record holds a tracker entry
-from its offset assignment until 2 cycles after its second completion, and the 50 entries sustain
-129 cycles a record up to a round trip that is the same number of cycles at both grades (Lovat-RWL
-specification, Sizes and margins, Tracker entries). In time that round trip scales with the core
-period.
+from its offset assignment until 2 cycles after its second completion, and offset assignment can
+allocate the entry again 6 cycles after that. The 50 entries sustain 129 cycles a record up to a
+round trip that is the same number of cycles at both grades (Lovat-RWL specification, Sizes and
+margins, Tracker entries). In time that round trip scales with the core period.
 
 A longer round trip lowers the rate without harm. Offset assignment then waits for an entry to
 free, so ``host_tready`` stays low for longer and staged moved records wait, and each entry that
@@ -570,18 +570,20 @@ is lost or reordered, and nothing is counted as an error.
    1.0 GHz part   6.31 us     longest at 129 cycles a        129      129      7.75
                               record
    1.2 GHz grade  5.16 us     testbench, 6,191 cycles        129      107.5    9.31
-   1.2 GHz grade  5.26 us     longest at 129 cycles a        129      107.5    9.31
+   1.2 GHz grade  5.25 us     longest at 129 cycles a        129      107.5    9.31
                               record
-   1.2 GHz grade  6.19 us     testbench round trip at        151      126      7.93
+   1.2 GHz grade  6.19 us     testbench round trip at        151.5    126.2    7.92
                               1.0 ns
    ============== =========== ============================== ======== ======== ==========
 
 Every figure of the table is derived from the tracker entry's lifetime and the throughput formula
-of the Lovat-RWL specification, Sizes and margins, and none was simulated. The testbench's workload
-run keeps its round trip at 6,191 cycles, so at each grade's own period it measures the 129 cycles
-a record of the testbench rows. Between 5.26 us and 6.31 us the grade's time per record rises from
-107.5 ns but stays below 129 ns. Beyond 6.31 us the tracker limits both grades, and the grade stays
-the faster at every round trip.
+of the Lovat-RWL specification, Sizes and margins, whose steps are read from the RTL. The
+testbench's workload run keeps its round trip at 6,191 cycles, so at each grade's own period it
+measures only the 129 cycles a record of the testbench rows. The figures take a moved record's
+first step of 7 cycles. With host pages alone the lifetime is 4 cycles shorter, and each figure
+moves by at most one in its last digit. Between 5.25 us and 6.31 us the grade's time per record
+rises from 107.5 ns but stays below 129 ns. Beyond 6.31 us the tracker limits both grades, and the
+grade stays the faster at every round trip.
 
 Read checks
 ~~~~~~~~~~~

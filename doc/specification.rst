@@ -977,30 +977,42 @@ completion is sampled at the completion pins. It must be at most 48 x 129 - 1 = 
 Tracker entries
 ~~~~~~~~~~~~~~~
 
-A tracker entry lives from its allocation to its free.
+A tracker entry is held from its allocation until offset assignment can allocate it again. The
+steps are read from the RTL of release 1.1, edge by edge, for a record that waits for an entry
+while the tracker is full.
 
 .. table:: Tracker entry lifetime
 
    ==================================================================== ==========
    step                                                                 cycles
    ==================================================================== ==========
-   allocation edge W to the first beat's handshake at the pins, at most 6
+   allocation edge W to the first beat's handshake at the pins, at most 7
    first beat to header beat at the pins                                128
    round trip, at most                                                  6,191
    completion at the pins to the free of the entry                      2
-   total                                                                6,327
+   free of the entry to its next allocation                             6
+   total                                                                6,334
    ==================================================================== ==========
 
-The first step is 5 cycles when the record starts as soon as it has its offset, and 6 at full rate,
-when its offset assignment runs while the record ahead drains (`Append unit`_). One record per 129
-cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,327 / 129) = 50. The plan's estimate of 6,324
-cycles, with 3 cycles for the first step, gives the same count. At the planned 48 entries the rate
-would be 6,327 / 48 = 131.8 cycles a record.
+The first step is 3 cycles for a host page, whose beats wait in the ingress FIFO, and 7 for a moved
+record, whose beats are read from the staging macros only after the append unit has taken it. Both
+are the least that the RTL allows, with the outputs free. A record whose offset assignment runs
+while the record ahead drains waits longer for its first beat, but then the outputs set the rate
+and not the tracker. The last step comes from the not-full flag, which is registered on the edge
+that frees the entry. Offset assignment starts on the next edge and allocates 5 edges later
+(`Append unit`_). An overflow retry that holds the index when the request arrives adds up to four
+cycles to this step. It happens only after a summary delivery and is not counted.
+
+One record per 129 cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,334 / 129) = 50. The plan's
+estimate of 6,324 cycles, with 3 cycles for the first step and none after the free, gives the same
+count. At the planned 48 entries the rate would be 6,334 / 48 = 132.0 cycles a record.
 
 The trial synthesis sets ``TRACKER_ENTRIES`` to 50, the throughput floor. Every entry adds cells,
 and even at 50 entries the routed design is larger than the planned 50,000 cells (`Size`_), so the
-floor is the count nearest the plan. At 50 entries a round trip of up to 50 x 129 - 136 = 6,314
-cycles still sustains the rate, which leaves 123 cycles of margin on the specified round trip.
+floor is the count nearest the plan. At 50 entries a round trip of up to 50 x 129 - 143 = 6,307
+cycles still sustains the rate, or 6,311 cycles with host pages alone, which leaves 116 cycles of
+margin on the specified round trip. These round trips are derived from the table. The testbench's
+runs keep the round trip at 6,191 cycles and do not measure them.
 
 The search from the registered key to the registered match vector was estimated at about 580 ps at
 48 entries and 640 ps at 64, with RVT cells, before the aging derate. It is the tightest path and
