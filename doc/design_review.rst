@@ -36,8 +36,8 @@ project's scan shift, clock tree, clock layer and floorplan checks passed on the
        with 32 entries every 197.6, so the 129-cycle rate is missed.
      - serious
      - Round trip defined from header beat at the pins to completion at the pins.
-       ``TRACKER_ENTRIES`` >= 50, derived from the RTL's latencies (6,327 cycles), set to 50 at
-       trial synthesis.
+       ``TRACKER_ENTRIES`` >= 50, derived from the RTL's latencies (6,334 cycles with the 6 from
+       an entry's free to its next allocation, case G10), set to 50 at trial synthesis.
      - ``test=workload`` with round trips of 6,191 cycles, ``cycles_per_record`` <= 129
      - passes, 129.00 cycles a record
    * - R2

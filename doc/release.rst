@@ -79,7 +79,7 @@ Known limits
 
 - The setup margin at SS aged is +0.7 ps, on ``crt_tvalid`` into the mover's root-level clock
   gate (design review, G7). A chip must hold the compaction return's budget of 500 ps exactly.
-- The rate at a round trip longer than 5.26 us is derived, not simulated (Lovat-RWL interface,
+- The rate at a round trip longer than 5.25 us is derived, not simulated (Lovat-RWL interface,
   Sustained rate), and software cannot tell the grade from release 1.1 by its ID.
 - Sign-off's drc check judged 85 of 425 windows, and the flow's deck on every window stands in.
   In the release run that deck failed on GATE.S.1 until further sign-off drc runs on other seeds,

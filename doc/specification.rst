@@ -186,8 +186,9 @@ after a delivery.
 The CRC-32C unit takes 256 bits a cycle, and its result is written into the header beat as the beat
 enters the output slices. The primary and mirror slices hold two beats each and advance together
 when both have room, so the two outputs stay at most two beats apart. Every beat of a record
-carries its offset on ``pri_tuser`` and ``mir_tuser``. A record's first beat reaches the pins 4
-cycles after its allocation edge W, or later when it waits for the record ahead.
+carries its offset on ``pri_tuser`` and ``mir_tuser``. A record's first beat is taken at the pins 3
+cycles after its allocation edge W for a host page and 7 for a moved record, or later when it
+waits for the record ahead (`Tracker entries`_).
 
 When the enable bit falls, the append unit finishes the record whose offset assignment has started,
 takes no further record, and closes the head segment early if it holds a record. Records already
@@ -1045,7 +1046,7 @@ Segments and summary buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At full rate a segment fills in 256 x 129 = 33,024 cycles. Its summary goes out once its last
-record has both completions, at most 6,327 cycles after that record's offset assignment, and the
+record has both completions, at most 6,328 cycles after that record's offset assignment, and the
 packet takes 257 beats, so a segment is delivered about 6,600 cycles after it closes. Two buffers
 therefore keep the append unit from waiting for a free buffer at full rate.
 
