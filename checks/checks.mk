@@ -138,15 +138,18 @@ drc-sample:
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_SAMPLE_DIR)/seed_$(seed))
 
 # The flow's DRC deck on every window of the die. Sign-off's drc check judges a draw of the windows
-# alone, so this stands in for the rest; the rules whose markers sign-off counted as a stock
-# block's in the given runs are not judged.
+# alone, so this stands in for the rest. The rules of the stock list and those whose markers
+# sign-off counted as a stock block's in the given run are not judged. A draw may miss a rule that
+# only cell abutment breaks, so the list carries every rule that an earlier passing drc check counted.
 DRC_FULL_DIR ?= build/drc_full
 DRC_FULL_GDS ?= build/flow/final.gds
 DRC_FULL_STOCK ?= $(SIGNOFF_RUN)
+DRC_FULL_STOCK_LIST ?= flow/drc_stock.csv
 DRC_FULL_JOBS ?= 12
 DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 drc_full_command = $(KLAYOUT_PYTHON) flow/drc_full.py --gds $(1) --deck $(DRC_DECK) --stock $(DRC_FULL_STOCK) \
-	--kit-cells flow/drc_kit_cells.txt --work $(2) --jobs $(DRC_FULL_JOBS)
+	--stock-list $(or $(strip $(3)),$(DRC_FULL_STOCK_LIST)) --kit-cells flow/drc_kit_cells.txt --work $(2) \
+	--jobs $(DRC_FULL_JOBS)
 .PHONY: drc-full
 drc-full:
 	@$(call drc_full_command,$(DRC_FULL_GDS),$(DRC_FULL_DIR)) > $(DRC_FULL_DIR).log 2>&1; status=$$?; \
@@ -165,7 +168,8 @@ FAULTS_DIR = $(CHECKS_DIR)/faults
 CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_chain reset_unknown_unreset_tlast \
 	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
 	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell drc_sample_one_draw \
-	timing_table_missing_group view_compare_missing_spef drc_full_m3_spacing sync_settling_open_reset_sync
+	timing_table_missing_group view_compare_missing_spef drc_full_m3_spacing drc_full_missing_list \
+	sync_settling_open_reset_sync
 FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
 .PHONY: check-faults $(FAULT_RESULTS)
 
@@ -267,6 +271,13 @@ $(FAULTS_DIR)/drc_full_m3_spacing.result:
 	    --out $(FAULTS_DIR)/drc_full_m3_spacing/final.gds
 	$(call expect_fault,drc_full_m3_spacing,$(call drc_full_command,$(FAULTS_DIR)/drc_full_m3_spacing/final.gds,\
 	    $(FAULTS_DIR)/drc_full_m3_spacing/work) --window 8 12,fault: M3.S.2 has)
+
+$(FAULTS_DIR)/drc_full_missing_list.result:
+	@mkdir -p $(FAULTS_DIR)/drc_full_missing_list
+	@rm -f $(FAULTS_DIR)/drc_full_missing_list/drc_stock.csv
+	$(call expect_fault,drc_full_missing_list,$(call drc_full_command,$(DRC_FULL_GDS),\
+	    $(FAULTS_DIR)/drc_full_missing_list/work,$(FAULTS_DIR)/drc_full_missing_list/drc_stock.csv) --window 8 12,\
+	    drc_full FAIL: no stock list)
 
 $(FAULTS_DIR)/sync_settling_open_reset_sync.result:
 	@mkdir -p $(FAULTS_DIR)

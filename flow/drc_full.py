@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Runs the flow's KLayout DRC deck on every window of the die and holds the markers to the rules
-that sign-off's drc check counted as a stock block's in its own runs."""
+that sign-off's drc check counted as a stock block's: those of the committed stock list and those
+of the given sign-off runs."""
 import argparse
 import collections
 import concurrent.futures
-import json
 import math
 import os
 import re
@@ -13,6 +13,10 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+
+# no bytecode cache beside the scripts, which would show in the checkout
+sys.dont_write_bytecode = True
+from drc_stock import BadList, StockError, counted_rules, read_list  # noqa: E402
 
 WINDOW = 10.0
 
@@ -103,17 +107,9 @@ def stock_rules(runs):
     rules = set()
     for run in runs:
         try:
-            with open(os.path.join(run, "report.json")) as handle:
-                check = json.load(handle)["checks"]["drc"]
-            with open(os.path.join(run, "drc", "violations.txt")) as handle:
-                lines = handle.read().split("\n")
-        except (OSError, KeyError, ValueError) as error:
-            raise CannotRun("no drc check read from %s: %s" % (run, error))
-        if check.get("status") != "pass":
-            raise CannotRun("the drc check of %s did not pass, so its markers are not all stock" % run)
-        rules |= {line.split()[0] for line in lines if line.strip()}
-    if not rules:
-        raise CannotRun("the given sign-off runs name no stock rule")
+            rules |= set(counted_rules(run))
+        except StockError as error:
+            raise CannotRun(str(error))
     return rules
 
 
@@ -186,7 +182,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--deck", required=True, help="the flow's KLayout DRC deck")
     parser.add_argument("--stock", nargs="+", required=True, metavar="RUN",
-                        help="sign-off run folders whose drc check passed")
+                        help="sign-off run folders whose drc check passed, the release's first")
+    parser.add_argument("--stock-list", required=True, help="the committed list of stock rules")
     parser.add_argument("--kit-cells", required=True, help="lines of a rule and a kit cell whose own layout breaks it")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=8)
@@ -196,12 +193,20 @@ def main():
                         help="judge only this window, for a bad input")
     arguments = parser.parse_args()
 
+    # a list that is missing or unreadable is a bad input of the check, so it fails before any deck runs
+    try:
+        by_list = set(read_list(arguments.stock_list))
+    except BadList as error:
+        print("drc_full FAIL: %s" % error)
+        return 1
+
     os.makedirs(arguments.work, exist_ok=True)
     gds = os.path.abspath(arguments.gds)
     try:
         if not os.path.isfile(gds):
             raise CannotRun("%s is missing" % gds)
-        stock = stock_rules(arguments.stock)
+        by_run = stock_rules(arguments.stock)
+        stock = by_list | by_run
         deck = os.path.abspath(os.path.join(arguments.work, "deck.lydrc"))
         flat_deck(arguments.deck, deck)
         kit_cells = kit_cell_rules(arguments.kit_cells, gds, deck, arguments.work, arguments.timeout)
@@ -229,6 +234,14 @@ def main():
         print("drc_full ERROR: %s" % error)
         return 2
 
+    unknown = sorted(by_list - set(next(iter(deck_rules))))
+    if unknown:
+        print("drc_full FAIL: %s names rules that the deck does not run: %s" % (arguments.stock_list, " ".join(unknown)))
+        return 1
+
+    def stock_by(rule):
+        return "+".join(source for source, rules in (("list", by_list), ("run", by_run)) if rule in rules)
+
     def in_kit_cell(rule, point):
         return any(box.left - 0.001 <= point[0] <= box.right + 0.001 and box.bottom - 0.001 <= point[1] <= box.top + 0.001
                    for name in kit_cells.get(rule, ()) for box in boxes[name])
@@ -254,7 +267,7 @@ def main():
         for rule in sorted(set(counts) | set(cell_counts)):
             if counts[rule]:
                 summary.write("%s %d %d %s\n" % (rule, counts[rule], len(windows_of[rule]),
-                                                 "stock" if rule in stock else "judged"))
+                                                 "stock by " + stock_by(rule) if rule in stock else "judged"))
             if cell_counts[rule]:
                 summary.write("%s %d - inside %s\n" % (rule, cell_counts[rule], " ".join(sorted(kit_cells[rule]))))
         if latchup:
@@ -266,6 +279,10 @@ def main():
                  len(results), len(every_window), len(next(iter(deck_rules))), LATCHUP, len(latchup),
                  sum(counts[rule] for rule in counts if rule in stock), len(counts) - len(beyond),
                  sum(cell_counts.values()), os.path.join(arguments.work, "rules.txt"))
+    runs = "the given sign-off run" if len(arguments.stock) == 1 else "the %d given sign-off runs" % len(arguments.stock)
+    print("stock by the list %s: %s" % (arguments.stock_list, " ".join(sorted(by_list))))
+    print("stock by %s: %s" % (runs, " ".join(sorted(by_run)) or "none"))
+    print("stock by the list alone: %s" % (" ".join(sorted(by_list - by_run)) or "none"))
     for rule in beyond:
         name, point = first[rule]
         print("fault: %s has %d markers in %d windows, first in %s at %.3f %.3f um"
