@@ -4,6 +4,7 @@ import re
 import sys
 
 CLASSES = [
+    "root-level clock gate enables",
     "replica ready into the output slices",
     "other core-clock port paths",
     "fabric-clock port paths",
@@ -17,6 +18,7 @@ CLASSES = [
     "hold",
 ]
 CRC_NAMES = re.compile(r"fifo_term|slice_term|data_term|crc")
+ROOT_ENABLE = re.compile(r"^u_cg_\w+\.u_gate(_\d+)?/ENA$")
 FIELDS = 8
 
 
@@ -38,6 +40,8 @@ def path_class(check, start, end, start_clock, end_clock, from_sram):
         return "hold"
     if start_clock != end_clock and "-" not in (start_clock, end_clock):
         return "crossings between clk and hclk"
+    if ROOT_ENABLE.match(end):
+        return "root-level clock gate enables"
     if start in ("pri_tready", "mir_tready"):
         return "replica ready into the output slices"
     if is_port(start) or is_port(end):

@@ -161,6 +161,24 @@ foreach clock {clk hclk} {
         }
     }
 }
+# root gate enables
+# Each root gate's enable, with its worst setup slack and the start of that path, and the worst
+# path from a port where one reaches it.
+foreach inst [lsort [lmap inst [$block getInsts] { if {![string match u_cg_*.u_gate* [$inst getName]]} continue; $inst getName }]] {
+    set enable [get_pins $inst/ENA]
+    set paths [find_timing_paths -to $enable -path_delay max -corner slow -sort_by_slack]
+    if {![llength $paths]} continue
+    set path [lindex $paths 0]
+    set line [format "root gate %s: enable slack %.1f ps from %s" $inst [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]]]
+    set ports [lmap pin [get_fanin -to $enable -startpoints_only -flat] { if {![get_property $pin is_port]} continue; set pin }]
+    if {[llength $ports]} {
+        set path [lindex [find_timing_paths -from $ports -to $enable -path_delay max -corner slow -sort_by_slack] 0]
+        append line [format ", from a port %.1f ps" [get_property $path slack]]
+    }
+    note $line
+}
+
 # clock edges
 set slew 0.0
 foreach pin [all_registers -clock_pins] {
