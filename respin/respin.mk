@@ -60,3 +60,15 @@ respin-goals:
 	    || { echo "goals FAIL: the port listing failed, see $(GOALS_DIR)/ports.log"; exit 1; }
 	python3 flow/goals.py --facts $(GOALS_RUN)/timing/func/SS/sta.tsv --ports $(GOALS_DIR)/ports.tsv \
 	    | tee $(GOALS_DIR)/goals.txt; exit $${PIPESTATUS[0]}
+
+# the perturbed layout: the same inputs with one stated change of placement, timed by sign-off's
+# extraction and timing in a run folder of its own, and held to the same goals
+PERTURBED_DIR = $(CURDIR)/build/respin_perturbed
+.PHONY: respin-perturbed
+respin-perturbed:
+	$(MAKE) --no-print-directory grade-final grade-design $(respin_variables) GRADE_DIR=$(PERTURBED_DIR) \
+	    GRADE_CONFIG=flow/config_1_2_1_perturbed.mk GRADE_CONFIG_BASES="flow/config_1200.mk flow/config_1_2_1.mk"
+	signoff run $(RESPIN_SIGNOFF_CONFIG) -D respin=build/respin_perturbed --only timing \
+	    --out build/signoff/respin_perturbed -j 8
+	$(MAKE) --no-print-directory respin-goals GOALS_RUN=build/signoff/respin_perturbed \
+	    GOALS_DEF=build/respin_perturbed/final.def GOALS_DIR=build/respin_perturbed/goals
