@@ -43,7 +43,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-release-1.2 signoff-release-1.1 signoff-release-1.0
 signoff:
 	$(MAKE) --no-print-directory signoff-release-1.2 $(respin_variables)
-	$(MAKE) --no-print-directory respin-goals
+	$(MAKE) --no-print-directory respin-goals respin-goals-fault
 
 # release 1.2 on the grade's own layout and configuration
 signoff-release-1.2: grade-design grade-final grade-views eco-views grade-equivalence

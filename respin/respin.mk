@@ -72,3 +72,14 @@ respin-perturbed:
 	    --out build/signoff/respin_perturbed -j 8
 	$(MAKE) --no-print-directory respin-goals GOALS_RUN=build/signoff/respin_perturbed \
 	    GOALS_DEF=build/respin_perturbed/final.def GOALS_DIR=build/respin_perturbed/goals
+
+# the goals script on its bad input: sign-off's timing table with the integer half of 833 ps on
+# scan port 0, which must fail (tests/cases/README.rst)
+.PHONY: respin-goals-fault
+respin-goals-fault:
+	@mkdir -p $(GOALS_DIR)/fault
+	sed -f tests/cases/goals_integer_scan_budget.sed $(GOALS_RUN)/timing/func/SS/sta.tsv > $(GOALS_DIR)/fault/sta.tsv
+	@python3 flow/goals.py --facts $(GOALS_DIR)/fault/sta.tsv --ports $(GOALS_DIR)/ports.tsv > $(GOALS_DIR)/fault/goals.txt; \
+	    status=$$?; grep -q '^goals FAIL: scan budget scan_in\[0\] 416.0 ps' $(GOALS_DIR)/fault/goals.txt && [ $$status -ne 0 ] \
+	    && echo "goals_integer_scan_budget: failed as expected" \
+	    || { echo "goals_integer_scan_budget: the goals script did not fail as expected"; cat $(GOALS_DIR)/fault/goals.txt; exit 1; }

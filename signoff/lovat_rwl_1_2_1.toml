@@ -40,11 +40,14 @@ command = "make respin-check-scan-shift"
 says = "scan_shift FAIL: chain 15: scan_out differs"
 needs = ["build/respin/final.v"]
 
+# The output slice is a patch of the respin's own, so the tlast entries lose their reset in the
+# patched copy itself.
 [[fault]]
-name = "reset_unknown_unreset_tlast"
-patch = "tests/cases/reset_unknown_unreset_tlast.patch"
+name = "reset_unknown_unreset_entry_last"
+build = "sed -i -f tests/cases/reset_unknown_unreset_entry_last.sed build/respin/src/rtl/lovat_output_slice.sv"
 command = "make respin-check-reset-unknown"
 says = "fault: pri_tlast unknown"
+needs = ["build/respin/src/rtl/lovat_output_slice.sv"]
 
 [[fault]]
 name = "utilization_square_core"
