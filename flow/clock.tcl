@@ -85,42 +85,6 @@ proc split_by_span {iterms limit} {
     return $groups
 }
 
-# Splits pins into count groups of nearby pins, by k-means on their positions from a start at
-# the pins farthest apart along the longer side.
-proc cluster {iterms count} {
-    set points [lmap iterm $iterms { position $iterm }]
-    set by_x [lsort -real -index 0 $points]
-    set by_y [lsort -real -index 1 $points]
-    set axis [expr {[lindex $by_x end 0] - [lindex $by_x 0 0] >= [lindex $by_y end 1] - [lindex $by_y 0 1] ? 0 : 1}]
-    set sorted [expr {$axis == 0 ? $by_x : $by_y}]
-    set centres {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend centres [lindex $sorted [expr {($i * 2 + 1) * [llength $sorted] / ($count * 2)}]]
-    }
-    for {set round 0} {$round < 20} {incr round} {
-        set groups [lrepeat $count {}]
-        foreach iterm $iterms point $points {
-            set nearest 0
-            set best 1e12
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $centres $i] x y
-                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                if {$distance < $best} {
-                    set best $distance
-                    set nearest $i
-                }
-            }
-            lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
-        }
-        for {set i 0} {$i < $count} {incr i} {
-            if {[llength [lindex $groups $i]]} {
-                lset centres $i [centre [lindex $groups $i]]
-            }
-        }
-    }
-    return [lmap group $groups { if {![llength $group]} continue; set group }]
-}
-
 # clock sinks
 # The core clock port drives the six root-level gates and the core half of the register file,
 # whose flops and inferred gates hang on the port net directly.
@@ -137,37 +101,6 @@ foreach iterm [loads $clock_net] {
 }
 if {[llength $root_gates] != 6} {
     error "clock: found [llength $root_gates] root-level clock gates, expected 6"
-}
-
-# root gate clones
-# LOVAT_ROOT_GATE_CLONES names units and a count for each, such as "mover 3". The unit's gated
-# clock loads are split into that many groups by position, and each group beyond the first gets a
-# copy of the root gate with the same enable, so that each gate drives a smaller tree and its clock
-# arrives nearer its registers'.
-if {[info exists ::env(LOVAT_ROOT_GATE_CLONES)]} {
-    foreach {unit count} $::env(LOVAT_ROOT_GATE_CLONES) {
-        set gate [$block findInst u_cg_$unit.u_gate]
-        if {$gate eq "NULL" || $count < 2} {
-            error "clock: no root gate to clone for $unit $count"
-        }
-        set gated [[$gate findITerm GCLK] getNet]
-        set groups [cluster [loads $gated] $count]
-        for {set index 1} {$index < [llength $groups]} {incr index} {
-            set clone [odb::dbInst_create $block [$gate getMaster] u_cg_$unit.u_gate_$index]
-            foreach pin {CLK ENA SE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set output [odb::dbNet_create $block u_cg_$unit.gated_clk_$index]
-            $output setSigType CLOCK
-            [$clone findITerm GCLK] connect $output
-            foreach iterm [lindex $groups $index] {
-                $iterm disconnect
-                $iterm connect $output
-            }
-            lappend root_gates $clone
-        }
-        puts "clock: root gate of $unit in [llength $groups] copies"
-    }
 }
 
 # root gates
@@ -233,8 +166,7 @@ set spine [clock_buffer clock_trunk_root $::env(LOVAT_TRUNK_BUFFER) $root_x $roo
 set hub [clock_buffer clock_trunk_hub $::env(LOVAT_TRUNK_BUFFER) $hub_x $hub_y $spine]
 lappend trunk_buffers clock_trunk_root clock_trunk_hub
 foreach gate $root_gates {
-    regexp {^u_cg_(\w+)\.u_gate(_\d+)?$} [$gate getName] -> unit copy
-    append unit $copy
+    regexp {^u_cg_(\w+)\.u_gate$} [$gate getName] -> unit
     set branch [clock_buffer clock_trunk_$unit $::env(LOVAT_TRUNK_BUFFER) $hub_x $hub_y $hub]
     [$gate findITerm CLK] connect $branch
     lappend trunk_buffers clock_trunk_$unit

@@ -5,10 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_1200.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/lovat_rwl_1_2_1.sdc
 export LOVAT_SDC = $(SDC_FILE)
 
-# clock
-# Units whose root gate is copied for each group of its loads, with the number of copies.
-export LOVAT_ROOT_GATE_CLONES ?=
-
 # branch balance
 # A balance buffer adds about 22 ps at the slow corner, so a branch gets one only where it is more
 # than 11 ps early. The grade's estimate of 12 ps let a buffer overshoot the latest branch.
