@@ -343,15 +343,22 @@ of its release run.
        for a port buffer, two gates and the wire.
      - Closed by the implementation with no RTL change; the margin is the thinnest of the grade.
        Repair with a 20 ps margin, port nets held from the first repair and an ECO margin of
-       10 ps each made it worse (run record 1.2 GHz grade).
+       10 ps each made it worse (run record 1.2 GHz grade). The cause is the port term in
+       ``clock_request`` itself, which no layout setting moves, and copies of the root gates
+       nearer their registers made it worse again. Release 1.2.1 takes every port term out of
+       the root gates' enables by RTL (case H6).
      - sign-off's slack check in ``func`` at SS: worst setup +0.7 ps on this path
-     - passes, thin
+     - passes, thin; removed in release 1.2.1
    * - G8
      - Half of 833 ps is not a whole number of ps, and the constraints' integer arithmetic gives
        the scan ports' functional budget as 416 ps against the limits' 50%.
-     - Sign-off's sdc check takes 416 ps as half the period.
-     - sign-off's sdc check, 43 of 43 items
-     - passes
+     - Sign-off's sdc check takes 416 ps as half the period, but the integer half rounds in the
+       block's favour by 0.5 ps. Release 1.2.1 sets the exact half, 416.5 ps, in its own
+       constraint file through a variable that the shared constraints read, so release 1.2
+       keeps 416 ps and rebuilds byte for byte.
+     - sign-off's sdc check, 43 of 43 items; release 1.2.1: ``make respin-goals``, 30 core scan
+       ports at 416.5 ps
+     - passes; 416.5 ps in release 1.2.1
    * - G9
      - Software reads the same ID, 32'h4C52_0110, from both grades.
      - By the request the grade keeps release 1.1's function and ID, so the grade cannot be told
@@ -372,3 +379,115 @@ of its release run.
      - sign-off's frozen check (ports, pins, pin order, outline); ``make grade-lef-compare`` and
        its bad input ``lef_clk_pin_moved``
      - passes
+
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a respin of the 1.2 GHz grade for margin on the port-fed root clock-gate
+enables, with release 1.1's function, outline and pins (Lovat-RWL specification, Release 1.2.1).
+Cases H1 to H5 come from the reading of the request before the work began. Cases H6 to H12 were
+found while the respin was built. The figures are those of the run record Release 1.2.1 and of its
+release run.
+
+.. list-table:: Cases of release 1.2.1
+   :header-rows: 1
+   :widths: 5 33 31 21 10
+
+   * - id
+     - case
+     - rule
+     - test or run
+     - status
+   * - H1
+     - GATE.S.1 lies where a half-site filler abuts a BUFx3, so no kit cell alone breaks it, and it
+       lay in 3 of 425 windows. A sign-off sample of 85 windows misses such a rule on a new layout
+       with a chance of a few percent, and the DRC deck on every window then failed.
+     - The deck takes as stock the committed list ``flow/drc_stock.csv``, each rule with the run
+       records whose passing sign-off drc check counted it, together with the rules that the given
+       run counted. A marker of any other rule fails the deck.
+     - ``make signoff-release-1.2``: the deck on every window of release 1.2's GDS passed with
+       GATE.S.1 stock by the list alone; bad inputs ``drc_full_m3_spacing`` and
+       ``drc_full_missing_list``. Not yet run on release 1.2.1's GDS.
+     - passes on release 1.2
+   * - H2
+     - The budgets of a respin must be the specification's for the grade, and both levers move the
+       port registers' clock arrivals, which sign-off holds within 41.6 ps of the mean.
+     - Every run is held to the budgets of the grade's table; the port registers are checked in
+       every run.
+     - stage reports of runs 017i and 017j (port registers within 20.4 ps at SS); sign-off's
+       port-skew items of the release run were not reached
+     - open
+   * - H3
+     - A missed ``[[goal]]`` fails sign-off, so a goal missed after three attempts could not stand
+       as a listed miss, and a change of the shared constraints' half would rebuild release 1.2.
+     - The goals are the project's own figures (``make respin-goals``), read from sign-off's
+       extraction, slack table and constraints as read. 416.5 ps is set in release 1.2.1's own
+       constraint file.
+     - ``make respin-goals`` and its bad input ``goals_integer_scan_budget``; release 1.2's DEF
+       rebuilt byte for byte (26b73220)
+     - passes
+   * - H4
+     - A second layout held only to 0 ps on an unnamed extraction would pass while showing that
+       the margin is placement noise.
+     - The perturbed layout is timed by sign-off's extraction and slack check in a run folder of
+       its own and held to the same goals.
+     - runs 017i and 017j, each timed by ``signoff run --only timing`` in its own folder: +8.5 and
+       +11.4 ps of setup, +4.7 and +6.3 ps of hold at FF aged
+     - passes
+   * - H5
+     - A third patched copy run after the others would take CI past its 20-minute aim.
+     - The function sets of the releases run side by side in the test command.
+     - ``.ci/run`` in a fresh clone of bb51609 passed in 15 min 51 s, beside the release run
+     - passes
+   * - H6
+     - No registered term covers any port term of a ``clock_request``: every unit's ready is high
+       while it is idle, completions have no ready, and stale returns and completions come in any
+       cycle.
+     - The registers that take a port's first presentation run on the ungated clock and wake the
+       unit from their registered valids. The move list's stamp is still taken on first
+       presentation.
+     - the locked testbench on the patched copy, with ``bench-ungated``; the root gates' enables
+       in ``make respin-goals`` start at registers
+     - passes
+   * - H7
+     - Copies of a root gate nearer its registers spread one enable over the die, and the far
+       copies' enables arrive later than the shorter trees gain.
+     - The clock-structure lever is not used.
+     - run 017b: -47.0 ps on the tracker's copies after the clock tree, against -21.2 ps without
+     - not used
+   * - H8
+     - The port registers on the free clock need more hold delay than the gated ones did. With
+       the flow's 10 ps hold margin the repair placed 6,124 hold buffers, over the budget of 5,000.
+     - The hold margin of the layout is 5 ps, and sign-off's hold check at FF, fresh and aged,
+       judges what is left.
+     - runs 017c to 017e; sign-off's slack check at FF
+     - passes
+   * - H9
+     - With the root-gate class lifted, ``mir_tready`` into the output slice failed by 0.4 ps on a
+       layout perturbed by one hundredth of placement density, so that class's margin was
+       placement noise.
+     - Each output slice keeps two entries with read and write pointers, so the readies move only
+       the pointer and the valid bits, as a patch of its own.
+     - run 017f; runs 017i and 017j after the slice patch
+     - passes
+   * - H10
+     - The locked testbench leaves three new mutants of the patched copy alive: ``slice_early_last``
+       inverted in the append unit, a completion offset that loads in every cycle, and the output
+       slice's ``busy_next`` stuck at 1, which keeps the append unit's clock on.
+     - Listed as misses. The bench is locked, and the design is not changed to remove a mutant.
+     - sign-off's mutants check: 27 of 30 and 18 of 20 control mutants killed
+     - listed
+   * - H11
+     - The read check's request slice now loads its first page slot only with a request, and the
+       completion offsets only with their valids, so ``rc_req_valid`` and the completion valids
+       reach fine gates' enables, the path kind that ``crt_tvalid`` already had.
+     - Timed as port paths by sign-off.
+     - sign-off's slack check in ``func`` at SS
+     - passes
+   * - H12
+     - The layout tool gives the same DEF at 4 and at 8 threads, so a thread count does not
+       perturb a layout.
+     - The perturbed layout changes the placement density from 0.62 to 0.63.
+     - run 017e at 4 threads: the same DEF, md5 311d13cb
+     - noted

@@ -783,6 +783,12 @@ flop of the unit would take a new value at the next edge without new input, for 
 pipeline stage or an output register is valid or a counter runs. The unit must behave identically
 with ``clock_request`` tied high, and the testbench checks this by comparison.
 
+In release 1.2.1 no input port reaches a root-level gate's enable. The registers that take a
+port's first presentation (the ingress slice of the append unit, the move list and return port
+registers of the mover, the completion port registers of the tracker and the request slice of the
+read check) run on the ungated core clock, and their registered valids are the terms of
+``clock_request`` in place of the port valids (`Release 1.2.1`_).
+
 With clocks running and no traffic, standard-cell power must stay at or below 15% of the sustained
 workload's. Both figures come from the testbench's idle and sustained runs, on the routed netlist,
 at the typical corner. SLVT cells are at most 25% of standard-cell instances, fill, tap and decap
@@ -1465,6 +1471,32 @@ ratio of at most 0.15 at 833 ps, at most 5,000 hold buffers, skew at most 80 ps 
 most 350 ps at SS, and every port register within 41.6 ps of its clock's mean arrival at every
 corner. Both levers move port registers' clock arrivals, so the last is checked in every run. A
 goal missed after three attempts at the cause stands as a listed miss with its best figure.
+
+
+As built
+~~~~~~~~
+
+The clock structure was judged first. Copies of the mover's and the tracker's root gates, three of
+each at the centres of their loads' groups, took the class from -3.4 and -21.2 ps to -35.0 and
+-47.0 ps after the clock tree, since the one enable then fans out across the die to gates that the
+shorter trees did not bring much later. The lever is not used.
+
+The RTL lever takes the class away. Two patches stand on release 1.1's copy. The first moves the
+registers that take a port's first presentation onto the ungated core clock and wakes each unit
+from their registered valids (`Power and clock gating`_). No registered term covered any of the six
+port terms, since each unit's ready is high while it is idle and completions and stale returns
+come in any cycle. The move list's stamp is still taken on the first presentation, now by a
+register on the free clock. The second patch gives each output slice two entries with read and
+write pointers, so ``pri_tready`` and ``mir_tready`` move only the pointer and the valid bits and
+no longer select the 770 data enables of each slice. That class was the next one once the gates'
+was lifted, and on a layout perturbed by one hundredth of placement density it failed by 0.4 ps
+with the first patch alone.
+
+The port registers on the free clock need more hold delay than the grade's gated ones, so the
+layout of 1.2.1 repairs hold with a 5 ps margin in place of 10, and the branch balance takes a
+balance buffer's measured step of 22 ps. Every root gate's enable now starts at a register, with
+at least +100 ps of slack. The run record of release 1.2.1 gives the attempts, the figures and the
+perturbed layout.
 
 
 Decisions beyond the plan
