@@ -52,6 +52,15 @@ run  commit                   stage reached                    setup WNS       s
                               rounds
 016  22ee979                  1.2 GHz grade, release           +0.7 ps         0               +9.1 ps    0        0       10,409
                               sign-off, PASS
+017a work tree before 0abc6a2 1.2.1, GDS, no patch             -1.7 ps (flow)  -1.7 ps (flow)  +3.9 ps    0        0       10,460
+017b work tree before 0abc6a2 1.2.1, global route, root gate   -41.0 ps (flow) not read        +0.9 ps    not read not run 10,326
+                              copies, stopped                                                   (CTS)                      (CTS)
+017c work tree before de2e0ec 1.2.1, GDS, root gate patch      +9.4 ps         0               not read   0        0       10,625
+017d work tree before b747324 1.2.1, GDS, balance step 22 ps   +4.3 ps (flow)  0               +2.3 ps    0        0       10,617
+017e work tree before b747324 1.2.1, GDS, hold margin 5 ps     +8.0 ps         0               +5.9 ps    0        0       10,530
+017f work tree before b747324 017e at density 0.63             -0.4 ps         -0.4 ps         not read   0        0       10,476
+017i work tree before 8b1a356 1.2.1, GDS, slice patch          +8.5 ps         0               +4.7 ps    0        0       10,435
+017j work tree before 8b1a356 017i at density 0.63             +11.4 ps        0               +6.3 ps    0        0       10,434
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -63,6 +72,6 @@ and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a t
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
 ``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
-``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``. Rows 007a to 007e,
+``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017j in ``017_release_1_2_1.rst``. Rows 007a to 007e,
 008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
 015a, 015b and 016 from the sign-off command.
