@@ -7,9 +7,20 @@ plan is the Lovat-RWL specification, Release 1.2.1. It was committed (0abc6a2) a
 layout runs below, 017a and 017b, had been started, and before their results were read.
 
 The release run of commit bb51609 (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with
-an empty build folder and an empty ``HOME``) had passed the sign-off command's checks up to its
-mutants check when the session ended. It did not finish, so release 1.2.1 is not signed off, and
-no figure of this record comes from a whole sign-off run of release 1.2.1.
+an empty build folder and an empty ``HOME``) rebuilt releases 1.0 and 1.1 byte for byte and the
+layout of record (DEF md5 48891b18) and ended::
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 476 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lovat_rwl_1_2_1: run once with --record, and commit it
+   SIGNOFF FAIL lovat_rwl_1_2_1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The configuration needs a row in ``runs/signoff.csv`` from a run with ``--record``, which was not
+made, so release 1.2.1 is not signed off and the make command stopped before the project's checks,
+the DRC deck on every window and the goals script. Its sign-off figures: setup +8.5 ps in ``func``
+at SS aged, hold +4.7 ps at FF aged, 68,088 cells, 10,435.4 um2, IR drop 1.54%, skew 32.4 ps,
+mutants 93.3%, control mutants 90%.
 
 Plan against what was done
 --------------------------
