@@ -77,23 +77,25 @@ def main():
                 examples[name] = (start, end, float(slack))
     print(arguments.title)
     print()
-    widths = (44, 7, 10, 11)
+    widths = (44, 7, 7, 10, 11)
     rule = " ".join("=" * width for width in widths) + " " + "=" * 40
     print(rule)
-    print(f"{'class':<44} {'failing':>7} {'worst, ps':>10} {'TNS, ps':>11} worst path")
+    print(f"{'class':<44} {'listed':>7} {'failing':>7} {'worst, ps':>10} {'TNS, ps':>11} worst path")
     print(rule)
     for name in CLASSES:
         slacks = rows.get(name, [])
         failing = [slack for slack in slacks if slack < 0]
         if not slacks:
             above = arguments.hold_below if name == "hold" else arguments.setup_below
-            print(f"{name:<44} {0:>7} {'> %+.0f' % above:>10} {0:>11.1f}")
+            print(f"{name:<44} {0:>7} {0:>7} {'> %+.0f' % above:>10} {0:>11.1f}")
             continue
         start, end, _ = examples[name]
-        print(f"{name:<44} {len(failing):>7} {min(slacks):>+10.1f} {sum(failing):>11.1f} {start} to {end}")
+        print(f"{name:<44} {len(slacks):>7} {len(failing):>7} {min(slacks):>+10.1f} {sum(failing):>11.1f} {start} to {end}")
     print(rule)
     failing = sum(1 for slacks in rows.values() for slack in slacks if slack < 0)
-    print(f"{failing} failing endpoints in all")
+    listed = sum(len(slacks) for slacks in rows.values())
+    print(f"{listed} endpoints listed below {arguments.setup_below:+.0f} ps of setup or "
+          f"{arguments.hold_below:+.0f} ps of hold, {failing} failing, in all")
 
 
 if __name__ == "__main__":
