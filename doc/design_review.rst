@@ -408,16 +408,18 @@ release run.
        run counted. A marker of any other rule fails the deck.
      - ``make signoff-release-1.2``: the deck on every window of release 1.2's GDS passed with
        GATE.S.1 stock by the list alone; bad inputs ``drc_full_m3_spacing`` and
-       ``drc_full_missing_list``. Not yet run on release 1.2.1's GDS.
-     - passes on release 1.2
+       ``drc_full_missing_list``. Release 1.2.1's release run: GATE.S.1 had 44 markers in 2
+       windows, none in sign-off's 85, and the deck passed with it stock by the list alone.
+     - passes
    * - H2
      - The budgets of a respin must be the specification's for the grade, and both levers move the
        port registers' clock arrivals, which sign-off holds within 41.6 ps of the mean.
      - Every run is held to the budgets of the grade's table; the port registers are checked in
        every run.
-     - stage reports of runs 017i and 017j (port registers within 20.4 ps at SS); sign-off's
-       port-skew items of the release run were not reached
-     - open
+     - sign-off's port-skew items in the release run (17.6 ps at SS, within 41.6 ps) and in the
+       perturbed layout's timing run (16.3 ps); the project's checks of the release run (cells,
+       area, SLVT share, scan chains, idle ratio 0.135, skew and insertion)
+     - passes
    * - H3
      - A missed ``[[goal]]`` fails sign-off, so a goal missed after three attempts could not stand
        as a listed miss, and a change of the shared constraints' half would rebuild release 1.2.
@@ -432,13 +434,15 @@ release run.
        the margin is placement noise.
      - The perturbed layout is timed by sign-off's extraction and slack check in a run folder of
        its own and held to the same goals.
-     - runs 017i and 017j, each timed by ``signoff run --only timing`` in its own folder: +8.5 and
-       +11.4 ps of setup, +4.7 and +6.3 ps of hold at FF aged
+     - the release run on 017i's layout and the perturbed layout 017j, timed by ``signoff run
+       --only timing`` in a folder of its own: +8.5 and +11.4 ps of setup, +4.7 and +6.3 ps of hold
+       at FF aged; ``make respin-goals`` passed on both, the enables' worst +100.3 and +113.5 ps
      - passes
    * - H5
      - A third patched copy run after the others would take CI past its 20-minute aim.
      - The function sets of the releases run side by side in the test command.
-     - ``.ci/run`` in a fresh clone of bb51609 passed in 15 min 51 s, beside the release run
+     - ``.ci/run`` in fresh clones of bb51609 and 0f99f59 passed in 15 min 51 s and 16 min 6 s,
+       each beside a release run
      - passes
    * - H6
      - No registered term covers any port term of a ``clock_request``: every unit's ready is high
@@ -476,7 +480,10 @@ release run.
        inverted in the append unit, a completion offset that loads in every cycle, and the output
        slice's ``busy_next`` stuck at 1, which keeps the append unit's clock on.
      - Listed as misses. The bench is locked, and the design is not changed to remove a mutant.
-     - sign-off's mutants check: 27 of 30 and 18 of 20 control mutants killed
+     - sign-off's mutants check in the release run: 28 of 30 and 18 of 20 control mutants caught.
+       Its survivors are 1 and 14 of release 1.0's draw (run record Mutant survivors, counter
+       carry and the host's resend) and the control mutants 103 (completion offset) and 105
+       (``slice_early_last``); the function run of the patched copy left ``busy_next`` alive too
      - listed
    * - H11
      - The read check's request slice now loads its first page slot only with a request, and the

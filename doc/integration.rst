@@ -11,7 +11,8 @@ Lovat-RWL interface, and the behaviour behind them in the Lovat-RWL specificatio
 Figures that come from sign-off are those of the release run of release 1.0, |run of record|,
 which ended with every check passed or not applicable under the release bars. They are defined
 once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`_ says so. None
-of them applies to the 1.2 GHz grade of release 1.2, whose own figures are in `1.2 GHz grade`_.
+of them applies to the 1.2 GHz grade of release 1.2, whose own figures are in `1.2 GHz grade`_,
+or to its respin, release 1.2.1, whose figures are in `Release 1.2.1`_.
 
 
 Release 1.1
@@ -131,6 +132,80 @@ at the 1.0 GHz part's round trip, are given in the Lovat-RWL interface, Sustaine
 derived from the tracker entry's lifetime in the Lovat-RWL specification, Sizes and margins, which
 counts the cycles from an entry's free to its next allocation and whose steps are read from the
 RTL. The testbench's runs do not measure them.
+
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a new layout of the 1.2 GHz grade with the same function, registers, ID
+32'h4C52_0110, outline and pins as releases 1.1 and 1.2, and ``clk`` at 0.833 ns in the functional
+modes (Lovat-RWL specification, Release 1.2.1). A chip that takes release 1.2 takes release 1.2.1
+in the same place, with the same floorplan, pins, clocks, resets and obligations. Everything that
+`1.2 GHz grade`_ says holds for it but the figures below and the scan ports' functional budget.
+
+Inside the block, the registers that take a port's first presentation on ``crt_*``, ``mv_*``,
+``cpl_*``, ``host_*`` and ``rc_req_*`` run on the ungated core clock, so no port reaches a root
+clock gate's enable, and the output slices keep two entries, so ``pri_tready`` and ``mir_tready``
+reach only the slices' pointers and valid bits. Seen from the pins the behaviour is release 1.1's:
+the locked testbench, which compares every port with the reference model, passes on the patched
+sources (run record Release 1.2.1).
+
+Views
+~~~~~
+
+``make respin-views`` writes the views into ``build/respin/views/`` as ``make grade-views`` does
+for the grade.
+
+========================= ===========================================================================
+view                      against release 1.2
+========================= ===========================================================================
+LEF abstract              byte for byte release 1.1's and release 1.2's (md5 5b745c31): the same
+                          outline, pins, layers and obstructions; ``make respin-lef-compare`` holds
+                          the outline and the 1,611 pins shape for shape
+SDC of ``func`` and       ``scan_en``, ``test_mode`` and the 15 core chains' ``scan_in`` and
+``func_fresh``            ``scan_out`` are budgeted 416.5 ps, the exact half of 833 ps, where
+                          release 1.2 has 416 ps (32 lines); every budget refers to the respin's
+                          own reference register
+SDC of ``shift`` and      as release 1.2's but for the reference register
+``shift_fresh``
+Liberty, SS, TT and FF    the respin's own, each written in a session with its corner alone; the
+                          arcs follow the new layout, and no pin is added or removed
+GDS, netlist, SPEF        the respin's own
+========================= ===========================================================================
+
+The Liberty models carry the derates in their setup and hold arcs but not in their clock-to-output
+arcs, as release 1.2's do, so the chip must derate the block's instance as `Modes and hand-off
+views`_ says. Set against flat timing of the routed block in ``func`` (``make respin-reports``, on
+the release run's extraction), the largest differences without that derate are -53.5 ps at SS and
+-23.1 ps at FF, both on the clock-to-output arc of ``rc_req_ready``, and +18.6 ps at TT, on
+``mv_tready``.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+============================================ ====================== ======================
+figure, release run                          release 1.2            release 1.2.1
+============================================ ====================== ======================
+setup slack, ``func`` at SS, aged and fresh  +0.7 ps and +19.1 ps   +8.5 ps and +36.4 ps
+hold slack, ``func`` at FF, aged and fresh   +9.1 ps and +9.1 ps    +4.7 ps and +8.6 ps
+worst port path into a root gate enable      +0.7 ps, crt_tvalid    none; enables +100.3 ps
+clock skew and insertion of clk at SS (own   47.1 ps and 284.4 ps   53.0 ps and 296.0 ps
+check)
+port registers from the mean arrival, SS     17.9 ps                17.6 ps, within 41.6 ps
+idle over full-load standard-cell power, TT  0.115 (1.725 over      0.135 (2.176 over
+                                             15.037 mW)             16.102 mW)
+static IR drop, worst rail                   1.39% (9.7 mV)         1.54% (10.8 mV)
+standard-cell instances and area             68,297 and 10,408.7    68,088 and 10,435.4
+                                             um2                    um2
+============================================ ====================== ======================
+
+The worst setup path of release 1.2.1 runs from ``rc_req_valid`` into the read check's queue
+count, and ``crt_tdata`` into the mover's data register stands at the same +8.5 ps, so the chip must
+hold those ports' budgets of 450 and 500 ps. The worst hold path at FF runs from ``crq_ready`` into
+the mover, at +4.7 ps against the minimum input delay of 0 ps that `Port timing`_ states, so an input that
+changes no earlier than the mean arrival there meets it with 4.7 ps to spare. The idle ratio rose by
+two points because the registers on the ungated clock toggle their clock pins while the units
+sleep.
 
 
 Outline

@@ -4,6 +4,113 @@ Lovat-RWL releases
 .. contents::
    :local:
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of ``lovat_rwl`` is a respin of the 1.2 GHz grade for margin: the same function,
+registers, ID 32'h4C52_0110 and tracker size as releases 1.1 and 1.2, the core clock at 833 ps, and
+release 1.1's outline and pins, laid out anew from synthesis (Lovat-RWL specification, Release
+1.2.1). Release 1.2 stays as it was and rebuilds byte for byte.
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ==================================== ====================================
+item                    release 1.2                          release 1.2.1
+======================= ==================================== ====================================
+root-level clock gate   port valids reach the enables of     every enable starts at a register;
+enables                 four of the six root gates           the registers that take a port's
+                                                             first presentation run on the
+                                                             ungated clock
+output slices           one entry, the replica's ready       two entries with read and write
+                        selects the data enables             pointers; the ready moves only the
+                                                             pointers and the valid bits
+core scan ports'        416 ps                               416.5 ps, the exact half of 833 ps
+functional budget
+hold repair margin      10 ps                                5 ps
+function, registers, ID release 1.1's                        release 1.1's; the locked testbench
+                                                             passes on the patched sources
+outline, pins, LEF      release 1.1's; LEF abstract byte for as release 1.2; LEF abstract byte
+abstract                byte                                 for byte release 1.1's
+SDC views               the grade's                          ``func`` and ``func_fresh``: 32
+                                                             scan port lines at 416.5 ps; every
+                                                             mode: the respin's own reference
+                                                             register
+GDS, netlist, SPEF,     the grade's own                      the respin's own
+Liberty
+standard cells          68,297 routed, SLVT 8.21%            68,088 routed, SLVT 8.86%
+======================= ==================================== ====================================
+
+Contents
+~~~~~~~~
+
+============================= ====================================================================
+item                          where
+============================= ====================================================================
+sources                       release 1.1's patched copy with the patches ``respin/*.patch``,
+                              ``make respin-source`` into ``build/respin/src``
+constraints                   ``constraints/lovat_rwl_1_2_1.sdc``, which sets the functional
+                              period and the scan ports' half and sources the shared constraints
+flow                          ``flow/config_1_2_1.mk`` on the grade's ``flow/config_1200.mk``,
+                              ``flow/grade.mk`` and ``respin/respin.mk``, on the project's own
+                              scripts
+hand-off views                ``make respin-views``, in ``build/respin/views/``
+sign-off configuration        ``signoff/lovat_rwl_1_2_1.toml``, with the grade's locked limits,
+                              the settings shared with release 1.0 and the frozen check
+goals                         ``make respin-goals``: port paths into root gate enables, worst
+                              setup and the scan ports' budget, from sign-off's extraction and
+                              timing
+reports                       ``make signoff``: the project's checks, the floorplan check, the LEF
+                              comparison, the timing table, the view comparison, the path
+                              classes, the synchronizers' settling time, the DRC deck on every
+                              window and the goals
+============================= ====================================================================
+
+Sign-off run
+~~~~~~~~~~~~
+
+Release 1.2.1 is commit 0f99f59. The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of 0f99f59 with an empty build folder and an empty ``HOME``. It rebuilt releases 1.0
+and 1.1, whose DEFs are their release runs' byte for byte, then release 1.2.1 from its patched
+sources to GDS, whose DEF is the layout of record's (md5 48891b18), its views and its proof, and
+ended ``SIGNOFF PASS lovat_rwl_1_2_1: 31 passed; not applicable: antenna, rebuilt, levels`` with
+the frozen check applied and passing. The project's seven checks, the floorplan check, the LEF
+comparison, the timing table, the view comparison, the path classes, the synchronizers' settling
+time, the DRC deck on every window and the goals passed on the same layout. The run record Release
+1.2.1 in ``runs/`` keeps the report lines, the attempts and the table against release 1.2.
+
+======================================= ===========================================
+figure                                  release 1.2.1
+======================================= ===========================================
+setup slack, func at SS, aged and fresh +8.5 ps, +36.4 ps
+hold slack, func at FF, aged and fresh  +4.7 ps, +8.6 ps
+total negative slack, every mode        0
+port path into a root gate enable       none; the enables' worst is +100.3 ps
+frozen check                            ports, pins, pin order and outline of
+                                        release 1.1 unchanged
+clock skew and insertion of clk at SS   53.0 ps and 296.0 ps (own check)
+idle over full-load standard-cell power 13.5%, at most 15%
+static IR drop, worst rail              1.54%, at most 2.5%
+standard-cell instances                 68,088 routed
+======================================= ===========================================
+
+Known limits
+~~~~~~~~~~~~
+
+- The hold margin at FF aged is +4.7 ps, from ``crq_ready`` into the mover, where release 1.2 had
+  +9.1 ps: the layout repairs hold with a 5 ps margin so that the hold buffers stay within the
+  budget of 5,000 (design review, H8).
+- The margin moved from the root gates to the port registers: in the path classes on the flow's
+  extraction, 759 core-clock port endpoints lie within 50 ps of setup at SS aged, against 103 in
+  release 1.2, with the worst at +5.1 ps on the flow's extraction and +8.5 ps on sign-off's.
+- The locked testbench leaves three mutants of the patched sources alive, and the control
+  mutants caught fell from 100% to 90% (design review, H10).
+- The idle ratio is 0.135 against 0.115 in release 1.2, since the port registers on the ungated
+  clock toggle while the units sleep.
+- Release 1.2's limits on the rate beyond a round trip of 5.25 us, on the ID that both grades
+  share and on sign-off's DRC sample of 85 windows hold for release 1.2.1 as well. The DRC deck on
+  every window now takes its stock rules from a committed list (design review, H1), and passed.
+
 Release 1.2
 -----------
 

@@ -1498,6 +1498,31 @@ balance buffer's measured step of 22 ps. Every root gate's enable now starts at 
 at least +100 ps of slack. The run record of release 1.2.1 gives the attempts, the figures and the
 perturbed layout.
 
+The plan's perturbation, a different pinned thread count, gives the same DEF, since the layout
+tool's result does not depend on its thread count, so the perturbed layout changes the placement
+density from 0.62 to 0.63 instead.
+
+.. table:: Goals of release 1.2.1 as built
+
+   ============================================ ====================== ======================
+   figure                                       release run (0f99f59)  perturbed layout
+   ============================================ ====================== ======================
+   worst port path into a root gate enable      none; enables +100.3   none; enables +113.5
+                                                ps from registers      ps from registers
+   worst setup, ``func`` at SS aged             +8.5 ps                +11.4 ps
+   core scan ports' functional budget           416.5 ps on 30 ports   416.5 ps on 30 ports
+   hold at FF, aged and fresh                   +4.7 ps and +8.6 ps    +6.3 ps and +7.7 ps
+   hold buffers                                 4,129                  4,320
+   port registers from the mean arrival, SS     17.6 ps                16.3 ps
+   ============================================ ====================== ======================
+
+Every budget of the grade's table holds in the release run: 68,088 routed cells, 10,435.4 um2,
+12,914 core scan flops in chains of 860 and 861 with the fabric chain at 811, SLVT 8.86%, an idle
+ratio of 0.135, and skew 53.0 ps and insertion 296.0 ps at SS by the project's clock tree check.
+The margin has moved to the ports' first registers: 759 core-clock port endpoints lie within 50 ps
+of setup at SS aged, against 103 in release 1.2 (run record Release 1.2.1, Path classes before and
+after).
+
 
 Decisions beyond the plan
 -------------------------
