@@ -1519,6 +1519,9 @@ density from 0.62 to 0.63 instead.
 Every budget of the grade's table holds in the release run: 68,088 routed cells, 10,435.4 um2,
 12,914 core scan flops in chains of 860 and 861 with the fabric chain at 811, SLVT 8.86%, an idle
 ratio of 0.135, and skew 53.0 ps and insertion 296.0 ps at SS by the project's clock tree check.
+The RTL lever's idle-power cost is 0.45 mW of standard-cell power at TT: idle power is 2.176 mW
+against release 1.2's 1.725 mW, and the idle ratio 0.135 against 0.115, since the port registers
+on the ungated clock toggle their clock pins while their units sleep.
 The margin has moved to the ports' first registers: 759 core-clock port endpoints lie within 50 ps
 of setup at SS aged, against 103 in release 1.2 (run record Release 1.2.1, Path classes before and
 after).

@@ -145,7 +145,10 @@ the grade.
 at -35.0, -18.6 and +4.1 ps (mover) and -47.0, -37.4 and -40.0 ps (tracker), and skew at SS rose
 from 40.8 to 56.5 ps. Global routing stopped at the floor with -41.0 ps. The one enable then
 reaches three gates across the die, and the far copies gain less from their shorter trees than
-they lose on the wire.
+they lose on the wire. The run was stopped at global routing, so the insertion over every
+register and macro pin, the hold cost at FF fresh and aged (+0.9 ps at the clock tree stage on the
+flow's estimate) and the clock-layer report with the copies counted were not measured on a routed
+layout; the enables alone decided against the lever.
 
 017c, the RTL patch ``root_gate_wake``. No port reached a root gate's enable, whose worst was
 +117.0 ps from a register, and sign-off's worst setup was +9.4 ps. But the port registers on the
@@ -318,6 +321,10 @@ flow's scan and clock tree stages. The mean register arrival rose by 15.5 ps. Th
 1,441 registers in place of 640, and after the clock tree stage's balance the seven branches end at
 279 to 291 ps where release 1.2's ended at 259 to 281 ps (the stage's own estimate). The six
 enables, now fed from registers, have 100.3 ps or more.
+
+The port registers' distance from the mean arrival was read from the flow's stage reports in
+017i and 017j (within 20.4 ps at SS) and from sign-off in the release run (17.6 ps) and in 017j's
+timing run (16.3 ps). For 017a to 017h it was not kept in this record.
 
 Function of the patched copy
 ----------------------------
