@@ -1027,7 +1027,28 @@ folder outside the checkout. The flow and the views run at 8 threads.
      - release 1.1: ``make flow-final``, the ECO on its database (``make eco-layout``), then every
        hand-off view of the ECO's layout, made as release 1.0's are
      - ``build/eco/views/``, in about 30 s after the ECO's 30 s
+   * - ``make grade-views``
+     - release 1.2: the grade from synthesis to GDS on the ECO's routed DEF's pins, then every
+       hand-off view of its layout
+     - ``build/grade_1200/views/``
+   * - ``make respin-views``
+     - release 1.2.1: its patched copy, its layout from synthesis to GDS on the same pins, then
+       every hand-off view
+     - ``build/respin/views/``; synthesis, layout and views took about 3 minutes in release 1.2.1's
+       release run
    * - ``make signoff``
+     - release 1.2.1: releases 1.0 and 1.1 as their DEFs' source, release 1.2.1's layout, views and
+       proof, the whole sign-off run of ``signoff/lovat_rwl_1_2_1.toml`` at 8 jobs, the project's
+       own checks, the floorplan check, the LEF comparison, the timing table, the views against
+       flat timing, the path classes, the synchronizers' settling time, the DRC deck on every
+       window and the goals
+     - ``build/signoff/lovat_rwl_1_2_1/report.json`` with the run's figures and ``build/respin/``.
+       The release run of release 1.2.1 took 91 minutes
+   * - ``make signoff-release-1.2``
+     - the same for release 1.2 on ``build/grade_1200/`` and ``signoff/lovat_rwl_1200.toml``,
+       without the goals
+     - ``build/signoff/lovat_rwl_1200/report.json``; 81 minutes in its last run
+   * - ``make signoff-release-1.1``
      - release 1.1: ``make flow-final``, the ECO, ``make eco-views``, the ECO's proof, the whole
        sign-off run of ``signoff/lovat_rwl_eco.toml`` at 8 jobs, the project's own checks, the
        timing table, the views against flat timing, the slack at the ECO's registers, the decap
