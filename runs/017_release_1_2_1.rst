@@ -347,5 +347,12 @@ byte for byte (e4d14f18, 3ffbf528) after every change of the shared scripts, and
 release run. ``.ci/run`` in a fresh clone of bb51609 with an empty ``HOME`` passed in 15 min 51 s
 while the first release run used the other cores.
 
-``make signoff-release-1.1`` and ``make signoff-release-1.0`` were not run whole for release
-1.2.1.
+``make signoff-release-1.1`` passed every step in the work tree at 0f99f59 (with only document
+changes beside it), in 89 minutes: the ECO's DEF came out byte for byte (3ffbf528), the sign-off
+command ended ``SIGNOFF PASS lovat_rwl_eco: 31 passed; not applicable: antenna, rebuilt, levels``,
+and the project's checks, reports, decap capacitance and the DRC deck on every window passed with
+release 1.1's figures (skew 44.8 ps, insertion 282.4 ps, idle ratio 0.111, SLVT 4.57%, 53.92%,
+131,416 stock markers on 425 windows). Its build folder was not emptied first, so stages whose
+inputs had not changed were kept.
+
+``make signoff-release-1.0`` was not run whole for release 1.2.1.
