@@ -355,4 +355,10 @@ release 1.1's figures (skew 44.8 ps, insertion 282.4 ps, idle ratio 0.111, SLVT 
 131,416 stock markers on 425 windows). Its build folder was not emptied first, so stages whose
 inputs had not changed were kept.
 
-``make signoff-release-1.0`` was not run whole for release 1.2.1.
+``make signoff-release-1.0`` passed every step in a fresh clone of 26804b4 with ``build/`` linked
+to an empty folder and an empty ``HOME``, in 89 minutes: release 1.0's DEF came out byte for byte
+(e4d14f18), the sign-off command ended ``SIGNOFF PASS lovat_rwl: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels``, and the project's checks, the timing table (+92.7 ps setup,
++5.8 ps hold), the view comparison and the DRC deck on every window (425 of 425 windows, LIG.LISD.S.7
+stock by the list alone) passed with release 1.0's figures. 26804b4 differs from 0f99f59 only in
+documents and run records.
