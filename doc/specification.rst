@@ -783,6 +783,22 @@ flop of the unit would take a new value at the next edge without new input, for 
 pipeline stage or an output register is valid or a counter runs. The unit must behave identically
 with ``clock_request`` tied high, and the testbench checks this by comparison.
 
+A unit's ``clock_request`` falls as soon as the unit has nothing pending. After ``core_reset``
+falls, the enables of the root-level gates of the tracker, the read check, the mover and the
+summary are low from the first clk edge on, the append unit's from the second, while its copy of
+the enable settles, and the index's once its 256-cycle sweep ends. With every input valid low, each
+enable is low from 16 cycles after the last transfer or configuration change until the next one.
+The registers on the ungated clock load only with a transfer at their port, so while every input
+valid is low they hold their values whatever the data lines carry, which the stream and valid/ready
+protocols leave free. None of this shows at the ports, so ``checks/idle_window.py`` (``make
+check-idle-window``) holds the workload run's idle window to it, with the data lines of every
+input changing in each cycle.
+
+Each SRAM's write enable is asserted only in cycles that store a word, so that no macro write is
+spent on a word that is not stored. In the staging pair these are the cycles in which the mover
+stages one of the 128 page beats of a matching return, and the same check counts them against each
+macro's write enable over the whole workload run.
+
 In release 1.2.1 no input port reaches a root-level gate's enable. The registers that take a
 port's first presentation (the ingress slice of the append unit, the move list and return port
 registers of the mover, the completion port registers of the tracker and the request slice of the
