@@ -77,27 +77,35 @@ grade-check-floorplan:
 
 # the endpoints of a routed layout that miss the grade's period, sorted into the classes of the
 # grade's plan: release 1.1's layout as the start, and the grade's own
+# Each corner is timed on the extraction of the sign-off run that judged the layout, named in the
+# report. An extraction older than the DEF belongs to an earlier layout, so it stops the report.
 GRADE_CLASS_RUNS = func:SS:slow func_fresh:SS:slow func:FF:fast
+CLASSES_RUN ?= $(GRADE_SIGNOFF_RUN)
+CLASSES_DIR ?= $(GRADE_BUILD)/classes
 grade_classes = @mkdir -p $(2); for run in $(GRADE_CLASS_RUNS); do \
+	    IFS=: read mode corner role <<< "$$run"; spef=$(3)/parasitics/$$corner.spef; \
+	    test -s $$spef || { echo "classes: no extraction $$spef"; exit 1; }; \
+	    test $$spef -nt $(1) || { echo "classes: $$spef is older than $(1)"; exit 1; }; \
+	done; for run in $(GRADE_CLASS_RUNS); do \
 	    IFS=: read mode corner role <<< "$$run"; \
 	    case $$corner in SS) liberty="$(call check_liberty,SS)";; FF) liberty="$(call check_liberty,FF)";; esac; \
 	    TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(1) TIMING_LIBERTY="$$liberty" \
-	    TIMING_SPEF=$(3) TIMING_SDC=$(GRADE_CONSTRAINTS) TIMING_MODE=$$mode TIMING_ROLE=$$role \
+	    TIMING_SPEF=$(3)/parasitics/$$corner.spef TIMING_SDC=$(GRADE_CONSTRAINTS) TIMING_MODE=$$mode TIMING_ROLE=$$role \
 	    TIMING_ENDPOINTS=$(2)/$$mode.$$corner.tsv TIMING_SETUP_BELOW=50 TIMING_HOLD_BELOW=5 \
 	    openroad -exit -no_splash -threads 4 flow/endpoint_slack.tcl > $(2)/$$mode.$$corner.log 2>&1 & \
 	done; wait; for run in $(GRADE_CLASS_RUNS); do \
 	    IFS=: read mode corner role <<< "$$run"; \
 	    grep -q '^session hold endpoints' $(2)/$$mode.$$corner.log || { echo "classes: $$mode $$corner failed, see $(2)/$$mode.$$corner.log"; exit 1; }; \
 	    python3 flow/path_classes.py $(2)/$$mode.$$corner.tsv --title "$$mode at $$corner" \
-	        --setup-below 50 --hold-below 5 || exit 1; echo; \
-	done | tee $(2)/classes.rst
+	        --extraction $(3)/parasitics/$$corner.spef --setup-below 50 --hold-below 5 || exit 1; echo; \
+	done | tee $(2)/classes.rst; exit $${PIPESTATUS[0]}
 
 .PHONY: grade-classes-release-1.1 grade-classes
 grade-classes-release-1.1: eco-layout
-	$(call grade_classes,build/eco/final.def,build/grade_1200/classes_release_1_1,$(ECO_RESULTS)/6_final.spef)
+	$(call grade_classes,build/eco/final.def,build/grade_1200/classes_release_1_1,build/signoff/lovat_rwl_eco)
 
 grade-classes:
-	$(call grade_classes,$(GRADE_BUILD)/final.def,$(GRADE_BUILD)/classes,$(GRADE_DIR)/orfs/results/asap7/lovat_rwl/base/6_final.spef)
+	$(call grade_classes,$(GRADE_BUILD)/final.def,$(CLASSES_DIR),$(CLASSES_RUN))
 
 # sign-off's lock and design checks of the grade, for CI
 .PHONY: grade-function-ci

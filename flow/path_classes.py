@@ -26,6 +26,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("listing", help="endpoint listing of flow/endpoint_slack.tcl")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--extraction", required=True, help="the SPEF that the listing was timed on")
     parser.add_argument("--setup-below", type=float, required=True, help="the listing's setup threshold, ps")
     parser.add_argument("--hold-below", type=float, required=True, help="the listing's hold threshold, ps")
     return parser.parse_args()
@@ -76,6 +77,8 @@ def main():
             if name not in examples or float(slack) < examples[name][2]:
                 examples[name] = (start, end, float(slack))
     print(arguments.title)
+    print()
+    print(f"Timed on the extraction {arguments.extraction}.")
     print()
     widths = (44, 7, 7, 10, 11)
     rule = " ".join("=" * width for width in widths) + " " + "=" * 40
