@@ -14,7 +14,7 @@ include respin/respin.mk
 include release_1_2_2/release.mk
 
 # release 1.2.2's views stage, view check, idle-window check and mutant proofs
--include flow/hand_off.mk flow/view_check.mk checks/idle_window.mk tools/proofs.mk
+include flow/hand_off.mk flow/view_check.mk checks/idle_window.mk tools/proofs.mk
 
 .PHONY: all test function-ci
 

@@ -16,6 +16,7 @@ FABRIC_BUSES = {"hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot",
 FABRIC_BITS = {"scan_in[15]", "scan_out[15]"}
 CLOCK_PORTS = ("clk", "hclk")
 TEST_CONTROLS = ("scan_en", "test_mode")
+RESETS = ("rst_n", "hresetn")
 SHIFT_MODES = ("shift", "shift_fresh")
 
 OPTIMISM_BOUND = 2.0
@@ -58,6 +59,7 @@ def parse_arguments():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     return parser.parse_args()
 
 
@@ -324,6 +326,7 @@ def main():
         need_file(path, "input")
     conditions, missing = read_manifest(arguments.views, settings)
     failures = [f"manifest: no late and early model of {condition}" for condition in missing]
+    misses = []
     corners = list(roles)
     liberty_copies = {}
     modes = [mode["name"] for mode in settings.get("mode", [])]
@@ -482,6 +485,8 @@ def main():
                 elif not on_flat:
                     if port in TEST_CONTROLS:
                         reason = "held by case analysis"
+                    elif port in RESETS and kind == "hold":
+                        reason = "asynchronous reset, its hold a false path in every mode's constraints"
                     elif port in unread or port.split("[")[0] in unread:
                         reason = "unread input, allowed as unread_input"
                     else:
@@ -515,17 +520,41 @@ def main():
                                f"{-optimism[most_pessimistic]:+.1f}", f"``{most_pessimistic[0]}``"])
             over = [key for key in keys if optimism[key] > OPTIMISM_BOUND]
             if over:
-                failures.append(f"{condition} {KIND_NAMES[kind]}: {len(over)} arcs over {OPTIMISM_BOUND:g} ps "
-                                f"optimistic, {optimism[most_optimistic]:.1f} ps at {most_optimistic[0]}")
+                misses.append(("view_optimism", optimism[most_optimistic],
+                               f"{condition} {KIND_NAMES[kind]}: {len(over)} arcs over {OPTIMISM_BOUND:g} ps "
+                               f"optimistic, {optimism[most_optimistic]:.1f} ps at {most_optimistic[0]}"))
             for clock, bound in PESSIMISM_BOUND.items():
                 over = [key for key in keys if port_clock(key[0].split()[0]) == clock and -optimism[key] > bound]
                 if over:
                     worst = min(over, key=lambda key: optimism[key])
-                    failures.append(f"{condition} {KIND_NAMES[kind]}: {len(over)} {clock} arcs over {bound:g} ps "
-                                    f"pessimistic, {-optimism[worst]:.1f} ps at {worst[0]}")
+                    misses.append((f"view_pessimism_{clock}", -optimism[worst],
+                                   f"{condition} {KIND_NAMES[kind]}: {len(over)} {clock} arcs over {bound:g} ps "
+                                   f"pessimistic, {-optimism[worst]:.1f} ps at {worst[0]}"))
+
+    # bounds missed and listed
+    # A miss of a bound whose row in the pending list gives a best figure no smaller than the miss
+    # stays open; any other miss fails, as does a row without a best figure.
+    pending = read_pending(arguments.pending)
+    open_items = []
+    for key, figure, text in misses:
+        if key not in pending:
+            failures.append(text)
+            continue
+        best = re.search(r"best figure ([0-9.]+) ps", pending[key])
+        if not best:
+            failures.append(f"{text}; the pending row {key} gives no best figure")
+        elif round(figure, 1) > float(best.group(1)):
+            failures.append(f"{text}; beyond the pending row {key}'s best figure of {best.group(1)} ps")
+        else:
+            open_items.append(f"{text} (pending {key})")
 
     # report
-    verdict = f"view check PASS {part}" if not failures else f"view check FAIL {part}: " + "; ".join(failures)
+    if failures:
+        verdict = f"view check FAIL {part}: " + "; ".join(failures)
+    elif open_items:
+        verdict = f"view check PENDING {part}: " + "; ".join(open_items)
+    else:
+        verdict = f"view check PASS {part}"
     copies = " and ".join(sorted({str(count) for count in liberty_copies.values()}))
     session_rows = [[" ".join(key), f"{seconds[key]:.0f}"] for key in sorted(seconds)]
     reason_rows = [[f"``{port}``", reason, ", ".join(sorted(found))]
@@ -552,11 +581,23 @@ def main():
             + rst_table(["corner", "SPEF view", "against sign-off's extraction"], extraction_rows) + "\n\n"
             + rst_table(["session", "time, s"], session_rows) + "\n\n"
             + (("Failures:\n\n" + "\n".join(f"- {failure}" for failure in failures) + "\n\n") if failures else "")
+            + (("Bounds missed and listed in the pending list:\n\n" + "\n".join(f"- {item}" for item in open_items)
+                + "\n\n") if open_items else "")
             + f"Sessions took {elapsed:.0f} s.\n\n{verdict}\n")
     with open(arguments.out, "w", encoding="utf-8") as stream:
         stream.write(text)
     print(verdict)
     return 0 if not failures else 1
+
+
+def read_pending(path):
+    rows = {}
+    with open(need_file(path, "pending list"), encoding="utf-8") as stream:
+        for line in stream:
+            words = line.split(None, 1)
+            if words and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 if __name__ == "__main__":

@@ -100,6 +100,10 @@ foreach port [dict keys $clock_of] {
     }
 }
 
+# The reset pins' hold is a false path in every mode's constraints, and the models are written
+# with it, so neither side times it.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
 set port_names {}
 foreach object [get_ports *] {
     dict set port_names [get_full_name $object] 1
