@@ -64,6 +64,28 @@ lovat_rwl_1_2_1,setup_slack_ns,0.008524
 lovat_rwl_1_2_1,synth_cells,41640
 lovat_rwl_1_2_1,timed_endpoints,120624
 lovat_rwl_1_2_1,wire_length_um,518951
+lovat_rwl_1_2_2,bench_cycles_per_record,129
+lovat_rwl_1_2_2,bench_full_end_ns,12205.9
+lovat_rwl_1_2_2,bench_full_start_ns,7477.8
+lovat_rwl_1_2_2,bench_horizon_irq_ns,19.53
+lovat_rwl_1_2_2,bench_idle_end_ns,1988.7
+lovat_rwl_1_2_2,bench_idle_start_ns,320.7
+lovat_rwl_1_2_2,bench_loaded_cycles_per_record,129
+lovat_rwl_1_2_2,bench_loaded_read_check_cycles,6
+lovat_rwl_1_2_2,bench_read_check_cycles,5
+lovat_rwl_1_2_2,cell_area_um2,10435.4
+lovat_rwl_1_2_2,core_area_um2,39086.5
+lovat_rwl_1_2_2,die_area_um2,40848.3
+lovat_rwl_1_2_2,excepted_endpoints,10406
+lovat_rwl_1_2_2,exceptions,13
+lovat_rwl_1_2_2,hold_slack_ns,0.004728
+lovat_rwl_1_2_2,max_delays_ns,15.833
+lovat_rwl_1_2_2,period_ns,0.833
+lovat_rwl_1_2_2,power_mw,67.8548
+lovat_rwl_1_2_2,setup_slack_ns,0.008524
+lovat_rwl_1_2_2,synth_cells,41640
+lovat_rwl_1_2_2,timed_endpoints,120624
+lovat_rwl_1_2_2,wire_length_um,518951
 lovat_rwl_eco,bench_cycles_per_record,129
 lovat_rwl_eco,bench_full_end_ns,14634
 lovat_rwl_eco,bench_full_start_ns,8958
