@@ -86,7 +86,7 @@ signoff: release-1.2.2-design
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory hand-off-views-lovat_rwl hand-off-views-lovat_rwl_1200 $(release_view_variables)
 	$(MAKE) --no-print-directory view-check-lovat_rwl view-check-lovat_rwl_1200 $(release_view_variables)
-	$(MAKE) --no-print-directory view-check-faults
+	$(MAKE) --no-print-directory view-check-faults $(release_view_variables)
 	$(MAKE) --no-print-directory check-idle-window
 
 # release 1.2.1 on the respin's own copy, layout and configuration
