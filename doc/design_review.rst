@@ -479,12 +479,16 @@ release run.
      - The locked testbench leaves three new mutants of the patched copy alive: ``slice_early_last``
        inverted in the append unit, a completion offset that loads in every cycle, and the output
        slice's ``busy_next`` stuck at 1, which keeps the append unit's clock on.
-     - Listed as misses. The bench is locked, and the design is not changed to remove a mutant.
-     - sign-off's mutants check in the release run: 28 of 30 and 18 of 20 control mutants caught.
-       Its survivors are 1 and 14 of release 1.0's draw (run record Mutant survivors, counter
-       carry and the host's resend) and the control mutants 103 (completion offset) and 105
-       (``slice_early_last``); the function run of the patched copy left ``busy_next`` alive too
-     - listed
+     - A surviving mutant needs a better test, and the design is not changed to remove one. None
+       of the three changes a block output from reset, so no port test can catch them; each
+       breaks a rule of the Lovat-RWL specification, Power and clock gating, which the idle-window
+       check holds (release 1.2.2, J4).
+     - sign-off's mutants check in release 1.2.1's release run: 28 of 30 and 18 of 20 control
+       mutants caught, survivors 1 and 14 of release 1.0's draw and the control mutants 103
+       (completion offset) and 105 (``slice_early_last``); ``busy_next`` from the function run of
+       the patched copy. In release 1.2.2 each is planted by its own patch and caught by ``make
+       check-idle-window``
+     - caught in release 1.2.2
    * - H11
      - The read check's request slice now loads its first page slot only with a request, and the
        completion offsets only with their valids, so ``rc_req_valid`` and the completion valids
@@ -498,3 +502,140 @@ release run.
      - The perturbed layout changes the placement density from 0.62 to 0.63.
      - run 017e at 4 threads: the same DEF, md5 311d13cb
      - noted
+
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 changes no layout. It gives both current parts Liberty models that a chip reads as
+they are, holds them to flat timing with a check, and plants each surviving mutant with a test or a
+proof attempt. Cases J1 to J8 come from the reading of the request before the work began. Cases J9
+to J14 were found while the release was built. The figures are those of the run record Release
+1.2.2.
+
+.. list-table:: Cases of release 1.2.2
+   :header-rows: 1
+   :widths: 5 33 31 21 10
+
+   * - id
+     - case
+     - rule
+     - test or run
+     - status
+   * - J1
+     - The models were written on the views' own SPEF, one extraction for every corner, which
+       moves flat figures by up to 8.1 ps against sign-off's extraction, and the SPEF view was
+       never compared with it.
+     - The models, the SPEF views and the view check read the extraction of the sign-off run that
+       judged the layout, one file for each corner. The check holds each SPEF view to sign-off's
+       file byte for byte but for its date line.
+     - ``make view-check-lovat_rwl`` and ``make view-check-lovat_rwl_1200`` in the release run
+     - passes
+   * - J2
+     - A ``[frozen]`` table whose start is the DEF that it judges passes any layout.
+     - Release 1.2.2's configuration keeps release 1.2.1's frozen table against release 1.1's
+       routed DEF. Every ``make signoff*`` target holds each DEF that it rebuilt to its md5 in
+       ``signoff/def_md5.csv``.
+     - the frozen check of the release run; ``make def-md5-1.2.2``; bad input ``def_md5_row_moved``
+       fails the step as it must (``make def-md5-fault``)
+     - passes
+   * - J3
+     - The respin's make file applies every patch in ``respin/`` to release 1.2.1's copy, so a
+       patch placed there would change what release 1.2.1 runs.
+     - Release 1.2.2's patches go in ``release_1_2_2/`` and onto a copy in
+       ``build/release_1_2_2/src``. ``respin/`` and release 1.2.1's configuration are unchanged,
+       and ``make signoff-release-1.2.1`` runs what release 1.2.1 was signed off with. No mutant
+       needed a port test, so the folder holds no patch.
+     - ``make release-1.2.2-source``; ``respin/`` unchanged since 0f99f59
+     - passes
+   * - J4
+     - Sign-off draws its mutants afresh, so a claim that it catches a named survivor could pass
+       with the mutant never planted. ``busy_next`` stuck at 1 changes only a clock request.
+     - Each named survivor is planted by a patch of its own as a fault of release 1.2.2's
+       configuration, which names the check that must catch it. Clock-request mutants are caught
+       on the workload run's idle window.
+     - five ``[[fault]]`` entries in ``signoff/lovat_rwl_1_2_2.mutants.toml``, judged by the
+       faults check of the release run; ``make check-idle-window-faults``
+     - passes
+   * - J5
+     - The equivalence checker compares the SRAMs at their pins alone, so a mutant that changes
+       only an SRAM pin or an unreachable state would need a test that cannot exist.
+     - A mutant differs only when a counterexample from reset changes a block output and replays
+       in the simulator. Proofs run from reset with the SRAM models. An undecided result is listed
+       with its cause.
+     - ``make mutant-proofs``: every proof of release 1.0's survivors and of ``busy_next`` ended
+       undecided; no counterexample changed a block output
+     - listed
+   * - J6
+     - The request's draft misquoted the views' figures.
+     - The figures of today's views are those of the view check on sign-off's extraction.
+     - run record Release 1.2.2, View check before and after
+     - corrected
+   * - J7
+     - Some ports have no arc, and the SDC views carry no directions or bus ranges.
+     - Every port that flat timing times is compared; a port without an arc on either side needs a
+       reason (unread input, case analysis, the resets' hold false path). The Liberty, LEF and
+       netlist views name the same ports with the same directions and bus ranges, and every
+       object of each SDC view must match the netlist view.
+     - the view check of both parts
+     - passes
+   * - J8
+     - The path-class report timed the flow's own extraction, so it listed no hold endpoint within
+       5 ps at FF while sign-off had +4.7 ps from ``crq_ready``.
+     - The classes read the extraction of the sign-off run that judged the layout and name it.
+     - ``make respin-classes``: ``func`` at FF lists ``crq_ready`` at +4.7 ps
+     - passes
+   * - J9
+     - The model writer takes its setup and hold arcs from the session's slacks, derates
+       included, but writes every clock-to-output arc as the path's delay with no derate. Design,
+       instance, library-cell, net, clock and data derates, scenes and the analysis type left those
+       arcs unchanged, in the layout tool and in the open timer alike.
+     - Each model is written on Liberty copies whose cell delay tables carry the derate of the
+       analysis that the model serves, with the constraints' derates divided by the copy's scale.
+       At FF in the aged modes the clock-network cells are moved, in the session only, onto a
+       clock copy at the clock derate.
+     - run record Release 1.2.2, Method
+     - fixed
+   * - J10
+     - The layout tool's timer, which writes the models, adds a delay where several inputs of some
+       complex cells (``OA332x1``, ``AO32x1``, ``OA331x1``) switch together, and sign-off's timer
+       does not. The AHB-Lite setup arcs are up to 23.1 ps pessimistic, and the grade's
+       ``rc_req_valid`` hold arc at FF 10.4 ps, over the 10 ps bound of a core-clock port.
+     - A bound still missed after three attempts at its cause is listed in ``signoff/pending``
+       (``view_pessimism_clk``) with its best figure, which the view check holds. The layout tool
+       has no setting for the term, and the open timer's model writer drops every derate.
+     - the view check of the grade; run record Release 1.2.2, Method
+     - pending, 10.4 ps
+   * - J11
+     - The model writer leaves the 5% net derate off the clock-to-output arcs too, and no Liberty
+       copy can carry a wire's derate.
+     - A bound still missed after three attempts at its cause is listed in ``signoff/pending`` with
+       its best figure, which the view check holds. It is never widened.
+     - the view check of both parts: 2.1 ps at ``scan_out[10]``, ``[8]`` and ``[12]`` at FF
+       (``view_optimism``)
+     - pending, 2.1 ps
+   * - J12
+     - Control survivors 103 and 105 change only ungated registers while the ports are idle, and
+       their readers are masked by a valid or read only after a load with one.
+     - The Lovat-RWL specification, Power and clock gating, now states that registers on the
+       ungated clock load only with a transfer at their port, and the idle-window check drives the
+       data lines of every input in each cycle of the idle window.
+     - ``make check-idle-window-fault-completion_offset_every_cycle`` and
+       ``-slice_early_last_inverted``
+     - caught
+   * - J13
+     - Release 1.0's survivor 14 (the low staging macro's write enable stuck at 1) changes no block
+       output, and its proof stays undecided, but it spends a macro write in every re-append read.
+     - The specification states that each SRAM's write enable is asserted only in cycles that
+       store a word. The idle-window check counts each staging macro's write enables against the
+       mover's stored beats over the whole workload run.
+     - ``make check-idle-window-fault-staging_write_enable_stuck``: 4,077 write enables against
+       1,792 stores
+     - caught
+   * - J14
+     - Release 1.0's survivor 18 (``page_state_q`` of page 1 held in its unused code) differs only
+       in a state that no reset or transition reaches, and no simulation can reach it.
+     - Listed with its cause; the design is not changed.
+     - ``make mutant-proof-page_state_default_stuck``: undecided on releases 1.0 and 1.2.1
+     - open
+

@@ -790,7 +790,7 @@ the enable settles, and the index's once its 256-cycle sweep ends. With every in
 enable is low from 16 cycles after the last transfer or configuration change until the next one.
 The registers on the ungated clock load only with a transfer at their port, so while every input
 valid is low they hold their values whatever the data lines carry, which the stream and valid/ready
-protocols leave free. None of this shows at the ports, so ``checks/idle_window.py`` (``make
+protocols leave free. None of this shows at the ports, so the idle-window check (``make
 check-idle-window``) holds the workload run's idle window to it, with the data lines of every
 input changing in each cycle.
 

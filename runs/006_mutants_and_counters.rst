@@ -76,6 +76,16 @@ change, in the build folder, passes all 11 runs in Verilator, and every run prin
 output signature as the unchanged design. They stay as survivors, and the bars of the mutants check
 allow them.
 
+Release 1.2.2 planted each of the three by a patch of its own on release 1.0's ``rtl/`` and on
+release 1.2.1's copy (run record Release 1.2.2, Mutants and Proofs). The equivalence checker,
+run from reset with the SRAM models, left all three undecided, and none gave a counterexample at a
+block output. Survivors 2 and 14 are caught by the idle-window check, which holds the rules that
+the Lovat-RWL specification, Power and clock gating, now states: the tracker's root gate is closed
+from the first edge after the core reset, and each staging macro writes only the beats that it
+stores. Survivor 18 differs only in a state that no reset or transition reaches, and it stays
+open. The three stay listed as survivors of releases 1.0 to 1.2.1, whose sign-off runs judged
+them with the mutants check alone.
+
 64-bit counter carry
 --------------------
 
