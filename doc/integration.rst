@@ -14,6 +14,11 @@ once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`
 of them applies to the 1.2 GHz grade of release 1.2, whose own figures are in `1.2 GHz grade`_,
 or to its respin, release 1.2.1, whose figures are in `Release 1.2.1`_.
 
+Two parts are current: the 1.0 GHz part on release 1.1's layout and the 1.2 GHz grade on release
+1.2.1's layout. Release 1.2.2 changes neither layout and gives both parts new hand-off views, which
+are the views that a chip takes for either part (`Release 1.2.2`_). The views of releases 1.0 to
+1.2.1 are described below as the record of those releases.
+
 
 Release 1.1
 -----------
@@ -94,11 +99,11 @@ the grade's own reference register, and the crossing bounds and the reset wires'
 synchronizers follow the functional period, in the shift modes too.
 
 The Liberty models carry the grade's derates in their setup and hold arcs but not in their
-clock-to-output arcs, as release 1.1's do, so the chip must derate the block's instance as
-`Modes and hand-off views`_ says. Set against flat timing of the routed grade in ``func``
-(``make grade-reports``, on the release run's extraction), the largest differences without that
-derate are -54.3 ps at SS, on the clock-to-output arc of ``mv_tready``, +20.6 ps at TT and
--23.4 ps at FF.
+clock-to-output arcs, as release 1.1's do. Set against flat timing of the routed grade in ``func``
+(``make grade-reports``, on the release run's extraction), the largest differences of the models as
+written are -54.3 ps at SS, on the clock-to-output arc of ``mv_tready``, +20.6 ps at TT and
+-23.4 ps at FF. The views of releases 1.0 to 1.2.1 needed a derate on the block's instance for
+that reason, and release 1.2.2's views replace them.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
@@ -174,11 +179,11 @@ GDS, netlist, SPEF        the respin's own
 ========================= ===========================================================================
 
 The Liberty models carry the derates in their setup and hold arcs but not in their clock-to-output
-arcs, as release 1.2's do, so the chip must derate the block's instance as `Modes and hand-off
-views`_ says. Set against flat timing of the routed block in ``func`` (``make respin-reports``, on
-the release run's extraction), the largest differences without that derate are -53.5 ps at SS and
--23.1 ps at FF, both on the clock-to-output arc of ``rc_req_ready``, and +18.6 ps at TT, on
-``mv_tready``.
+arcs, as release 1.2's do. Set against flat timing of the routed block in ``func`` (``make
+respin-reports``, on the release run's extraction), the largest differences of the models as
+written are -53.5 ps at SS and -23.1 ps at FF, both on the clock-to-output arc of
+``rc_req_ready``, and +18.6 ps at TT, on ``mv_tready``. The views of releases 1.0 to 1.2.1 needed a
+derate on the block's instance for that reason, and release 1.2.2's views replace them.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
@@ -206,6 +211,268 @@ the mover, at +4.7 ps against the minimum input delay of 0 ps that `Port timing`
 changes no earlier than the mean arrival there meets it with 4.7 ps to spare. The idle ratio rose by
 two points because the registers on the ungated clock toggle their clock pins while the units
 sleep.
+
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 changes no layout, pin, RTL or constraint of either part. Every routed DEF is its
+release's byte for byte (release 1.1's md5 3ffbf528, release 1.2.1's 48891b18), so the floorplan,
+pins, clocks, resets, budgets and obligations of each part hold as the sections above give them.
+The release replaces the hand-off views of both parts with views that a chip times as they are.
+
+Views
+~~~~~
+
+``make hand-off-views-lovat_rwl`` and ``make hand-off-views-lovat_rwl_1200`` write the views of each
+part from its routed database, with the extraction and the Liberty of the sign-off run that judged
+its layout. Both folders hold the same file names.
+
+.. list-table:: Parts
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - part
+     - folder
+     - layout
+     - extraction
+   * - 1.0 GHz part
+     - ``build/release_1_2_2/views/lovat_rwl``
+     - release 1.1, ``build/eco/``
+     - sign-off's parasitics check on release 1.1's configuration (``make eco-parasitics``)
+   * - 1.2 GHz grade
+     - ``build/release_1_2_2/views/lovat_rwl_1200``
+     - release 1.2.1, ``build/respin/``
+     - release 1.2.2's sign-off run
+
+Each condition of the sign-off timing table has two Liberty models. The late model holds the setup
+arc of every timed input and the maximum clock-to-output arc of every output, and the early model
+the hold arcs and the minimum clock-to-output arcs.
+
+.. list-table:: Liberty models of each part
+   :header-rows: 1
+   :widths: 12 7 27 27 17 10
+
+   * - mode
+     - corner
+     - late model
+     - early model
+     - late cell derate
+     - early cell derate
+   * - ``func``
+     - SS
+     - ``lovat_rwl_func_SS_late.lib``
+     - ``lovat_rwl_func_SS_early.lib``
+     - 1.1235
+     - 0.95
+   * - ``func``
+     - TT
+     - ``lovat_rwl_func_TT_late.lib``
+     - ``lovat_rwl_func_TT_early.lib``
+     - 1.05
+     - 0.95
+   * - ``func``
+     - FF
+     - ``lovat_rwl_func_FF_late.lib``
+     - ``lovat_rwl_func_FF_early.lib``
+     - 1.1235 on clock-network cells, 1.05 on the others
+     - 0.95
+   * - ``func_fresh``
+     - SS
+     - ``lovat_rwl_func_fresh_SS_late.lib``
+     - ``lovat_rwl_func_fresh_SS_early.lib``
+     - 1.05
+     - 0.95
+   * - ``func_fresh``
+     - FF
+     - ``lovat_rwl_func_fresh_FF_late.lib``
+     - ``lovat_rwl_func_fresh_FF_early.lib``
+     - 1.05
+     - 0.95
+   * - ``shift``
+     - SS
+     - ``lovat_rwl_shift_SS_late.lib``
+     - ``lovat_rwl_shift_SS_early.lib``
+     - 1.1235
+     - 0.95
+   * - ``shift``
+     - TT
+     - ``lovat_rwl_shift_TT_late.lib``
+     - ``lovat_rwl_shift_TT_early.lib``
+     - 1.05
+     - 0.95
+   * - ``shift``
+     - FF
+     - ``lovat_rwl_shift_FF_late.lib``
+     - ``lovat_rwl_shift_FF_early.lib``
+     - 1.1235 on clock-network cells, 1.05 on the others
+     - 0.95
+   * - ``shift_fresh``
+     - SS
+     - ``lovat_rwl_shift_fresh_SS_late.lib``
+     - ``lovat_rwl_shift_fresh_SS_early.lib``
+     - 1.05
+     - 0.95
+   * - ``shift_fresh``
+     - FF
+     - ``lovat_rwl_shift_fresh_FF_late.lib``
+     - ``lovat_rwl_shift_fresh_FF_early.lib``
+     - 1.05
+     - 0.95
+
+In every condition the nets take 1.05 late and 0.95 early, and the SRAMs a further 10% on their cell
+derates (Lovat-RWL specification, Modes and the aged grade). The functional modes run ``clk`` at
+1.0 ns on the 1.0 GHz part and at 0.833 ns on the grade, and ``hclk`` at 4.0 ns, with ``scan_en``
+and ``test_mode`` held at 0. The shift modes run both clocks at 10 ns with both held at 1. There
+test mode passes ``rst_n`` to the ready outputs through logic, so the shift models also hold a
+port-to-port arc from ``rst_n`` to ``rc_req_ready``.
+
+.. list-table:: Other views of each part
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``lovat_rwl_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off's extraction of the part's layout at the corner, as the sign-off run wrote it. The
+       kit has one set of RC rules, so the three files hold the same parasitics
+   * - ``lovat_rwl.v``
+     - the routed netlist without filler, tap and decap cells and without supply ports, with the
+       scan flops stitched
+   * - ``lovat_rwl.lef``
+     - the abstract: size, signal pins, supply pins and the obstruction of M1 to M9, with release
+       1.1's outline and pins on both parts
+   * - ``lovat_rwl.gds``
+     - the part's routed layout, with the nine SRAMs as empty cells
+   * - ``lovat_rwl_func.sdc``, ``lovat_rwl_func_fresh.sdc``, ``lovat_rwl_shift.sdc``,
+       ``lovat_rwl_shift_fresh.sdc``
+     - the constraints of the mode as the slow corner reads them on sign-off's extraction, as
+       `Modes and hand-off views`_ describes them
+   * - ``views.csv``
+     - the models by mode, corner and analysis, which the view check reads
+
+Derates and extraction
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every arc of a model holds the derates of its condition as the block's own sign-off applies them.
+That covers the setup and hold arcs, the maximum and minimum clock-to-output arcs and the
+port-to-port arc. The chip applies no derate to the block's instance, and its own derates reach
+only its own cells and wires. The timer writes every figure of a model from the routed layout, on
+copies of the kit's Liberty whose cell delays carry the condition's cell derate for the model's
+analysis. Where a condition derates clock-network cells apart from the others, as at FF in the
+aged modes, those cells take a copy of their own at the clock derate. No figure of a written model
+is edited afterwards (run record Release 1.2.2, Method). As in release 1.0, the models come from
+the constraints without the board's driving cell, so the chip applies its own drivers and loads to
+them (`Port timing`_).
+
+The models, the SPEF views and the view check all read the extraction of the sign-off run that
+judged the part's layout, one file for each corner. The view check holds each SPEF view to
+sign-off's file line for line, apart from the header lines that give the date and the writing
+program. Whether the chip reads the models or times the block flat, it therefore times the block
+on the parasitics on which it was signed off.
+
+Accuracy
+~~~~~~~~
+
+``make view-check-lovat_rwl`` and ``make view-check-lovat_rwl_1200`` set every model against flat
+timing of the routed block on sign-off's extraction, at every port that flat timing times in each
+condition, with the same port constraints on both sides: zero input and output delays on each
+port's own clock, a 10 fF load, no driving cell and the mode's case analysis. Optimism is the amount
+by which a model promises the chip more than the routed block gives (a smaller setup or hold
+requirement, a shorter maximum or a longer minimum), and pessimism the reverse.
+
+The check fails in the following cases:
+
+* an arc more than 2 ps optimistic,
+* an arc more than 10 ps pessimistic at a core-clock port or more than 40 ps at a fabric-clock port,
+* an arc that one side times and the other does not, or a port without an arc on either side and
+  without one of the reasons in `Ports without an arc`_,
+* a port whose name, direction or bus range differs between the Liberty, LEF and netlist views, or
+  an object of an SDC view that the netlist view lacks,
+* a SPEF view that is not sign-off's extraction.
+
+A bound still missed after three attempts at its cause stands in ``signoff/pending`` with its best
+figure, and the check fails on any miss beyond that figure.
+
+.. list-table:: Views against flat timing, worst over every condition, ps
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - arc
+     - 1.0 GHz part, optimism
+     - 1.0 GHz part, pessimism
+     - 1.2 GHz grade, optimism
+     - 1.2 GHz grade, pessimism
+   * - setup
+     - +0.8 (``crt_tdata[14]``)
+     - +23.1 (``haddr[11]``)
+     - +0.8 (``rc_req_page[2]``)
+     - +19.5 (``haddr[9]``)
+   * - hold
+     - +0.3 (``crt_tdata[254]``)
+     - +7.8 (``sum_tready``)
+     - +0.3 (``crt_tdata[93]``)
+     - +10.4 (``rc_req_valid``, FF)
+   * - clock to output, maximum
+     - +2.1 (``scan_out[10]``, FF)
+     - +1.2 (``mv_tready``)
+     - +2.1 (``scan_out[8]``, FF)
+     - +1.1 (``scan_out[15]``)
+   * - clock to output, minimum
+     - +2.1 (``scan_out[10]``, FF)
+     - none
+     - +2.1 (``scan_out[12]``, FF)
+     - +1.5 (``pri_tdata[83]``)
+   * - port to port, shift modes
+     - +1.0 (``rst_n`` to ``rc_req_ready``)
+     - +1.0 (the same)
+     - +1.7 (the same)
+     - +0.1 (the same)
+
+Each figure gives the worst arc over the ten conditions with its port, from the view check of
+release 1.2.2's release run. Two causes account for the largest differences.
+
+* The setup arcs at the AHB-Lite inputs are up to 23 ps pessimistic. The layout tool's
+  timer adds a delay where several inputs of some complex cells switch together, and sign-off's
+  timer does not.
+* The clock-to-output arcs are up to 2.1 ps optimistic at a few ``scan_out`` bits at FF.
+  The model writer leaves the 5% net derate off those arcs, and a Liberty copy can carry a cell's
+  derate but not a wire's.
+
+Reading the models
+~~~~~~~~~~~~~~~~~~
+
+A chip session reads the two models of each condition that it times, the late one for the maximum
+and the early one for the minimum, and sets no derate on the block's instance. For ``func`` at SS on
+the 1.0 GHz part it reads::
+
+   read_liberty -max build/release_1_2_2/views/lovat_rwl/lovat_rwl_func_SS_late.lib
+   read_liberty -min build/release_1_2_2/views/lovat_rwl/lovat_rwl_func_SS_early.lib
+
+Both models name the cell ``lovat_rwl``, so the chip's netlist instantiates the block as it did for
+the earlier releases. A session that times the block flat reads the netlist view, the SPEF view of
+its corner and the SDC view of the mode in place of the models. The SDC views carry the slow
+corner's derates, and `Modes and hand-off views`_ gives those that a fast-corner session takes
+instead.
+
+Ports without an arc
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Ports without an arc in the models and in flat timing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ports
+     - reason
+   * - ``haddr[1:0]``, ``htrans[0]``, ``hburst``, ``hprot``, ``hmastlock``, ``hwdata[7:4]`` and
+       ``mv_tdata[63:32]``
+     - unread inputs, which connect to nothing inside the block (`Pins`_)
+   * - ``scan_en``, ``test_mode``
+     - held by case analysis in every mode, at 0 in the functional modes and at 1 in the shift
+       modes
+   * - ``rst_n``, ``hresetn``, hold only
+     - both resets are asserted asynchronously and released through synchronizers inside the
+       block, so their hold is a false path in every mode (`Resets`_)
 
 
 Outline
@@ -727,7 +994,10 @@ corner. The corners are the kit's SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
 and 0 C. Sign-off timed setup and hold in every mode at each of its corners (Lovat-RWL
 specification, Modes and the aged grade).
 
-.. list-table:: Hand-off views in ``build/flow/views/``
+A chip takes release 1.2.2's views, whose models cover every mode and corner above (`Release
+1.2.2`_). The views of release 1.0 follow as its record.
+
+.. list-table:: Release 1.0's hand-off views in ``build/flow/views/``
    :header-rows: 1
    :widths: 26 14 14 46
 
@@ -772,9 +1042,10 @@ specification, Modes and the aged grade).
      - SS
      - constraints of the mode as written at the slow corner
 
-Every view comes from the final database of the layout of record, the one that sign-off judged. The Liberty views model the ``func`` mode only. Each was written in
-its own session with the routed layout, the views' SPEF and that corner's cells, so that it holds
-its own corner's delays. A model leaves out path exceptions given with ``-through`` or ``-to``. In
+These are release 1.0's views, and releases 1.1 to 1.2.1 made theirs in the same way. Every view
+comes from the final database of the layout of record, the one that sign-off judged. The Liberty
+views model the ``func`` mode only. Each was written in its own session with the routed layout,
+the views' SPEF and that corner's cells, so that it holds its own corner's delays. A model leaves out path exceptions given with ``-through`` or ``-to``. In
 the ``func`` mode these are only the bounds between ``clk`` and ``hclk``, which join registers
 inside the block. Timing of the shift modes at chip level takes the netlist, the SPEF and the shift
 constraints.
@@ -785,14 +1056,13 @@ routed design at each corner in the ``func`` mode, with the same port constraint
 53 ports that cover every interface. On the views' own SPEF the input figures agree within
 |view input difference|, while the clock-to-output figures are the flat ones without the derate, so
 the maximum comes out up to |view output max difference| short at SS and the minimum up to
-|view output min difference| long, both optimistic. A chip session that reads the views must
-therefore derate the block's instance as the grade does inside it: at SS a late cell derate of
-1.1235 and an early one of 0.95, at TT 1.05 and 0.95, at FF 1.05 and 0.95 (the grade's aged late
-derate falls on the block's clock cells alone there). With that derate the clock-to-output figures
-agree with flat timing within |view output graded difference| at SS and TT and
-|view output graded difference FF| at FF (Lovat-RWL run record Release 1.0 sign-off). The
-differences between the views' SPEF and the sign-off extraction move the flat figures by at most
-|view extraction difference|.
+|view output min difference| long, both optimistic. With the grade's cell derates of each corner
+on the model's instance, the clock-to-output figures agreed with flat timing within
+|view output graded difference| at SS and TT and |view output graded difference FF| at FF, where
+the grade's aged late derate falls on the block's clock cells alone (Lovat-RWL run record Release
+1.0 sign-off). The views of releases 1.0 to 1.2.1 needed that derate on the block's instance, and
+release 1.2.2's views replace them. The differences between the views' SPEF and the sign-off
+extraction move the flat figures by at most |view extraction difference|.
 
 Each SDC view holds its mode's clocks, case analysis, budgets, exceptions and limits as the slow
 corner reads them. The clocks are propagated, and every port budget refers to a register clock pin
@@ -1036,23 +1306,70 @@ folder outside the checkout. The flow and the views run at 8 threads.
        every hand-off view
      - ``build/respin/views/``; synthesis, layout and views took about 3 minutes in release 1.2.1's
        release run
+   * - ``make eco-parasitics``
+     - sign-off's parasitics check alone on release 1.1's configuration and layout
+     - ``build/signoff/eco_parasitics/parasitics/``, one SPEF for each of SS, TT and FF, which the
+       1.0 GHz part's views and view check read
+   * - ``make hand-off-views-PART``
+     - release 1.2.2's views of PART, ``lovat_rwl`` for the 1.0 GHz part or ``lovat_rwl_1200`` for
+       the grade, from its routed database and its sign-off run (``flow/hand_off.mk``,
+       ``flow/hand_off.tcl``). The views are made afresh when the layout, the run's extraction or
+       Liberty, the constraints, the grade file or the scripts change, and kept otherwise
+     - ``build/release_1_2_2/views/PART/``, in 110 s for the 1.0 GHz part and 109 s for the grade
+       in release run 018b
+   * - ``make view-check-PART``
+     - PART's views against flat timing of its routed block on sign-off's extraction, in every mode
+       and corner, with the pins of every view (``flow/view_check.py``, ``flow/view_check.tcl``)
+     - ``build/release_1_2_2/view_check/PART/view_check.rst``, with the worst arcs of each
+       condition, the ports without an arc and a verdict of PASS, PENDING or FAIL
+   * - ``make view-check-faults``
+     - the view check on its bad inputs: each part's views before release 1.2.2 (release 1.1's
+       and release 1.2.1's), whose clock-to-output arcs carry no derate, and the 1.0 GHz part's
+       views with the pin ``mv_tlast`` dropped from one model. Each must fail with its message
+     - ``build/release_1_2_2/view_check/faults/``
+   * - ``make check-idle-window``
+     - the idle-window check on release 1.2.2's copy (``checks/idle_window.py``): the root gates'
+       enables after the core reset and in the workload run's idle window, the ungated registers
+       while the ports are idle and the staging macros' writes against stored beats; then each of
+       the five planted survivors, which must fail it
+     - ``build/release_1_2_2/idle_window/``
+   * - ``make def-md5-RELEASE``
+     - each DEF that the sign-off target of RELEASE (1.0, 1.1, 1.2, 1.2.1 or 1.2.2) rebuilds, against
+       its md5 in ``signoff/def_md5.csv``; ``make def-md5-fault`` gives it a DEF with one row moved,
+       which must fail
+     - a line for each DEF; every ``make signoff*`` target runs it
+   * - ``make mutant-proofs``
+     - the equivalence proof of each planted survivor, the mutated copy against the unmutated RTL
+       from reset with the project's SRAM models, on each release that it applies to, and a bad
+       input that must end in a difference. An undecided proof fails it. It is not part of ``make
+       signoff``
+     - ``build/mutant_proofs/``, a folder for each proof with its log and verdict
    * - ``make signoff``
-     - release 1.2.1: releases 1.0 and 1.1 as their DEFs' source, release 1.2.1's layout, views and
-       proof, the whole sign-off run of ``signoff/lovat_rwl_1_2_1.toml`` at 8 jobs, the project's
-       own checks, the floorplan check, the LEF comparison, the timing table, the views against
-       flat timing, the path classes, the synchronizers' settling time, the DRC deck on every
-       window and the goals
-     - ``build/signoff/lovat_rwl_1_2_1/report.json`` with the run's figures and ``build/respin/``.
-       The release run of release 1.2.1 took 91 minutes
+     - release 1.2.2: releases 1.0 and 1.1 as their DEFs' source, release 1.2.1's layout, views and
+       proof, the DEF md5 step and its bad input, the whole sign-off run of
+       ``signoff/lovat_rwl_1_2_2.toml`` at 8 jobs with the planted survivors, release 1.2.1's checks
+       and reports on that run (the project's own checks, the floorplan check, the LEF comparison,
+       the timing table, the path classes, the synchronizers' settling time, the DRC deck on every
+       window and the goals), then ``make eco-parasitics``, the views of both parts, their view
+       check and its bad inputs, and the idle-window check
+     - ``build/signoff/lovat_rwl_1_2_2/report.json`` with the run's figures and
+       ``build/release_1_2_2/``
+   * - ``make signoff-release-1.2.1``
+     - release 1.2.1 as it was signed off: ``make signoff-release-1.2`` on ``build/respin/`` and
+       ``signoff/lovat_rwl_1_2_1.toml``, then the goals and their bad input
+     - ``build/signoff/lovat_rwl_1_2_1/report.json`` and ``build/respin/``. The release run of
+       release 1.2.1 took 91 minutes
    * - ``make signoff-release-1.2``
-     - the same for release 1.2 on ``build/grade_1200/`` and ``signoff/lovat_rwl_1200.toml``,
-       without the goals
+     - release 1.2 on ``build/grade_1200/`` and ``signoff/lovat_rwl_1200.toml``: the grade, its
+       views and proof, the DEF md5 step, the whole sign-off run at 8 jobs, the project's own
+       checks, the floorplan check, the LEF comparison, the timing table, the views against flat
+       timing, the path classes, the synchronizers' settling time and the DRC deck on every window
      - ``build/signoff/lovat_rwl_1200/report.json``; 81 minutes in its last run
    * - ``make signoff-release-1.1``
-     - release 1.1: ``make flow-final``, the ECO, ``make eco-views``, the ECO's proof, the whole
-       sign-off run of ``signoff/lovat_rwl_eco.toml`` at 8 jobs, the project's own checks, the
-       timing table, the views against flat timing, the slack at the ECO's registers, the decap
-       capacitance and the DRC deck on every window
+     - release 1.1: ``make flow-final``, the ECO, ``make eco-views``, the ECO's proof, the DEF md5
+       step, the whole sign-off run of ``signoff/lovat_rwl_eco.toml`` at 8 jobs, the project's own
+       checks, the timing table, the views against flat timing, the slack at the ECO's registers,
+       the decap capacitance and the DRC deck on every window
      - ``build/signoff/lovat_rwl_eco/report.json`` with the run's figures and ``build/eco/``. The
        release run of release 1.1 took 76 minutes
    * - ``make signoff-release-1.0``
@@ -1061,7 +1378,7 @@ folder outside the checkout. The flow and the views run at 8 threads.
        ``build/drc_full/``. Release 1.0's release run took 66 minutes, 38 of them in the sign-off
        command
 
-.. list-table:: Views and their inputs
+.. list-table:: Release 1.0's views and their inputs
    :header-rows: 1
    :widths: 30 70
 
@@ -1081,9 +1398,10 @@ folder outside the checkout. The flow and the views run at 8 threads.
      - ``build/flow/final.odb``, the views' SPEF, the slow-corner Liberty, the constraints and the
        grade file, one session a mode
 
-The views are a stage of the flow. They are all made afresh when the content of the final stage, of
-``flow/views.tcl``, ``flow/views.mk``, the constraints or the grade file changes, and kept
-otherwise, whatever the files' dates.
+Release 1.0's views are a stage of the flow. They are all made afresh when the content of the
+final stage, of ``flow/views.tcl``, ``flow/views.mk``, the constraints or the grade file changes,
+and kept otherwise, whatever the files' dates. Release 1.2.2's views stage of each part follows the
+same rule on its own inputs.
 
 
 Figures of record
@@ -1186,9 +1504,9 @@ values in use.
      - |drc windows|
    * - Liberty views against flat timing, inputs, on the views' SPEF
      - |view input difference|
-   * - Liberty views against flat timing, clock to output, as written
+   * - Liberty views against flat timing, clock to output, as written, on the views' SPEF
      - |view output max difference| short, |view output min difference| long
-   * - Liberty views against flat timing, clock to output, with the block derated
+   * - Liberty views against flat timing, clock to output, with the model's instance derated
      - |view output graded difference| at SS and TT, |view output graded difference FF| at FF
    * - views' SPEF against the sign-off extraction, flat figures
      - |view extraction difference|

@@ -4,6 +4,122 @@ Lovat-RWL releases
 .. contents::
    :local:
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 of ``lovat_rwl`` gives both current parts hand-off views that a chip times as they
+are, and gives each surviving mutant a test or a proof attempt. The parts are the 1.0 GHz part on
+release 1.1's layout and the 1.2 GHz grade on release 1.2.1's layout. The release changes no
+layout, RTL, testbench or constraint. Every routed DEF is its release's byte for byte (1.0
+e4d14f18, 1.1 3ffbf528, 1.2 26b73220, 1.2.1 48891b18), and the grade's figures are release
+1.2.1's.
+
+Changes against release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ==================================== ====================================
+item                    release 1.2.1                        release 1.2.2
+======================= ==================================== ====================================
+Liberty models          ``func`` at SS, TT and FF, one model ten conditions of the sign-off timing
+                        a corner; setup and hold arcs        table, a late and an early model
+                        derated, clock-to-output arcs not,   each; every arc holds its
+                        so the chip derated the block's      condition's derates, and the chip
+                        instance                             applies none
+extraction of the       the views' own SPEF, one for every   sign-off's extraction of the layout,
+models and SPEF views   corner                               one file for each corner
+parts                   the grade in ``build/respin/views``, both parts in
+                        the 1.0 GHz part in                  ``build/release_1_2_2/views``
+                        ``build/eco/views``
+view comparison         53 ports in ``func``, differences    every timed port in every
+                        reported, no bound                   condition; fails outside 2 ps of
+                                                             optimism and 10 or 40 ps of
+                                                             pessimism and on any pin mismatch
+path classes            on the flow's extraction             on sign-off's extraction, named in
+                                                             the report
+layout held by          the frozen check against release     the same frozen check, and each
+                        1.1's DEF                            rebuilt DEF against its committed
+                                                             md5 in every ``make signoff*``
+                                                             target
+surviving mutants       listed as misses                     five survivors planted by patches
+                                                             and caught by the idle-window
+                                                             check; proofs of release 1.0's
+                                                             survivors attempted
+specification           —                                    clock requests after reset and
+                                                             when idle, ungated registers with
+                                                             idle ports, SRAM writes only of
+                                                             stored words (Power and clock
+                                                             gating)
+``make signoff``        signs off release 1.2.1              signs off release 1.2.2; release
+                                                             1.2.1 by ``make
+                                                             signoff-release-1.2.1``
+======================= ==================================== ====================================
+
+No mutant needed a port test, so release 1.2.2's copy of the sources is release 1.2.1's, and the
+locked files under ``tb/`` and ``eco/`` are unchanged.
+
+Contents
+~~~~~~~~
+
+============================= ====================================================================
+item                          where
+============================= ====================================================================
+sources                       release 1.2.1's patched copy, copied by ``make
+                              release-1.2.2-source`` into ``build/release_1_2_2/src``;
+                              ``release_1_2_2/`` holds the make stages and no patch
+layouts                       release 1.1's in ``build/eco/`` and release 1.2.1's in
+                              ``build/respin/``, each DEF held to ``signoff/def_md5.csv``
+hand-off views                ``make hand-off-views-lovat_rwl`` and ``make
+                              hand-off-views-lovat_rwl_1200`` (``flow/hand_off.mk``,
+                              ``flow/hand_off.tcl``), in ``build/release_1_2_2/views/``
+view check                    ``make view-check-lovat_rwl`` and ``make view-check-lovat_rwl_1200``
+                              (``flow/view_check.py``, ``flow/view_check.tcl``), bad inputs by
+                              ``make view-check-faults``
+idle-window check             ``make check-idle-window`` (``checks/idle_window.py``), the planted
+                              survivors in ``tests/cases/mutant_*.patch``
+mutant proofs                 ``make mutant-proofs``
+sign-off configuration        ``signoff/lovat_rwl_1_2_2.toml``, with the grade's locked limits,
+                              the settings shared with release 1.0, release 1.2.1's frozen table
+                              against release 1.1's DEF and the planted survivors
+                              (``signoff/lovat_rwl_1_2_2.mutants.toml``)
+reports                       ``make signoff``: release 1.2.1's checks and reports on release
+                              1.2.2's sign-off run, the DEF md5 step, the views and view check of
+                              both parts and the idle-window check
+============================= ====================================================================
+
+Sign-off run
+~~~~~~~~~~~~
+
+Release 1.2.2 is commit 011736d. The release run (018c) was ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of 011736d with an empty build folder and an empty
+``HOME``, after a ``--record`` run (018a). It rebuilt releases 1.0 and 1.1 and release 1.2.1's
+layout, each DEF with its committed md5, and the sign-off command ended ``SIGNOFF PASS
+lovat_rwl_1_2_2: 31 passed; not applicable: antenna, rebuilt, levels`` with the frozen check
+applied and passing. The DEF md5 step and its bad input and release 1.2.1's checks and reports up to
+the synchronizers' settling time passed on the same layouts; the run's last steps are in the run
+record Release 1.2.2. An
+earlier release run (018b) of 9aa3be8 passed every step up to the view check's bad inputs, which
+could not find release 1.1's extraction in a clean build; 011736d passes them the same sign-off
+runs as the view check. The run record Release 1.2.2 in ``runs/`` keeps the report lines, the view
+check before and after, the attempts at the method and each mutant with its test or proof. The
+grade's figures are those of release 1.2.1 below.
+
+Known limits
+~~~~~~~~~~~~
+
+- Two bounds of the view check are still missed and stand in ``signoff/pending`` with their best
+  figures. The clock-to-output arcs carry no net derate, so a few ``scan_out`` bits at FF are up
+  to 2.1 ps optimistic against 2 ps (``view_optimism``). The layout tool's timer adds a switching
+  delay that sign-off's does not, so the grade's ``rc_req_valid`` hold arc at FF is 10.4 ps
+  pessimistic against 10 ps (``view_pessimism_clk``).
+- The proofs of release 1.0's survivors and of ``busy_next`` stuck at 1 ended undecided, with no
+  counterexample that changes a block output (design review, J5). The survivors that the
+  idle-window check catches rest on that check, not on a proof.
+- Release 1.0's survivor 18, ``page_state_q`` of page 1 held in its unused code, differs only in a
+  state that no reset or transition reaches. Its proof is undecided on releases 1.0 and 1.2.1, and
+  it stays open (design review, J14).
+- ``drc_sample`` stays in ``signoff/pending``, and the DRC deck on every window stands in, as for
+  release 1.0.
+
 Release 1.2.1
 -------------
 
@@ -60,10 +176,11 @@ sign-off configuration        ``signoff/lovat_rwl_1_2_1.toml``, with the grade's
 goals                         ``make respin-goals``: port paths into root gate enables, worst
                               setup and the scan ports' budget, from sign-off's extraction and
                               timing
-reports                       ``make signoff``: the project's checks, the floorplan check, the LEF
-                              comparison, the timing table, the view comparison, the path
-                              classes, the synchronizers' settling time, the DRC deck on every
-                              window and the goals
+reports                       ``make signoff-release-1.2.1`` (``make signoff`` at 0f99f59): the
+                              project's checks, the floorplan check, the LEF comparison, the
+                              timing table, the view comparison, the path classes, the
+                              synchronizers' settling time, the DRC deck on every window and the
+                              goals
 ============================= ====================================================================
 
 Sign-off run
@@ -71,13 +188,25 @@ Sign-off run
 
 Release 1.2.1 is commit 0f99f59. The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a
 clean checkout of 0f99f59 with an empty build folder and an empty ``HOME``. It rebuilt releases 1.0
-and 1.1, whose DEFs are their release runs' byte for byte, then release 1.2.1 from its patched
-sources to GDS, whose DEF is the layout of record's (md5 48891b18), its views and its proof, and
-ended ``SIGNOFF PASS lovat_rwl_1_2_1: 31 passed; not applicable: antenna, rebuilt, levels`` with
-the frozen check applied and passing. The project's seven checks, the floorplan check, the LEF
-comparison, the timing table, the view comparison, the path classes, the synchronizers' settling
-time, the DRC deck on every window and the goals passed on the same layout. The run record Release
-1.2.1 in ``runs/`` keeps the report lines, the attempts and the table against release 1.2.
+and 1.1, whose DEFs are their release runs' byte for byte (e4d14f18, 3ffbf528), then release 1.2.1
+from its patched sources to GDS, whose DEF is that of the layout of record, run 017i (md5
+48891b18), its views and its proof, and ended ``SIGNOFF PASS lovat_rwl_1_2_1: 31 passed; not
+applicable: antenna, rebuilt, levels`` with the release bars, the lock compared and the frozen
+check applied and passing. The project's seven checks, the floorplan check, the LEF comparison,
+the timing table, the view comparison, the path classes, the synchronizers' settling time, the DRC
+deck on every window (GATE.S.1 stock by the committed list) and the goals passed on the same
+layout, and the goals script failed on its bad input as it must. The make command ended with status
+0 after 90 minutes. The commits after 0f99f59 up to release 1.2.2's work change only the documents
+and the run records. The run record Release 1.2.1 in ``runs/`` keeps the report lines, the
+attempts, the path classes before and after and the table against release 1.2.
+
+The layout perturbed by one hundredth of placement density (run 017j, ``make respin-perturbed``)
+kept every goal on sign-off's extraction, with +11.4 ps of setup and +6.3 ps of hold. ``.ci/run``
+in a fresh clone of 0f99f59 passed in 16 minutes 6 seconds beside the release run. On the same
+commits ``make signoff-release-1.2`` passed every step in the work tree once the DRC stock list was
+committed, ``make signoff-release-1.1`` passed every step in the work tree at 0f99f59 with release
+1.1's figures, and ``make signoff-release-1.0`` passed every step in a fresh clone of 26804b4,
+which differs from 0f99f59 only in documents (run record Release 1.2.1, Other runs).
 
 ======================================= ===========================================
 figure                                  release 1.2.1
@@ -89,9 +218,11 @@ port path into a root gate enable       none; the enables' worst is +100.3 ps
 frozen check                            ports, pins, pin order and outline of
                                         release 1.1 unchanged
 clock skew and insertion of clk at SS   53.0 ps and 296.0 ps (own check)
+port registers from the mean arrival    17.6 ps, within 41.6 ps
 idle over full-load standard-cell power 13.5%, at most 15%
 static IR drop, worst rail              1.54%, at most 2.5%
-standard-cell instances                 68,088 routed
+standard-cell instances and area        68,088 routed, 10,435.4 um2
+hold buffers                            4,129, at most 5,000
 ======================================= ===========================================
 
 Known limits
@@ -109,7 +240,9 @@ Known limits
   clock toggle while the units sleep.
 - Release 1.2's limits on the rate beyond a round trip of 5.25 us, on the ID that both grades
   share and on sign-off's DRC sample of 85 windows hold for release 1.2.1 as well. The DRC deck on
-  every window now takes its stock rules from a committed list (design review, H1), and passed.
+  every window now takes as stock the rules of the committed list ``flow/drc_stock.csv`` and of
+  the given sign-off run, and passed (design review, H1). A stock rule that no passing sign-off run
+  has yet counted would fail the deck, and the list grows only from such runs.
 
 Release 1.2
 -----------
@@ -150,10 +283,12 @@ flow                          ``flow/config_1200.mk``, ``flow/grade.mk`` and the
                               ``flow/pins_frozen.tcl``, on the project's own scripts
 hand-off views                ``make grade-views``, in ``build/grade_1200/views/``
 sign-off configuration        ``signoff/lovat_rwl_1200.toml``, with the grade's locked limits, the
-                              settings shared with release 1.0 and the frozen check
-reports                       ``make signoff``: the project's checks, the LEF comparison, the
-                              timing table, the view comparison, the path classes, the
-                              synchronizers' settling time and the DRC deck on every window
+                              settings shared with release 1.0, the project's checks planted as
+                              faults on the grade's build and the frozen check
+reports                       ``make signoff-release-1.2`` (``make signoff`` at 22ee979): the
+                              project's checks, the LEF comparison, the timing table, the view
+                              comparison, the path classes, the synchronizers' settling time and
+                              the DRC deck on every window
 ============================= ====================================================================
 
 Sign-off run
@@ -163,9 +298,18 @@ Release 1.2 is commit 22ee979. The release run was ``make signoff SIGNOFF_FLAGS=
 clean checkout of 22ee979 with an empty build folder and an empty ``HOME``. It rebuilt releases 1.0
 and 1.1, whose DEFs are their release runs' byte for byte, then the grade, its views and its proof,
 and ended ``SIGNOFF PASS lovat_rwl_1200: 31 passed; not applicable: antenna, rebuilt, levels`` with
-the frozen check applied and passing. The run record Release 1.2 sign-off in ``runs/`` keeps the
-report lines, and the run record 1.2 GHz grade the attempts and the tables against the 1.0 GHz
-part.
+the release bars, the lock compared and the frozen check applied and passing. The project's seven
+checks, the floorplan check, the LEF comparison, the timing table, the view comparison, the path
+classes and the synchronizers' settling time passed on the same layout. The DRC deck on every
+window, the run's last step, failed on 33 GATE.S.1 markers, a rule that release 1.0's sign-off had
+counted as a stock block's but that the grade's 85 sampled windows did not hold, so the make command
+ended with an error. Sign-off's drc check alone with seeds 1 to 4 on the same layout counted
+GATE.S.1 as stock, and the deck with those runs as stock passed on all 425 windows. The commits
+after 22ee979 up to release 1.2.1's work change only the documents and the run records. Release
+1.2.1's commits keep release 1.2's DEF byte for byte, and on them ``make signoff-release-1.2`` signs
+off release 1.2 as ``make signoff`` did on 22ee979. The run record Release 1.2 sign-off in ``runs/``
+keeps the report lines, and the run record 1.2 GHz grade the attempts and the tables against the
+1.0 GHz part.
 
 ======================================= ===========================================
 figure                                  release 1.2
@@ -185,19 +329,31 @@ Known limits
 ~~~~~~~~~~~~
 
 - The setup margin at SS aged is +0.7 ps, on ``crt_tvalid`` into the mover's root-level clock
-  gate (design review, G7). A chip must hold the compaction return's budget of 500 ps exactly.
+  gate, whose clock arrives about 185 ps before the registers' mean arrival that the port budget
+  counts from (design review, G7). Three attempts at more margin on that class each made it worse,
+  and no RTL change was made. A chip must hold the compaction return's budget of 500 ps exactly.
+  The layout moves by a few ps with any change of its inputs, and with the same netlist and a scan
+  budget 0.5 ps different it missed by 1.7 ps (run record 1.2 GHz grade).
 - The rate at a round trip longer than 5.25 us is derived, not simulated (Lovat-RWL interface,
-  Sustained rate), and software cannot tell the grade from release 1.1 by its ID.
-- Sign-off's drc check judged 85 of 425 windows, and the flow's deck on every window stands in.
-  In the release run that deck failed on GATE.S.1 until further sign-off drc runs on other seeds,
-  which counted the rule as stock, were given to it; ``make signoff`` still ends there.
+  Sustained rate), about 151 cycles a record at the 1.0 GHz part's round trip of 6.19 us. An
+  entry may be held about 5 cycles longer than the formula's lifetime counts, which the stated
+  figures allow for (design review, G5 and G10). Software cannot tell the grade from release 1.1
+  by its ID (G9).
+- Sign-off's drc check judged 85 of 425 windows, and the flow's deck on every window stands in,
+  with GATE.S.1 stock as the sign-off run above describes.
 - Every known limit of release 1.1 but its timing figures holds for the grade as well.
 
 Release 1.1
 -----------
 
 Release 1.1 of ``lovat_rwl`` adds an interrupt on horizon drops and a new revision ID, and is
-made as an ECO on release 1.0's routed database (Lovat-RWL specification, Release 1.1).
+made as an ECO on release 1.0's routed database (Lovat-RWL specification, Release 1.1). Release
+1.0's RTL, testbench, reference model, constraints and flow scripts stay as they are, and ``make
+flow-final`` still rebuilds release 1.0's DEF byte for byte. The patched copy is synthesized on its
+own. The ECO stage adds 28 cells in free stretches of the register file's rows, takes out the
+filler and decap cells under them and fills the rows again, reroutes only the touched nets, and
+puts the two new flops on the fabric clock's leaf net and scan chain. The ECO's netlist is proved
+equal to the patched RTL.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,9 +388,13 @@ ECO stage                     ``eco/irq_horizon.tcl`` and ``eco/eco.mk``, on rel
                               database as ``make flow-final`` rebuilds it
 hand-off views                ``make eco-views``, in ``build/eco/views/``
 sign-off configuration        ``signoff/lovat_rwl_eco.toml``, with the locked limits, the settings
-                              shared with release 1.0 and the frozen check
-reports                       ``make signoff``: as for release 1.0, and the slack at the ECO's
-                              registers and the decap capacitance before and after
+                              shared with release 1.0 and a frozen check against release 1.0's
+                              DEF (ports, pins, pin order, outline, placement and clock tree, only
+                              the two new flops excepted), with goals of 28 cells added, none
+                              removed, resized or moved, and at most 72 nets rerouted
+reports                       ``make signoff-release-1.1`` (``make signoff`` at 302ca0b): as for
+                              release 1.0, and the slack at the ECO's registers and the decap
+                              capacitance before and after
 ============================= ====================================================================
 
 Sign-off run
@@ -244,10 +404,15 @@ Release 1.1 is commit 302ca0b. The release run was ``make signoff SIGNOFF_FLAGS=
 clean checkout of 302ca0b with an empty build folder and an empty ``HOME``. It rebuilt release
 1.0's layout, whose DEF is release 1.0's byte for byte, then the ECO, its views and its proof, and
 ended ``SIGNOFF PASS lovat_rwl_eco: 31 passed; not applicable: antenna, rebuilt, levels`` with the
-frozen check applied and passing. The project's seven checks, the timing table, the comparison of
-the views with flat timing, the slack at the ECO's registers, the decap capacitance and the DRC deck
-on all 425 windows passed on the same layout. The run record Release 1.1 sign-off in ``runs/``
-keeps the report lines, and the run record ECO of release 1.1 the tables before and after.
+release bars, the lock compared and the frozen check applied and passing. The project's seven
+checks, the timing table, the comparison of the views with flat timing, the slack at the ECO's
+registers, the decap capacitance and the DRC deck on all 425 windows passed on the same layout, in
+76 minutes in all. The commits after 302ca0b up to the grade's work change only the documents and
+the run records. Release 1.0's configuration stays runnable on its own database with ``make
+signoff-release-1.0``. That whole run was not repeated for release 1.1, but its placement, routing,
+grid and slack checks passed on the rebuilt release 1.0 layout. The run record Release 1.1 sign-off
+in ``runs/`` keeps the report lines, and the run record ECO of release 1.1 the tables before and
+after.
 
 ======================================= ===========================================
 figure                                  release 1.1
@@ -267,9 +432,10 @@ standard-cell instances                 69,204 routed
 Known limits
 ~~~~~~~~~~~~
 
-Release 1.0's known limits hold for release 1.1 with its own figures, and one more: a horizon drop
-that queues behind earlier drops in the slow-event crossing reaches ``irq`` up to 20 ns later for
-each of them, which no bench run times.
+Release 1.0's known limits hold for release 1.1 with its own figures (318 of 43,287 compare points
+of the RTL equivalence rest on random cycles), and one more: a horizon drop that queues behind
+earlier drops in the slow-event crossing reaches ``irq`` up to 20 ns later for each of them, which
+no bench run times. The bench checks bit 3 there only against the counter, not against a time.
 
 Release 1.0
 -----------
@@ -309,7 +475,8 @@ The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
 empty build folder and an empty ``HOME``. It rebuilt the layout and the views and ended
 ``SIGNOFF PASS lovat_rwl: 30 passed; not applicable: frozen, antenna, rebuilt, levels``. The
 project's seven checks, the timing table, the comparison of the views with flat timing and the DRC
-deck on all 425 windows passed on the same layout. The run record Release 1.0 sign-off in
+deck on all 425 windows passed on the same layout. The commits after d3f6a19 up to release 1.1's
+work change only the documents and the run records. The run record Release 1.0 sign-off in
 ``runs/`` keeps the report lines and the tables.
 
 ======================================= ===========================================
@@ -332,17 +499,25 @@ Known limits
   the 425. This stands in ``signoff/pending`` as ``drc_sample``, marked as a limit of the command.
   The flow's deck on every window stands in for it, but judges neither the 14 rules whose markers
   sign-off counts as a stock block's nor the latch-up rule ACTIVE.LUP.1, whose 30 um reach no
-  window holds.
-* The Liberty views' clock-to-output arcs carry no derate. The chip's timing must derate the
-  block's instance as the integration notes say, or it reads outputs up to 66.8 ps early at SS.
+  window holds. It found no other marker but LIG.LISD.S.7 inside the kit's
+  ``TIELOx1_ASAP7_75t_L``, whose own layout breaks it. The row was tried again for releases 1.1,
+  1.2 and 1.2.1. Each sign-off run judged 85 of 425 windows, and the deck on every window of each
+  layout found no marker beyond the stock rules.
+* The Liberty views' clock-to-output arcs carry no derate, so on the views' SPEF they read outputs
+  up to 66.8 ps early at SS. The views of releases 1.0 to 1.2.1 needed a derate on the block's
+  instance at chip level, and release 1.2.2's views replace them.
 * The SRAM views are typical only, so every timing, power and IR figure through the macros is an
   estimate, and the SRAM supply currents are the specification's figures.
 * No dynamic IR drop, electromigration, glitch power or decap leakage was analysed, and the kit
   has no antenna rules.
 * Three mutants survive, shown equivalent by reasoning and simulation without a formal proof, and
   321 of 43,281 compare points of the RTL equivalence rest on random cycles.
-* The 64-bit counters carry across bit 32 only in a backdoor bench top outside sign-off.
+* The 64-bit counters carry across bit 32 only in a backdoor bench top, which ``make bench`` and
+  ``make test`` run but the sign-off bench, mutant and netlist checks cannot.
 * Capture in test mode is not timed and no test patterns exist. Hold at FF is thin (+5.8 ps on
   ``scan_in[15]``).
-* The block has 69,176 standard-cell instances against the plan's 50,000, at 53.9% routed
-  utilization against the 52% that the outline is sized for.
+* The block has 69,176 standard-cell instances against the plan's 50,000. Synthesis gives 41,554
+  at the throughput floor of 50 tracker entries, and layout adds the clock tree, about 3,600 hold
+  buffers and repair buffering (Lovat-RWL specification, Sizes and margins).
+* Utilization is 52.3% placed and 53.9% routed against the 52% that the outline is sized for. The
+  floorplan check holds it to 52% within 2 points.

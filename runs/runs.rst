@@ -64,6 +64,12 @@ run  commit                   stage reached                    setup WNS       s
 017k a02740c                  1.2.1, GDS, whole sign-off with  +8.5 ps         0               +4.7 ps    0        0       10,435
                               --record, PASS
 017l 0f99f59                  1.2.1, release sign-off, PASS    +8.5 ps         0               +4.7 ps    0        0       10,435
+018a 8dc4074                  1.2.2, whole sign-off with       +8.5 ps         0               +4.7 ps    0        0       10,435
+                              --record, PASS
+018b 9aa3be8                  1.2.2, release sign-off, PASS;   +8.5 ps         0               +4.7 ps    0        0       10,435
+                              make stopped at the view check's
+                              bad inputs
+018c 011736d                  1.2.2, release sign-off, PASS    +8.5 ps         0               +4.7 ps    0        0       10,435
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -75,6 +81,7 @@ and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a t
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
 ``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
-``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``. Rows 007a to 007e,
+``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``. Rows 007a to 007e,
 008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
-015a, 015b, 016, 017c, 017e, 017f and 017i to 017l from the sign-off command.
+015a, 015b, 016, 017c, 017e, 017f, 017i to 017l and 018a to 018c from the sign-off command. Runs
+018a to 018c judge release 1.2.1's layout again, with release 1.2.2's configuration.
