@@ -1315,8 +1315,8 @@ folder outside the checkout. The flow and the views run at 8 threads.
        the grade, from its routed database and its sign-off run (``flow/hand_off.mk``,
        ``flow/hand_off.tcl``). The views are made afresh when the layout, the run's extraction or
        Liberty, the constraints, the grade file or the scripts change, and kept otherwise
-     - ``build/release_1_2_2/views/PART/``, in 110 s for the 1.0 GHz part and 109 s for the grade
-       in release run 018b
+     - ``build/release_1_2_2/views/PART/``, in 132 s for the 1.0 GHz part and 127 s for the grade
+       in release run 018c
    * - ``make view-check-PART``
      - PART's views against flat timing of its routed block on sign-off's extraction, in every mode
        and corner, with the pins of every view (``flow/view_check.py``, ``flow/view_check.tcl``)

@@ -94,9 +94,10 @@ SIGNOFF_FLAGS=--release`` in a clean checkout of 011736d with an empty build fol
 ``HOME``, after a ``--record`` run (018a). It rebuilt releases 1.0 and 1.1 and release 1.2.1's
 layout, each DEF with its committed md5, and the sign-off command ended ``SIGNOFF PASS
 lovat_rwl_1_2_2: 31 passed; not applicable: antenna, rebuilt, levels`` with the frozen check
-applied and passing. The DEF md5 step and its bad input and release 1.2.1's checks and reports up to
-the synchronizers' settling time passed on the same layouts; the run's last steps are in the run
-record Release 1.2.2. An
+applied and passing. The DEF md5 step and its bad input, release 1.2.1's checks and reports, the
+views of both parts, the view check with its bad inputs and the idle-window check with the five
+planted survivors passed on the same layouts, the view check with its two listed bounds open, and
+make ended with status 0 after 1 h 55 min. An
 earlier release run (018b) of 9aa3be8 passed every step up to the view check's bad inputs, which
 could not find release 1.1's extraction in a clean build; 011736d passes them the same sign-off
 runs as the view check. The run record Release 1.2.2 in ``runs/`` keeps the report lines, the view

@@ -41,11 +41,12 @@ After it, in the same run, the project's seven checks passed (skew 53.0 ps and i
 SLVT 8.86%, idle ratio 0.135, scan chains 811 to 861 flops, utilization 53.65%), as did the
 floorplan check, the LEF comparison (1,611 pins as release 1.1's), the timing table, the view
 comparison of release 1.2.1's views, the path classes on sign-off's extraction and the
-synchronizers' settling time (632.1 ps on clk, 3,840.6 ps on hclk). When this record was written
-the run's last steps were still running: the DRC deck on every window, the goals and their bad
-input, ``make eco-parasitics``, the views of both parts, the view check of both with its bad
-inputs, and the idle-window check. Run 018b passed each of them on 9aa3be8, the view check's bad
-inputs once given the right runs.
+synchronizers' settling time (632.1 ps on clk, 3,840.6 ps on hclk), the DRC deck on all 425
+windows (no marker beyond the stock rules), the goals and the goals script's bad input. Then
+``make eco-parasitics``, the views of both parts, the view check of both (``view check PENDING``,
+with the two listed bounds and the same figures as in 018b), its three bad-input cases, each
+failing as expected, and the idle-window check, which passed on the copy and caught all five
+planted survivors. make ended with status 0 after 6,891 s (1 h 55 min).
 
 The first release run, 018b, of 9aa3be8 in the same way, passed every step up to the view check's
 bad inputs with the same sign-off lines and figures (the sign-off command's ``record`` check passed
@@ -367,18 +368,18 @@ in ``func`` at FF, one hold endpoint within 5 ps, ``crq_ready`` to ``u_mover.crq
 Times and other steps
 ---------------------
 
-In release run 018b at ``-j 8`` for the sign-off command and 8 sessions for the views:
+In release run 018c at ``-j 8`` for the sign-off command and 8 sessions for the views:
 
 =================================================== ===========================================
 step                                                time
 =================================================== ===========================================
-``make eco-parasitics``: sign-off's parasitics      494 s (the SPEF is written within the
+``make eco-parasitics``: sign-off's parasitics      528 s (the SPEF is written within the
 check on release 1.1's layout                       first half minute; the rest times every
                                                     mode and corner)
-views stage, 1.0 GHz part                           110 s
-views stage, grade                                  109 s
-view check, 1.0 GHz part, sessions                  167 s
-view check, grade, sessions                         151 s
+views stage, 1.0 GHz part                           132 s
+views stage, grade                                  127 s
+view check, 1.0 GHz part, sessions                  187 s
+view check, grade, sessions                         181 s
 =================================================== ===========================================
 
 In the work tree, the SPEF that ``make eco-parasitics`` wrote equalled that of release 1.1's
