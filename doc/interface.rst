@@ -695,7 +695,7 @@ other ``hsize`` completes OKAY, a read returns zero and a write is ignored.
    * - 0x000
      - ID
      - RO
-     - 32'h4C52_0110 in releases 1.1 and 1.2, 32'h4C52_0100 in release 1.0
+     - 32'h4C52_0110 from release 1.1 on, 32'h4C52_0100 in release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -818,8 +818,11 @@ A write to CTRL or START_OFFSET is sent to the core by the configuration transfe
 the written value at most 2 hclk and 4 clk cycles (12 ns) after the write's data phase, or 6 hclk
 and 8 clk cycles (32 ns) if a transfer was already in flight. STATUS bit 1 reads 1 once the core's
 copy equals the registers and no transfer is in flight, at most 3 hclk cycles after the core took
-the last value. The engine loads its next offset from START_OFFSET on each rise of enable. Writes to
-START_OFFSET while the engine is enabled are stored but take effect only at the next rise.
+the last value. On each rise of enable, the engine loads its next offset with slot 0 of the
+START_OFFSET segment if that segment is newer, in 24-bit modular order, than the segment of its
+next offset, or if the engine has not been enabled since the core reset. Otherwise it continues at
+its next offset, so that no offset is given twice while a record at it may still be named. Writes
+to START_OFFSET while the engine is enabled are stored but take effect only at the next rise.
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event that arrives in the cycle
 of the clearing write leaves its bit set. ``irq`` is high when any bit is set in both IRQ_STATUS
@@ -927,8 +930,8 @@ must accept either order, and the result is always one of the outcomes of a sequ
      - After its segment's delivery the answer is logged with the latest offset or, once evicted,
        not indexed. The order is free.
    * - host page and moved record of the same page at one record boundary
-     - The arbiter takes the host page first, unless the moved record has waited for four host
-       records. If the host page goes first, the moved record is dropped as overtaken. If the moved
+     - The arbiter takes the host page first, unless four host records have gone since the last
+       moved record. If the host page goes first, the moved record is dropped as overtaken. If the moved
        record goes first, both are appended and the host record is the newer.
    * - the same old offset named twice, in one list or in two
      - The first move that finds the record live re-appends it. The second is dropped as
@@ -976,7 +979,8 @@ must accept either order, and the result is always one of the outcomes of a sequ
        ``host_tready`` stays low once the FIFO is full, until the engine is enabled again. The head
        segment is closed early if it holds a record.
    * - enable again while the engine is still stopping
-     - The engine finishes stopping, then starts at slot 0 of the new START_OFFSET segment.
+     - The engine finishes stopping, closing the head segment early if it holds a record, then
+       starts by the rule of `Registers`_ against the next offset that the close left.
    * - snapshot and core reset
      - A SNAPSHOT write during the reset or sweep ends with ERROR. A snapshot in flight when the
        reset is seen is abandoned, the busy bit clears and the snapshot registers keep their old

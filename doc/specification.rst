@@ -62,8 +62,12 @@ slot. Segment numbers are compared in 24-bit modular order. Segment a is newer t
 (a - b) mod 2^24 lies between 1 and 2^23 - 1.
 
 On each rise of the configuration's enable bit, the append unit loads its next offset with the
-first slot of the segment in the start-offset register. While the engine is enabled, a change of
-the start offset has no effect. A segment closes after slot 255, or early when the overflow list is
+first slot of the segment in the start-offset register if that segment is newer than the segment of
+its next offset, or if the engine has not been enabled since the core reset. Otherwise it continues
+at its next offset. An index entry, an overflow entry, a tracker entry or a summary may name any
+offset that the engine has given since the core reset, so a start segment at or behind the next
+offset would give such an offset to a second record. While the engine is enabled, a change of the
+start offset has no effect. A segment closes after slot 255, or early when the overflow list is
 full or the engine is disabled. After an early close the next offset is slot 0 of the next segment,
 so the slots left in the closed segment are never used.
 
@@ -146,10 +150,15 @@ it marks the page's last FIFO beat malformed in either case. The FIFO lets the h
 while the current record's header beat is sent and while the next page's offset assignment runs.
 At full rate it stays full, and ``host_tready`` falls for one cycle a record, for the header beat.
 
-The record arbiter chooses at each record boundary. A host page whose first beat has been accepted
-goes first, unless a staged moved record has waited for four host records. In that case the moved
-record goes. A moved record therefore gets at least one record slot in five when the host stream
-is saturated. A moved record also waits while the drop-report FIFO is full.
+The record arbiter chooses the next record when the record ahead has loaded its page beat 121, or
+at once when the outputs are idle. A host page whose first beat has been accepted by then goes
+first, unless four host records have been chosen since the last moved record and a moved record is
+staged. In that case the moved record goes, as soon as the record ahead has started. A saturated
+host stream has its next page's first beat accepted when the page ahead has loaded beat 120,
+because the ingress FIFO holds that page's last 8 beats, and a record chosen at beat 121 is ready
+when the record ahead ends. With both streams saturated the records therefore go four host pages,
+then one moved record, at 129 cycles a record. A moved record also waits while the drop-report
+FIFO is full.
 
 Host pages and moved records share one offset-assignment step, and only in that step does a record
 get its offset, its tracker entry, its index or overflow insert and its summary entry. Before the
@@ -1049,8 +1058,8 @@ Sustained rate
 The outputs carry one record every 129 cycles, 128 page beats and the header. At 1.0 GHz this is
 7.75 million records a second. The eviction rate of 200 Gb/s of 4 KiB pages is 6.10 million pages
 a second, one every 163.8 cycles, so host pages take 79% of the record slots and compaction can use
-the other 21%. Under a saturated host stream the arbiter's rule of four host records gives moved
-records at least 20%. The sustained rate is measured as ``cycles_per_record`` in ``test=workload``,
+the other 21%. With both streams saturated, the arbiter's rule of four host records gives host pages
+80% of the slots and moved records 20%. The sustained rate is measured as ``cycles_per_record`` in ``test=workload``,
 which streams host pages and move lists at full rate with round trips of 6,191 cycles, and must be
 at most 129. At this revision it measures 129.00, and 129.00 again in ``test=read_check_load``,
 with read checks on every cycle.
@@ -1543,6 +1552,24 @@ of setup at SS aged, against 103 in release 1.2 (run record Release 1.2.1, Path 
 after).
 
 
+Release 1.2.3
+-------------
+
+Release 1.2.3 changes two rules of the append unit and lays out both parts again, each in release
+1.1's outline with its ports, pin shapes and pin order, on its own limits. Both parts are made from
+one copy of the sources, release 1.2.1's with this release's patch, so the 1.0 GHz part now also
+carries release 1.2.1's RTL changes.
+
+* The record arbiter chooses when the record ahead has loaded beat 121 and counts host records from
+  the last moved record (`Append unit`_). Before, it chose as soon as the record ahead started,
+  before a saturated host stream's next page could be accepted, and counted only host records
+  chosen while a moved record was staged.
+* A rise of enable loads the start segment only ahead of the next offset, or after a core reset
+  (`Records and offsets`_).
+
+The registers, ports and every other rule are unchanged, and the revision ID stays 32'h4C52_0110.
+
+
 Decisions beyond the plan
 -------------------------
 
@@ -1590,10 +1617,14 @@ Decisions beyond the plan
    * - When enable falls, the record in progress is finished and the head segment is closed early.
      - The plan stopped at the next record boundary but left the open segment undelivered. Closing
        it sends its summary, so the host sees every record sent.
-   * - The next offset is loaded from the start segment on each rise of enable, and start-offset
-       changes while enabled are ignored.
-     - A restart must begin at slot 0 of a segment that software chose, and a change in mid-stream
-       would break the offset order that the tracker relies on.
+   * - A rise of enable loads the next offset from the start segment only if that segment is newer
+       than the next offset's, or after a core reset, and start-offset changes while enabled are
+       ignored.
+     - A restart at slot 0 of a segment that software chose is kept where it gives no offset twice.
+       A start segment at or behind the next offset would give offsets that the index, the
+       overflow list, the tracker or a summary may still name, and an older one can leave entries
+       that are never evictable, since eviction needs an entry older than the oldest undelivered
+       segment. A change in mid-stream would break the offset order that the tracker relies on.
    * - An ingress FIFO of 8 beats follows the host port register.
      - The next page's offset assignment runs while the current record drains, so the outputs see
        no gap between records.
