@@ -91,9 +91,9 @@ signoff: release-1.2.3-design
 	    release-1.2.3-1200-drc-full
 	$(MAKE) --no-print-directory respin-goals respin-goals-fault GOALS_RUN=$(RELEASE_1_2_3_RUN_1200) \
 	    GOALS_DEF=$(RELEASE_1_2_3_BUILD)/part_1200/final.def GOALS_DIR=$(RELEASE_1_2_3_BUILD)/part_1200/goals
-	$(MAKE) --no-print-directory hand-off-views-lovat_rwl hand-off-views-lovat_rwl_1200 $(release_1_2_3_view_variables)
-	$(MAKE) --no-print-directory view-check-lovat_rwl view-check-lovat_rwl_1200 $(release_1_2_3_view_variables)
-	$(MAKE) --no-print-directory view-check-faults $(release_1_2_3_view_variables)
+	$(MAKE) --no-print-directory release-1.2.3-hand-off-views-lovat_rwl release-1.2.3-hand-off-views-lovat_rwl_1200
+	$(MAKE) --no-print-directory release-1.2.3-view-check-lovat_rwl release-1.2.3-view-check-lovat_rwl_1200
+	$(MAKE) --no-print-directory release-1.2.3-view-check-faults
 	$(MAKE) --no-print-directory release-1.2.3-check-idle-window-as-is release-1.2.3-check-idle-window-faults
 
 # release 1.2.2 on release 1.2.1's layout with its own copy and sign-off run: the project's checks

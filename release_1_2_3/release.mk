@@ -97,6 +97,18 @@ release_1_2_3_view_variables = HAND_OFF_DIR=$(RELEASE_1_2_3_BUILD)/views VIEW_CH
 	VIEW_CHECK_DEF_lovat_rwl_1200=$(RELEASE_1_2_3_BUILD)/part_1200/final.def \
 	VIEW_CHECK_TODAY_lovat_rwl_1200=$(RELEASE_1_2_3_BUILD)/part_1200/views
 
+# the views of each part (lovat_rwl, lovat_rwl_1200) on this release's layouts and sign-off runs,
+# their check, and the check's bad inputs
+.PHONY: release-1.2.3-view-check-faults
+release-1.2.3-hand-off-views-%:
+	@$(MAKE) --no-print-directory hand-off-views-$* $(release_1_2_3_view_variables)
+
+release-1.2.3-view-check-%:
+	@$(MAKE) --no-print-directory view-check-$* $(release_1_2_3_view_variables)
+
+release-1.2.3-view-check-faults:
+	@$(MAKE) --no-print-directory view-check-faults $(release_1_2_3_view_variables)
+
 release_1_2_3_idle_window_variables = IDLE_WINDOW_COPY=$(RELEASE_1_2_3_BUILD)/src \
 	IDLE_WINDOW_DESIGN=$(RELEASE_1_2_3_BUILD)/part_1000/design.json IDLE_WINDOW_DIR=$(RELEASE_1_2_3_BUILD)/idle_window
 
