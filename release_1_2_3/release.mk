@@ -120,8 +120,8 @@ release-1.2.3-check-idle-window-as-is release-1.2.3-check-idle-window-faults: re
 # the patched bench on its bad copies: release 1.2.3's copy with its RTL patch taken back, once for
 # each new run, and with each mend in part (tests/cases/README.rst)
 RELEASE_1_2_3_BENCH_FAULTS = unmended_arbiter unmended_enable arbiter_counts_staged_only start_compared_after_reset
-release_1_2_3_bench_fault_run_unmended_arbiter = compaction
-release_1_2_3_bench_fault_run_arbiter_counts_staged_only = compaction
+release_1_2_3_bench_fault_run_unmended_arbiter = backpressure
+release_1_2_3_bench_fault_run_arbiter_counts_staged_only = backpressure
 release_1_2_3_bench_fault_run_unmended_enable = registers
 release_1_2_3_bench_fault_run_start_compared_after_reset = registers
 release_1_2_3_bench_fault_says_unmended_arbiter = host pages took 50.0% of the records, less than 79%
