@@ -86,6 +86,31 @@ lovat_rwl_1_2_2,setup_slack_ns,0.008524
 lovat_rwl_1_2_2,synth_cells,41640
 lovat_rwl_1_2_2,timed_endpoints,120624
 lovat_rwl_1_2_2,wire_length_um,518951
+lovat_rwl_1_2_3,bench_arbiter_cycles_per_record,129
+lovat_rwl_1_2_3,bench_arbiter_host_share,80
+lovat_rwl_1_2_3,bench_arbiter_moved_share,20
+lovat_rwl_1_2_3,bench_cycles_per_record,129
+lovat_rwl_1_2_3,bench_full_end_ns,14631
+lovat_rwl_1_2_3,bench_full_start_ns,8955
+lovat_rwl_1_2_3,bench_horizon_irq_ns,19.87
+lovat_rwl_1_2_3,bench_idle_end_ns,2365.5
+lovat_rwl_1_2_3,bench_idle_start_ns,365.5
+lovat_rwl_1_2_3,bench_loaded_cycles_per_record,129
+lovat_rwl_1_2_3,bench_loaded_read_check_cycles,6
+lovat_rwl_1_2_3,bench_read_check_cycles,5
+lovat_rwl_1_2_3,cell_area_um2,10516.3
+lovat_rwl_1_2_3,core_area_um2,39086.5
+lovat_rwl_1_2_3,die_area_um2,40848.3
+lovat_rwl_1_2_3,excepted_endpoints,10410
+lovat_rwl_1_2_3,exceptions,13
+lovat_rwl_1_2_3,hold_slack_ns,0.008232
+lovat_rwl_1_2_3,max_delays_ns,16
+lovat_rwl_1_2_3,period_ns,1
+lovat_rwl_1_2_3,power_mw,56.7533
+lovat_rwl_1_2_3,setup_slack_ns,0.089644
+lovat_rwl_1_2_3,synth_cells,41482
+lovat_rwl_1_2_3,timed_endpoints,120632
+lovat_rwl_1_2_3,wire_length_um,527073
 lovat_rwl_eco,bench_cycles_per_record,129
 lovat_rwl_eco,bench_full_end_ns,14634
 lovat_rwl_eco,bench_full_start_ns,8958
