@@ -56,13 +56,15 @@ command = "make release-1.2.3-1000-check-utilization"
 says = "utilization FAIL: core aspect 1.0000 is not 1.50"
 needs = ["build/release_1_2_3/part_1000/final.def"]
 
-# A damaged DEF is newer than any extraction, so it is timed on the placement estimate.
+# A damaged DEF is newer than any extraction, so it is timed on the placement estimate. The
+# clean copy needs the run's own extraction, since the estimate puts the grade's insertion over
+# 350 ps.
 [[fault]]
 name = "clock_tree_weak_buffers"
 build = "sed -i -f tests/cases/clock_tree_weak_buffers.sed build/release_1_2_3/part_1000/final.def"
 command = "make release-1.2.3-1000-check-clock-tree"
 says = "clock_tree FAIL: skew"
-needs = ["build/release_1_2_3/part_1000/final.def"]
+needs = ["build/release_1_2_3/part_1000/final.def", "build/signoff/lovat_rwl_1_2_3/parasitics/SS.spef"]
 
 [[fault]]
 name = "slvt_share_all_slvt"
