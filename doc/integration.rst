@@ -14,10 +14,12 @@ once, in `Figures of record`_. Release 1.1 changes them only where `Release 1.1`
 of them applies to the 1.2 GHz grade of release 1.2, whose own figures are in `1.2 GHz grade`_,
 or to its respin, release 1.2.1, whose figures are in `Release 1.2.1`_.
 
-Two parts are current: the 1.0 GHz part on release 1.1's layout and the 1.2 GHz grade on release
-1.2.1's layout. Release 1.2.2 changes neither layout and gives both parts new hand-off views, which
-are the views that a chip takes for either part (`Release 1.2.2`_). The views of releases 1.0 to
-1.2.1 are described below as the record of those releases.
+Release 1.2.3 lays out both parts again, the 1.0 GHz part and the 1.2 GHz grade (`Release
+1.2.3`_). Its 1.0 GHz part is signed off and its grade not yet, since the grade's layout misses the
+utilization band of the Lovat-RWL specification, so until then the grade in use is release 1.2.1's,
+with release 1.2.2's views. Release 1.2.3's hand-off views are made as release 1.2.2 made its views
+(`Release 1.2.2`_). The views of releases 1.0 to 1.2.2 are described
+below as the record of those releases.
 
 
 Release 1.1
@@ -446,8 +448,8 @@ A chip session reads the two models of each condition that it times, the late on
 and the early one for the minimum, and sets no derate on the block's instance. For ``func`` at SS on
 the 1.0 GHz part it reads::
 
-   read_liberty -max build/release_1_2_2/views/lovat_rwl/lovat_rwl_func_SS_late.lib
-   read_liberty -min build/release_1_2_2/views/lovat_rwl/lovat_rwl_func_SS_early.lib
+   read_liberty -max build/release_1_2_3/views/lovat_rwl/lovat_rwl_func_SS_late.lib
+   read_liberty -min build/release_1_2_3/views/lovat_rwl/lovat_rwl_func_SS_early.lib
 
 Both models name the cell ``lovat_rwl``, so the chip's netlist instantiates the block as it did for
 the earlier releases. A session that times the block flat reads the netlist view, the SPEF view of
@@ -473,6 +475,75 @@ Ports without an arc
    * - ``rst_n``, ``hresetn``, hold only
      - both resets are asserted asynchronously and released through synchronizers inside the
        block, so their hold is a false path in every mode (`Resets`_)
+
+
+Release 1.2.3
+-------------
+
+Release 1.2.3 mends two rules of the append unit and lays out both parts again, each in release
+1.1's outline with its ports, pin shapes and pin order, so a chip takes either part in the place of
+its earlier layout, with the same floorplan, pins, clocks, resets, budgets and obligations. The
+registers, the ID 32'h4C52_0110 and every other rule are unchanged (Lovat-RWL specification,
+Release 1.2.3). Both parts are made from one copy of the sources, so the 1.0 GHz part now also
+carries release 1.2.1's RTL changes (`Release 1.2.1`_), which keep the behaviour at the pins.
+
+Two behaviours change at the ports:
+
+* With host pages and move lists both saturated, the records go four host pages and then one moved
+  record, at 129 cycles a record, where they went host and moved in turn.
+* A rise of CTRL.enable loads START_OFFSET only if its segment is newer, in 24-bit modular order,
+  than the segment of the engine's next offset, or if it is the first rise after a core reset
+  (Lovat-RWL interface, Registers). After a plain disable or a fabric reset the engine continues
+  in the segment after the one that it closed, so software that wants a segment of its own writes
+  one newer than SNAP_NEXT_OFFSET shows.
+
+Views
+~~~~~
+
+``make release-1.2.3-hand-off-views-PART`` writes each part's views into
+``build/release_1_2_3/views/PART/`` by the method of `Release 1.2.2`_, from the part's routed
+database and the extraction and Liberty of its own sign-off run, ``build/signoff/lovat_rwl_1_2_3/``
+for the 1.0 GHz part and ``build/signoff/lovat_rwl_1200_1_2_3/`` for the grade. Both parts' LEF
+abstracts are release 1.1's byte for byte (md5 5b745c31), and ``make release-1.2.3-PART-lef-compare``
+holds their outline and 1,611 pins shape for shape. The view check of each part gives these worst
+arcs over its ten conditions:
+
+============================================ ============================ ============================
+arc, worst of the ten conditions             1.0 GHz part                 1.2 GHz grade
+============================================ ============================ ============================
+optimism, any arc                            2.2 ps, ``scan_out[11]``     2.3 ps, ``crq_offset[20]``
+                                             clock to output at FF        clock to output, fresh, SS
+pessimism at a core-clock port               12.0 ps, ``rst_n`` setup in  10.5 ps, ``sum_tready`` hold
+                                             shift at SS                  at SS
+pessimism at a fabric-clock port             22.6 ps, ``hresetn`` setup   24.0 ps, ``hresetn`` setup in
+                                             in shift at SS               shift at SS
+============================================ ============================ ============================
+
+The optimism has the cause that `Release 1.2.2`_ gives, and both misses stand in ``signoff/pending``
+with their figures.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+============================================ ============================ ============================
+figure                                       1.0 GHz part                 1.2 GHz grade
+============================================ ============================ ============================
+setup slack, ``func`` at SS, aged and fresh  +89.6 ps and +128.9 ps       +6.9 ps and +35.1 ps
+hold slack, ``func`` at FF, aged and fresh   +8.2 ps and +10.3 ps         +0.8 ps and +8.7 ps
+clock skew and insertion of clk at SS (own   58.4 ps and 288.5 ps         52.1 ps and 331.1 ps
+check)
+port registers from the mean arrival, SS     19.7 ps, within 50 ps        17.9 ps, within 41.6 ps
+idle over full-load standard-cell power, TT  0.131 (1.703 over 13.032     0.134 (2.198 over 16.467
+                                             mW)                          mW)
+static IR drop, worst rail                   0.94% (6.6 mV)               1.33% (9.3 mV)
+standard-cell instances and area             69,444 and 10,516.3 um2      70,481 and 10,718.7 um2
+============================================ ============================ ============================
+
+The figures come from each part's whole sign-off run with ``--record`` (run record Release 1.2.3,
+runs 019b and 019f) and from the project's checks on those runs. The grade's worst hold path at FF runs from ``pri_tready`` into the primary output
+slice's read pointer, against the minimum input delay of 0 ps that `Port timing`_ states. The
+grade's layout uses 54.37% of the core against the specification's 52% within 2 points, with
+about 5,350 hold buffers, and is not signed off (run record Release 1.2.3).
 
 
 Outline
@@ -994,8 +1065,8 @@ corner. The corners are the kit's SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
 and 0 C. Sign-off timed setup and hold in every mode at each of its corners (Lovat-RWL
 specification, Modes and the aged grade).
 
-A chip takes release 1.2.2's views, whose models cover every mode and corner above (`Release
-1.2.2`_). The views of release 1.0 follow as its record.
+A chip takes release 1.2.3's views, whose models cover every mode and corner above (`Release
+1.2.3`_). The views of release 1.0 follow as its record.
 
 .. list-table:: Release 1.0's hand-off views in ``build/flow/views/``
    :header-rows: 1
@@ -1310,33 +1381,44 @@ folder outside the checkout. The flow and the views run at 8 threads.
      - sign-off's parasitics check alone on release 1.1's configuration and layout
      - ``build/signoff/eco_parasitics/parasitics/``, one SPEF for each of SS, TT and FF, which the
        1.0 GHz part's views and view check read
-   * - ``make hand-off-views-PART``
-     - release 1.2.2's views of PART, ``lovat_rwl`` for the 1.0 GHz part or ``lovat_rwl_1200`` for
+   * - ``make release-1.2.3-PART-STAGE``
+     - release 1.2.3's patched copy laid out as PART, ``1000`` for the 1.0 GHz part or ``1200``
+       for the grade, up to STAGE (``final``, ``views``, ``equivalence``, ``check-all`` and the
+       other grade targets), with the part's own settings, constraints and sign-off run
+     - ``build/release_1_2_3/part_1000/`` and ``build/release_1_2_3/part_1200/``
+   * - ``make release-1.2.3-hand-off-views-PART``
+     - release 1.2.3's views of PART, ``lovat_rwl`` for the 1.0 GHz part or ``lovat_rwl_1200`` for
        the grade, from its routed database and its sign-off run (``flow/hand_off.mk``,
        ``flow/hand_off.tcl``). The views are made afresh when the layout, the run's extraction or
-       Liberty, the constraints, the grade file or the scripts change, and kept otherwise
-     - ``build/release_1_2_2/views/PART/``, in 132 s for the 1.0 GHz part and 127 s for the grade
-       in release run 018c
-   * - ``make view-check-PART``
+       Liberty, the constraints, the grade file or the scripts change, and kept otherwise. ``make
+       hand-off-views-PART`` makes release 1.2.2's views of the earlier layouts in the same way
+     - ``build/release_1_2_3/views/PART/``
+   * - ``make release-1.2.3-view-check-PART``
      - PART's views against flat timing of its routed block on sign-off's extraction, in every mode
-       and corner, with the pins of every view (``flow/view_check.py``, ``flow/view_check.tcl``)
-     - ``build/release_1_2_2/view_check/PART/view_check.rst``, with the worst arcs of each
+       and corner, with the pins of every view (``flow/view_check.py``, ``flow/view_check.tcl``);
+       ``make view-check-PART`` checks release 1.2.2's views
+     - ``build/release_1_2_3/view_check/PART/view_check.rst``, with the worst arcs of each
        condition, the ports without an arc and a verdict of PASS, PENDING or FAIL
-   * - ``make view-check-faults``
-     - the view check on its bad inputs: each part's views before release 1.2.2 (release 1.1's
-       and release 1.2.1's), whose clock-to-output arcs carry no derate, and the 1.0 GHz part's
-       views with the pin ``mv_tlast`` dropped from one model. Each must fail with its message
-     - ``build/release_1_2_2/view_check/faults/``
-   * - ``make check-idle-window``
-     - the idle-window check on release 1.2.2's copy (``checks/idle_window.py``): the root gates'
+   * - ``make release-1.2.3-view-check-faults``
+     - the view check on its bad inputs: each part's views from the flow's own views stage, whose
+       clock-to-output arcs carry no derate, and the 1.0 GHz part's views with the pin ``mv_tlast``
+       dropped from one model. Each must fail with its message
+     - ``build/release_1_2_3/view_check/faults/``
+   * - ``make release-1.2.3-check-idle-window-as-is``
+     - the idle-window check on release 1.2.3's copy (``checks/idle_window.py``): the root gates'
        enables after the core reset and in the workload run's idle window, the ungated registers
-       while the ports are idle and the staging macros' writes against stored beats; then each of
-       the five planted survivors, which must fail it
-     - ``build/release_1_2_2/idle_window/``
+       while the ports are idle and the staging macros' writes against stored beats; ``make
+       release-1.2.3-check-idle-window-faults`` runs it on each of the five planted survivors,
+       which must fail it. ``make check-idle-window`` does both on release 1.2.2's copy
+     - ``build/release_1_2_3/idle_window/``
+   * - ``make release-1.2.3-bench-faults``
+     - release 1.2.3's testbench patch on four bad copies of its RTL, two without the release's
+       RTL patch and two with one part of a mend undone; each must fail its run
+     - ``build/release_1_2_3/bench_faults/``
    * - ``make def-md5-RELEASE``
-     - each DEF that the sign-off target of RELEASE (1.0, 1.1, 1.2, 1.2.1 or 1.2.2) rebuilds, against
-       its md5 in ``signoff/def_md5.csv``; ``make def-md5-fault`` gives it a DEF with one row moved,
-       which must fail
+     - each DEF that the sign-off target of RELEASE (1.0, 1.1, 1.2, 1.2.1, 1.2.2 or 1.2.3)
+       rebuilds, against its md5 in ``signoff/def_md5.csv``; ``make def-md5-fault`` gives it a DEF
+       with one row moved, which must fail
      - a line for each DEF; every ``make signoff*`` target runs it
    * - ``make mutant-proofs``
      - the equivalence proof of each planted survivor, the mutated copy against the unmutated RTL
@@ -1345,15 +1427,22 @@ folder outside the checkout. The flow and the views run at 8 threads.
        signoff``
      - ``build/mutant_proofs/``, a folder for each proof with its log and verdict
    * - ``make signoff``
-     - release 1.2.2: releases 1.0 and 1.1 as their DEFs' source, release 1.2.1's layout, views and
-       proof, the DEF md5 step and its bad input, the whole sign-off run of
-       ``signoff/lovat_rwl_1_2_2.toml`` at 8 jobs with the planted survivors, release 1.2.1's checks
-       and reports on that run (the project's own checks, the floorplan check, the LEF comparison,
-       the timing table, the path classes, the synchronizers' settling time, the DRC deck on every
-       window and the goals), then ``make eco-parasitics``, the views of both parts, their view
-       check and its bad inputs, and the idle-window check
-     - ``build/signoff/lovat_rwl_1_2_2/report.json`` with the run's figures and
-       ``build/release_1_2_2/``
+     - release 1.2.3: releases 1.0 and 1.1 as the source of the frozen pins, both parts' layouts,
+       flow views and proofs, the DEF md5 step and its bad input, the whole sign-off runs of
+       ``signoff/lovat_rwl_1_2_3.toml`` (with the planted survivors) and
+       ``signoff/lovat_rwl_1200_1_2_3.toml`` at 8 jobs, one after the other, each part's checks and
+       reports on its own run (the project's own checks, the floorplan check, the LEF comparison,
+       the timing table, the synchronizers' settling time and the DRC deck on every window, with
+       the path classes and release 1.2.1's goals on the grade), then the views of both parts,
+       their view check and its bad inputs, and the idle-window check
+     - ``build/signoff/lovat_rwl_1_2_3/report.json`` and
+       ``build/signoff/lovat_rwl_1200_1_2_3/report.json`` with the runs' figures, and
+       ``build/release_1_2_3/``
+   * - ``make signoff-release-1.2.2``
+     - release 1.2.2 as it was signed off: release 1.2.1's layout on ``signoff/lovat_rwl_1_2_2.toml``,
+       its checks and reports, ``make eco-parasitics``, the views of the two earlier layouts, their
+       check and the idle-window check on release 1.2.2's copy
+     - ``build/signoff/lovat_rwl_1_2_2/report.json`` and ``build/release_1_2_2/``
    * - ``make signoff-release-1.2.1``
      - release 1.2.1 as it was signed off: ``make signoff-release-1.2`` on ``build/respin/`` and
        ``signoff/lovat_rwl_1_2_1.toml``, then the goals and their bad input

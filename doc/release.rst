@@ -4,6 +4,106 @@ Lovat-RWL releases
 .. contents::
    :local:
 
+Release 1.2.3
+-------------
+
+Release 1.2.3 of ``lovat_rwl`` mends two function bugs of the append unit in both parts and lays
+each part out once more from one patched copy of the sources, in release 1.1's outline with its
+ports, pin shapes and pin order, on the part's own locked limits. The registers, the ID
+32'h4C52_0110 and every other rule are unchanged.
+
+Changes against release 1.2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ==================================== ====================================
+item                    release 1.2.2                        release 1.2.3
+======================= ==================================== ====================================
+record arbiter          chooses when the record ahead        chooses at beat 121 of the record
+                        starts; with both streams            ahead and counts host records from
+                        saturated, host and moved records    the last moved record: four host
+                        in turn, 50% host                    records, then one moved record, 80%
+                                                             host at 129 cycles a record
+rise of enable          loads START_OFFSET every time, so a  loads START_OFFSET only if its
+                        plain re-enable gives offsets of     segment is newer than the next
+                        live records again and an older      offset's, or first after a core
+                        start can stop the engine            reset; otherwise continues
+1.0 GHz part            release 1.1's layout, an ECO of      release 1.2.3's layout from
+                        release 1.0's                        synthesis, with release 1.0's
+                                                             settings and release 1.1's pins
+1.2 GHz grade           release 1.2.1's layout               release 1.2.3's layout from
+                                                             synthesis, with release 1.2.1's
+                                                             settings
+RTL of the 1.0 GHz part release 1.1's                        release 1.2.1's, with this
+                                                             release's patch
+testbench               release 1.1's patch                  this release's patch on top: the
+                                                             arbiter's shares after the
+                                                             compaction run's test, the enable
+                                                             rule after the registers run's test,
+                                                             and the reference model's enable
+                                                             rule
+``make signoff``        signs off release 1.2.2              signs off both parts of release
+                                                             1.2.3; release 1.2.2 by ``make
+                                                             signoff-release-1.2.2``
+======================= ==================================== ====================================
+
+The test of each rule fails on release 1.2.2's RTL and passes on release 1.2.3's. The 1.0 GHz part
+carries release 1.2.1's RTL changes too, since both parts are made from one copy.
+
+Contents
+~~~~~~~~
+
+============================= ====================================================================
+item                          where
+============================= ====================================================================
+sources                       release 1.2.1's patched copy with ``release_1_2_3/*.patch``, made by
+                              ``make release-1.2.3-source`` in ``build/release_1_2_3/src``
+layouts                       ``make release-1.2.3-1000-final`` and ``make
+                              release-1.2.3-1200-final`` in ``build/release_1_2_3/part_1000/``
+                              and ``part_1200/``, each DEF held to ``signoff/def_md5.csv``
+hand-off views                ``make release-1.2.3-hand-off-views-lovat_rwl`` and ``-lovat_rwl_1200``
+                              in ``build/release_1_2_3/views/``, with their check (``make
+                              release-1.2.3-view-check-PART``)
+bad copies of the bench       ``make release-1.2.3-bench-faults``
+sign-off configurations       ``signoff/lovat_rwl_1_2_3.toml`` (the 1.0 GHz part's locked limits and
+                              the planted survivors, ``signoff/lovat_rwl_1_2_3.mutants.toml``) and
+                              ``signoff/lovat_rwl_1200_1_2_3.toml`` (the grade's), each with the
+                              frozen table against release 1.1's DEF
+reports                       ``make signoff``: both parts' sign-off runs one after the other, each
+                              part's checks and reports, the views and view check of both parts
+                              and the idle-window check
+============================= ====================================================================
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.2.3 is not released. The 1.0 GHz part's whole sign-off with ``--record`` (019b, at
+4ae1967) ended ``SIGNOFF PASS lovat_rwl_1_2_3: 30 passed; not applicable: antenna, rebuilt,
+levels, record``, with setup +89.6 ps and hold +8.2 ps. The grade's (019f, at fb1a7e0) ended
+``SIGNOFF FAIL`` in the faults check alone: the project's utilization check fails on its clean
+layout, 54.37% against 52% within 2 points, and the clock-tree check's clean copy lacked the run's
+extraction, which the configuration now names. Every other check of the grade passed, with setup
++6.9 ps and hold +0.8 ps. A release run from a clean checkout (019e, at 8eedc82) rebuilt releases
+1.0 and 1.1 and both parts' layouts, each DEF at its committed md5, and stopped at the sign-off
+command, which does not take ``--release`` together with ``--record``.
+
+Known limits
+~~~~~~~~~~~~
+
+- The locked testbench alone fails its ``overflow`` run on release 1.2.3's copy, since that run
+  enables the engine again at segments behind the next offset and expects them loaded, which
+  gives offsets twice. Release 1.2.3's testbench patch gives the reference model the
+  specification's rule; the item stands in ``signoff/pending`` (``locked_bench_enable_rule``).
+- The locked bench's power-up holds both resets for less than the specification's minimum reset
+  lengths, so a test that follows another in one run can see a phantom counter event. The arbiter
+  test runs after ``backpressure``, where it passes at both periods (run record Release 1.2.3).
+- Two bounds of the view check are still missed and stand in ``signoff/pending``: 2.3 ps of
+  optimism on a few clock-to-output arcs, and 12.0 ps of pessimism at a core-clock port.
+- The grade's layout uses 54.37% of the core, beyond the specification's band of 52% within 2
+  points, with about 5,350 hold buffers against release 1.2.1's 4,320, and needs a new layout.
+- The release run from a clean checkout has not been made.
+- ``drc_sample`` stays in ``signoff/pending``, and the DRC deck on every window stands in. Release
+  1.0's survivor 18 and the undecided proofs stay open as in release 1.2.2.
+
 Release 1.2.2
 -------------
 

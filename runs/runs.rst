@@ -70,6 +70,17 @@ run  commit                   stage reached                    setup WNS       s
                               make stopped at the view check's
                               bad inputs
 018c 011736d                  1.2.2, release sign-off, PASS    +8.5 ps         0               +4.7 ps    0        0       10,435
+019a 58478ed                  1.2.3, 1.0 GHz part, sign-off    not read        not read        not read   0        0       10,516
+                              stopped, 14 bench runs
+019b 4ae1967                  1.2.3, 1.0 GHz part, whole       +89.6 ps        0               +8.2 ps    0        0       10,516
+                              sign-off with --record, PASS
+019c 4ae1967                  1.2.3, grade, sign-off stopped,  +6.9 ps         0               +0.8 ps    0        0       10,719
+                              bench failed after compaction
+019d 5cfad17                  1.2.3, grade, sign-off stopped   not read        not read        not read   0        0       10,719
+019e 8eedc82                  1.2.3, make signoff from a clean not run         not run         not run    0        0       not read
+                              clone, stopped at sign-off
+019f fb1a7e0                  1.2.3, grade, whole sign-off     +6.9 ps         0               +0.8 ps    0        0       10,719
+                              with --record, faults failed
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -81,7 +92,7 @@ and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a t
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
 ``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
-``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``. Rows 007a to 007e,
+``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``, and 019a to 019f in ``019_release_1_2_3.rst``. Rows 007a to 007e,
 008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
 015a, 015b, 016, 017c, 017e, 017f, 017i to 017l and 018a to 018c from the sign-off command. Runs
 018a to 018c judge release 1.2.1's layout again, with release 1.2.2's configuration.
