@@ -907,9 +907,9 @@ After ``rst_n`` rises, the core reset falls two to three ``clk`` edges later, an
 sweeps its macros for 256 cycles. The sweep ends at most 259 ``clk`` edges after the rise of
 ``rst_n``. From the next edge on ``rc_req_ready`` is high and completions are taken, and
 ``mv_tready`` and ``crt_tready`` rise one cycle later (Lovat-RWL interface, Resets at the ports).
-The engine then stays disabled until software sets CTRL.enable, with START_OFFSET naming a segment
-that no record before the reset has used. A core reset abandons every record in flight and every
-undelivered summary, and the host must treat their pages as not logged.
+The engine then stays disabled until software sets CTRL.enable, with START_OFFSET as
+`Host obligations`_ require. A core reset abandons every record in flight and every undelivered
+summary, and the host must treat their pages as not logged.
 
 A fabric reset returns the registers to their defaults and disables the engine at its next record
 boundary, without touching records in flight. Software sets the configuration again afterwards.
@@ -1174,8 +1174,8 @@ Host obligations
 * A drop report on the summary stream names a move that the horizon dropped. The host resends that
   move in a later list before it reclaims the record's segment.
 * The host tells summaries from drop reports by bit 63 of a packet's first beat.
-* After a core reset, software enables the engine at a start segment that no record before the
-  reset has used.
+* After a core reset, software enables the engine at a start segment newer, in 24-bit modular
+  order, than every segment used before the reset.
 
 
 Scan

@@ -576,14 +576,16 @@ is lost or reordered, and nothing is counted as an error.
                               1.0 ns
    ============== =========== ============================== ======== ======== ==========
 
-Every figure of the table is derived from the tracker entry's lifetime and the throughput formula
-of the Lovat-RWL specification, Sizes and margins, whose steps are read from the RTL. The
-testbench's workload run keeps its round trip at 6,191 cycles, so at each grade's own period it
-measures only the 129 cycles a record of the testbench rows. The figures take a moved record's
-first step of 7 cycles. With host pages alone the lifetime is 4 cycles shorter, and each figure
-moves by at most one in its last digit. Between 5.25 us and 6.31 us the grade's time per record
-rises from 107.5 ns but stays below 129 ns. Beyond 6.31 us the tracker limits both grades, and the
-grade stays the faster at every round trip.
+Every figure of the table is derived from the tracker entry's lifetime and the throughput formula of
+the Lovat-RWL specification, Sizes and margins, whose steps are read from the RTL. The testbench's
+workload run keeps its round trip at 6,191 cycles, so at each grade's own period it measures only
+the 129 cycles a record of the testbench rows. The figures take a moved record's first step of 7
+cycles. With host pages alone the lifetime is 4 cycles shorter, and each figure moves by at most one
+in its last digit. A moved record dropped at its offset assignment holds offset assignment for 7
+cycles, which the figures leave out as they leave out an overflow retry's cycles, so the longest
+round trips at 129 cycles a record hold while no moved record is dropped and no retry runs. Between
+5.25 us and 6.31 us the grade's time per record rises from 107.5 ns but stays below 129 ns. Beyond
+6.31 us the tracker limits both grades, and the grade stays the faster at every round trip.
 
 Read checks
 ~~~~~~~~~~~
@@ -655,12 +657,15 @@ and checks it when its 129th beat arrives.
    all match                                                   staged and offered for re-append
    =========================================================== =====================================
 
+A return with both a header error and a CRC error counts as a header error only.
+
 A staged record is re-appended if it is live, with a new offset, a new header, the same CRC and
 kind moved. Otherwise it is dropped and counted in DROPS_OVERTAKEN or DROPS_HORIZON. A horizon drop
 is also reported on the summary stream and, in release 1.1, sets IRQ_STATUS bit 3.
 
-``crt_tready`` is low from the edge after the append unit takes a staged record until the last of
-its 128 staging reads, which takes longer when the record outputs stall.
+``crt_tready`` is low from the edge after the mover offers a staged record to the append unit until
+the record's first two staging reads, and from the edge after the append unit chooses it until the
+last of its 128 staging reads, which takes longer when the record outputs stall.
 
 Summary stream
 ~~~~~~~~~~~~~~
@@ -801,18 +806,24 @@ The crossing carries one event every 4 clk and 4 hclk cycles (20 ns) at most, so
 burst of n events in full at most 26 + 20 (n - 1) ns after its first event.
 
 The counters at 0x040 to 0x054 are 32 bits, wrap and live on ``clk``. A core reset clears them.
-The registers at 0x040 to 0x060 show the values of the last snapshot, all taken on one clk edge. A
-write to SNAPSHOT sets the busy bit, requests the copy and clears the busy bit when the copy has
-arrived, at most 5 clk and 4 hclk cycles (21 ns) after the write's data phase. The copy is taken 3
-or 4 clk cycles after the data phase and includes every event counted up to then. A write to
-SNAPSHOT while busy completes OKAY and is ignored. Busy reads 0 from the cycle in which the snapshot
-registers show the new copy, and a write whose data phase falls in that cycle starts the next
-snapshot.
+A read check is counted on the second clk edge after its request handshake, a stale or
+protocol-error completion on the fifth after the edge on which it is sampled, a stale or short
+return on the third after its last beat, and a return with a header or CRC error on the fourth after
+its 129th beat. Completions of one kind that queue, such as one on each output in the same cycle,
+are counted one a cycle, each an edge after the one ahead of it. The registers at 0x040 to 0x060
+show the values of the last snapshot, all taken on one clk edge. A write to SNAPSHOT sets the busy
+bit, requests the copy and clears the busy bit when the copy has arrived, at most 5 clk and 4 hclk
+cycles (21 ns) after the write's data phase. A SNAPSHOT write that starts a snapshot shows busy, in
+SNAPSHOT and in STATUS bit 2, to a read in the next transfer. The copy is taken 3 or 4 clk cycles
+after the data phase and includes every event counted before the edge on which it is taken. A
+write to SNAPSHOT while busy completes OKAY and is ignored. Busy reads 0 from the cycle in which the
+snapshot registers show the new copy, and a write whose data phase falls in that cycle starts the
+next snapshot.
 
-A read of 0x040 to 0x060 or a write to SNAPSHOT while the register file sees the core in reset or
-sweep (STATUS bit 0) ends with a two-cycle ERROR response. The first cycle has ``hreadyout`` low
-and ``hresp`` high, and the second has both high. No snapshot is taken. The register file's view of
-the core lags the core by at most 1 clk and 3 hclk cycles.
+A 32-bit read of 0x040 to 0x060 or a 32-bit write to SNAPSHOT while the register file sees the core
+in reset or sweep (STATUS bit 0) ends with a two-cycle ERROR response. The first cycle has
+``hreadyout`` low and ``hresp`` high, and the second has both high. No snapshot is taken. The
+register file's view of the core lags the core by at most 1 clk and 3 hclk cycles.
 
 A write to CTRL or START_OFFSET is sent to the core by the configuration transfer. The core holds
 the written value at most 2 hclk and 4 clk cycles (12 ns) after the write's data phase, or 6 hclk
@@ -821,8 +832,12 @@ copy equals the registers and no transfer is in flight, at most 3 hclk cycles af
 the last value. On each rise of enable, the engine loads its next offset with slot 0 of the
 START_OFFSET segment if that segment is newer, in 24-bit modular order, than the segment of its
 next offset, or if the engine has not been enabled since the core reset. Otherwise it continues at
-its next offset, so that no offset is given twice while a record at it may still be named. Writes
-to START_OFFSET while the engine is enabled are stored but take effect only at the next rise.
+its next offset, so that no offset is given twice while a record at it may still be named. Any
+sequence of such starts is allowed. The index and the move checks order segments by their distance
+behind the segment of the next offset (Lovat-RWL specification, Records and offsets), so a start
+far ahead leaves older segments older. A move whose stamp lies 2^23 - 1 or more segments behind
+that segment is dropped by the horizon once a horizon exists, with a drop report. Writes to
+START_OFFSET while the engine is enabled are stored but take effect only at the next rise.
 
 IRQ_STATUS bits are set by their events and cleared by writing 1. An event that arrives in the cycle
 of the clearing write leaves its bit set. ``irq`` is high when any bit is set in both IRQ_STATUS
@@ -952,6 +967,13 @@ must accept either order, and the result is always one of the outcomes of a sequ
      - Serialized by the same rule. Offset assignment has first use of the lookup slot, a retry
        that has waited 8 cycles takes the next one, and the index ends with the latest offset of
        each page.
+   * - summary delivery and an insert
+     - An insert takes the delivered segment's entries as evictable if its key edge is not before
+       the edge on which the summary's last beat is taken. For a host page whose offset assignment
+       starts at once, the key edge is the second after its first beat is accepted (Lovat-RWL
+       specification, Append unit). The delivery's retry pass takes the overflow entries held on
+       the edge after the last beat, so an entry added by an insert keyed one or two edges before
+       that beat waits for the next delivery.
    * - newer record of a page that the overflow list holds
      - The overflow entry takes the new offset, or the index entry does if a retry has already
        written the page into the index. Read checks then answer with the new offset, and no older
@@ -959,7 +981,8 @@ must accept either order, and the result is always one of the outcomes of a sequ
    * - read check and an insert on the same index word
      - The read returns the word before or after the write, never part of both.
    * - return beat and re-append read on the staging macros
-     - The re-append reads first, and ``crt_tready`` is low until its last read. No beat is lost.
+     - The return beat is written first. Reads of an offered record wait for it, and
+       ``crt_tready`` is low from the edge after the offer or the choice, so no beat is lost.
    * - move-list entry and queue pop on the move-queue macro
      - The entry is written first, and the pop waits a cycle. ``mv_tready`` is not affected.
    * - summary entry write and summary delivery

@@ -61,6 +61,13 @@ segment is 256 consecutive offsets. Bits 31:8 of an offset are the segment numbe
 slot. Segment numbers are compared in 24-bit modular order. Segment a is newer than segment b when
 (a - b) mod 2^24 lies between 1 and 2^23 - 1.
 
+The index and the move checks order the segments that they compare by their distance behind the
+head segment, the segment of the append unit's next offset. Segment a is older than segment b when
+(head - a) mod 2^24 is larger than (head - b) mod 2^24. A rise of enable can move the head up to
+2^23 - 1 segments ahead, and several rises further, so an order of the segment numbers alone would
+let a segment left behind read as newer than the head. The distance order holds for every segment
+less than 2^24 segments behind the head.
+
 On each rise of the configuration's enable bit, the append unit loads its next offset with the
 first slot of the segment in the start-offset register if that segment is newer than the segment of
 its next offset, or if the engine has not been enabled since the core reset. Otherwise it continues
@@ -301,8 +308,8 @@ The insert chooses its place in this order:
 #. else the page's overflow entry, which takes the new offset,
 #. else the lowest invalid way,
 #. else the lowest evictable way, whose entry lies in a segment older than the oldest undelivered
-   segment. The evicted entry's segment becomes the eviction horizon if it is newer than the
-   horizon held,
+   segment (`Records and offsets`_). The evicted entry's segment becomes the eviction horizon if it
+   is newer than the horizon held,
 #. else a free overflow entry, since all four ways hold entries of undelivered segments.
 
 The overflow entry comes before a free or evictable way, because a newer record placed in a way
@@ -318,10 +325,16 @@ After each summary delivery, every overflow entry retries its insert, oldest fir
 read-modify-write under the same exclusion. On success the overflow entry is removed on the edge
 after the index write, so that a lookup at any edge finds the page in the overflow list, in the
 index or in both with the same offset. A retry that finds no way keeps its entry and waits for the
-next delivery, unless a delivery came during the retry, in which case it tries again.
+next delivery, unless a delivery came during the retry, in which case it tries again. A retry pass
+ends within 124 cycles of the delivery that starts it, from the edge on which the summary's last
+beat is taken to the edge on which the last entry is removed or left to wait
+(`Index and overflow list`_).
 
 The eviction horizon is the newest segment that has lost an index entry to eviction. It has a valid
-bit, which a core reset clears.
+bit, which a core reset clears. The horizon is kept at most 2^23 - 1 segments behind the head. When
+a rise of enable leaves it 2^23 or more behind, the index moves it to 2^23 - 1 segments behind the
+head on the third edge after the head moved, so that a stamp further behind is dropped as one
+behind the horizon would be.
 
 The index valid bits live in the macros, which hold no reset. After a core reset the index sweeps
 its 256 words, writing zero into every word of the four ways, one word a cycle. The index raises
@@ -411,14 +424,20 @@ the request.
 
 The two staging macros hold the low and high halves of each beat, beat b of page p at address p x
 128 + b, so together they hold two pages. A staged record is offered to the append unit with its
-page, old offset, CRC, malformed flag and stamp. When the append unit takes it, the mover reads its
-128 page beats from the staging macros and streams them to the append unit, which builds a new
-header. When the append unit drops it, the staging page is freed.
+page, old offset, CRC, malformed flag and stamp. From the offer the mover reads the record's first
+two page beats into its output register and skid, so that a record chosen at beat 121 is ready when
+the record ahead ends, as a host page is. When the append unit takes it, the mover streams the rest
+of its 128 page beats from the staging macros, and the append unit builds a new header. When the
+append unit drops it, the beats read so far are discarded and the staging page is freed. A record is
+offered only once every beat of the record ahead has left the mover, so that a drop discards the
+dropped record's beats alone.
 
 The staging macros are single-port, so returns and re-appends take turns. ``crt_tready`` falls on
-the edge after the take and stays low until the last staging read of the re-append. The first read
-waits one cycle after the take, so that a return beat accepted before ``crt_tready`` fell is written
-first. Reads pause while the append unit holds the stream back.
+the edge after an offer until the first two beats have been read, and on the edge after the append
+unit chooses the record until the last staging read of the re-append. A read waits while a return
+beat accepted before ``crt_tready`` fell is written, so the choice, which comes at least 5 cycles
+before the take, leaves no return write to delay the third read. Reads pause while the append unit
+holds the stream back.
 
 
 Summary
@@ -459,7 +478,9 @@ The summary stream carries two kinds of packet, told apart by bit 63 of the firs
 
 Drop reports wait in a FIFO of 8 and are sent between packets, never inside a segment summary. At a
 packet boundary a waiting drop report goes before a waiting segment summary. The append unit holds
-moved records back while the FIFO is full, since only they can add a report. The oldest undelivered
+moved records back while the FIFO is full, since only they can add a report. The stream's output
+queue of three beats follows the FIFO, so with ``sum_tready`` low up to 11 reports are held before
+moved records wait, and all of them leave in order once it rises. The oldest undelivered
 segment is the oldest closed segment whose summary is undelivered, or, if there is none, the segment
 of the append unit's next offset.
 
@@ -697,8 +718,8 @@ Sequence after a core reset
    after ``core_reset`` falls.
 #. ``index_ready`` rises on the 256th of those edges, and the ports open from the next edge on.
 #. The register file resends the configuration with enable clear. The engine stays idle until
-   software sets CTRL.enable again, with START_OFFSET naming a segment that no record before the
-   reset has used.
+   software sets CTRL.enable again, with START_OFFSET naming a start segment newer, in 24-bit
+   modular order, than every segment used before the reset.
 
 
 Modes and the aged grade
@@ -1026,14 +1047,18 @@ while the tracker is full.
    total                                                                6,334
    ==================================================================== ==========
 
-The first step is 3 cycles for a host page, whose beats wait in the ingress FIFO, and 7 for a moved
-record, whose beats are read from the staging macros only after the append unit has taken it. Both
-are the least that the RTL allows, with the outputs free. A record whose offset assignment runs
+The first step is 3 cycles for a host page, whose beats wait in the ingress FIFO, and for a moved
+record whose first two beats were read after its offer (`Compaction mover`_). It is up to 7 cycles
+for a moved record taken in the cycles right after its offer, before those reads. Each is the least
+that the RTL allows, with the outputs free. A record whose offset assignment runs
 while the record ahead drains waits longer for its first beat, but then the outputs set the rate
 and not the tracker. The last step comes from the not-full flag, which is registered on the edge
 that frees the entry. Offset assignment starts on the next edge and allocates 5 edges later
 (`Append unit`_). An overflow retry that holds the index when the request arrives adds up to four
-cycles to this step. It happens only after a summary delivery and is not counted.
+cycles to this step. It happens only after a summary delivery and is not counted. A moved record
+dropped at its offset assignment holds offset assignment for 7 cycles, 5 from its request to the
+answer and 2 more before the next record's request, and is not counted either. The round trips of
+6,307 and 6,311 cycles below therefore hold while no moved record is dropped and no retry runs.
 
 One record per 129 cycles therefore needs ``TRACKER_ENTRIES`` >= ceil(6,334 / 129) = 50. The plan's
 estimate of 6,324 cycles, with 3 cycles for the first step and none after the free, gives the same
@@ -1089,6 +1114,19 @@ entry at once, against 2,048 entries. For pages spread evenly over the 512 sets,
 is close to Poisson with mean 1, and a set overflows its four ways with probability 0.37%. About two
 sets overflow among 512 such pages, so the overflow list of 8 entries is rarely full. Pages that
 crowd into few sets fill it, which closes segments early and costs throughput but not correctness.
+
+The length of a retry pass follows from the grant order of the lookup slot (`Lookup cluster`_). A
+delivery sets every overflow entry to retry on the edge after the summary's last beat. An insert
+with key edge K keeps every other insert out of the index until K+5, the edge after a retry's
+removal or an offset assignment's write at K+4. With a read check waiting in every cycle, a retry
+takes the slot only after waiting 8 cycles, counted while no insert holds the index, so the 8
+entries take at most
+8 x (8 + 5) = 104 cycles. An offset assignment goes before any retry and delays the pass by at most
+5 cycles, and at most three come in any 127 cycles: one host page, since the next page's first beat
+is accepted only once the page ahead has loaded beat 120 (`Append unit`_), and one moved record
+from each staging page, which offers a record again only after a new return of 129 beats. A retry
+of an earlier pass that holds the index when the delivery comes adds at most 4 cycles. A pass
+therefore ends within 1 + 104 + 3 x 5 + 4 = 124 cycles of its delivery.
 
 Size
 ~~~~
@@ -1555,7 +1593,8 @@ after).
 Release 1.2.3
 -------------
 
-Release 1.2.3 changes two rules of the append unit and lays out both parts again, each in release
+Release 1.2.3 changes two rules of the append unit, the segment order of the index and the
+mover's first reads, and lays out both parts again, each in release
 1.1's outline with its ports, pin shapes and pin order, on its own limits. Both parts are made from
 one copy of the sources, release 1.2.1's with this release's patch, so the 1.0 GHz part now also
 carries release 1.2.1's RTL changes.
@@ -1566,6 +1605,12 @@ carries release 1.2.1's RTL changes.
   chosen while a moved record was staged.
 * A rise of enable loads the start segment only ahead of the next offset, or after a core reset
   (`Records and offsets`_).
+* The index and the move checks order segments by their distance behind the head segment, and the
+  eviction horizon follows the head (`Records and offsets`_, `Index`_). Before, a start far ahead
+  made older segments read as newer, so their index entries could never be evicted and every move
+  could be dropped by the horizon.
+* The mover reads a staged record's first two beats from its offer (`Compaction mover`_). Before, a
+  moved record chosen at beat 121 started 3 cycles after the record ahead ended.
 
 The registers, ports and every other rule are unchanged, and the revision ID stays 32'h4C52_0110.
 
