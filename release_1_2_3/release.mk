@@ -19,8 +19,8 @@ release_1_2_3_1000_variables = GRADE_DIR=$(RELEASE_1_2_3_DIR)/part_1000 GRADE_CO
 	GRADE_SOURCE_STEP=release-1.2.3-source GRADE_SOURCE=$(RELEASE_1_2_3_SOURCE) GRADE_RTL='$$(RELEASE_1_2_3_RTL)' \
 	GRADE_PICTURE=doc/images/lovat_rwl_1_2_3_routed.png
 
-# The 1.2 GHz part keeps release 1.2.1's settings and constraints unchanged.
-release_1_2_3_1200_variables = GRADE_DIR=$(RELEASE_1_2_3_DIR)/part_1200 GRADE_CONFIG=flow/config_1_2_1.mk \
+# The 1.2 GHz part keeps release 1.2.1's constraints, and its settings but for hold repair.
+release_1_2_3_1200_variables = GRADE_DIR=$(RELEASE_1_2_3_DIR)/part_1200 GRADE_CONFIG=flow/config_1_2_3_1200.mk \
 	GRADE_CONFIG_BASES=flow/config_1200.mk GRADE_CONSTRAINTS=constraints/lovat_rwl_1_2_1.sdc GRADE_PERIOD_NS=0.833 \
 	GRADE_SIGNOFF_CONFIG=$(RELEASE_1_2_3_SIGNOFF_1200) GRADE_SIGNOFF_RUN=$(RELEASE_1_2_3_RUN_1200) \
 	GRADE_SOURCE_STEP=release-1.2.3-source GRADE_SOURCE=$(RELEASE_1_2_3_SOURCE) GRADE_RTL='$$(RELEASE_1_2_3_RTL)' \
@@ -117,17 +117,30 @@ release_1_2_3_idle_window_variables = IDLE_WINDOW_COPY=$(RELEASE_1_2_3_BUILD)/sr
 release-1.2.3-check-idle-window-as-is release-1.2.3-check-idle-window-faults: release-1.2.3-%:
 	@$(MAKE) --no-print-directory $* $(release_1_2_3_idle_window_variables)
 
-# the patched bench on its bad copies: release 1.2.3's copy with its RTL patch taken back, once for
-# each new run, and with each mend in part (tests/cases/README.rst)
-RELEASE_1_2_3_BENCH_FAULTS = unmended_arbiter unmended_enable arbiter_counts_staged_only start_compared_after_reset
+# the patched bench on its bad copies: release 1.2.3's copy with a mend taken back, once for each
+# new run, and with a mend in part (tests/cases/README.rst)
+RELEASE_1_2_3_BENCH_FAULTS = unmended_arbiter unmended_enable arbiter_counts_staged_only start_compared_after_reset \
+	unmended_segment_order unmended_moved_start eviction_by_segment_number returns_until_take
 release_1_2_3_bench_fault_run_unmended_arbiter = backpressure
 release_1_2_3_bench_fault_run_arbiter_counts_staged_only = backpressure
 release_1_2_3_bench_fault_run_unmended_enable = registers
 release_1_2_3_bench_fault_run_start_compared_after_reset = registers
-release_1_2_3_bench_fault_says_unmended_arbiter = host pages took 50.0% of the records, less than 79%
+release_1_2_3_bench_fault_run_unmended_segment_order = reset_phases
+release_1_2_3_bench_fault_run_eviction_by_segment_number = reset_phases
+release_1_2_3_bench_fault_run_unmended_moved_start = overflow
+release_1_2_3_bench_fault_run_returns_until_take = overflow
+release_1_2_3_bench_fault_takes_back_unmended_arbiter = release_1_2_3/arbiter_start_offset_rtl.patch
+release_1_2_3_bench_fault_takes_back_unmended_enable = release_1_2_3/arbiter_start_offset_rtl.patch
+release_1_2_3_bench_fault_takes_back_unmended_segment_order = release_1_2_3/segment_order_moved_start_rtl.patch
+release_1_2_3_bench_fault_takes_back_unmended_moved_start = release_1_2_3/segment_order_moved_start_rtl.patch
+release_1_2_3_bench_fault_says_unmended_arbiter = host pages took 65.0% of the records, less than 79%
 release_1_2_3_bench_fault_says_arbiter_counts_staged_only = moved records took 16.5% of the records, under 20%
 release_1_2_3_bench_fault_says_unmended_enable = plain re-enable: record 0 at offset 01400000, expected 01400100
 release_1_2_3_bench_fault_says_start_compared_after_reset = first rise after the core reset: record 0 at offset 00000000, expected f0000000
+release_1_2_3_bench_fault_says_unmended_segment_order = twelve pages of one set after the far start: only 8 of 12 records sent
+release_1_2_3_bench_fault_says_eviction_by_segment_number = twelve pages of one set after the far start: only 8 of 12 records sent
+release_1_2_3_bench_fault_says_unmended_moved_start = 56 records started late, 56 of them moved
+release_1_2_3_bench_fault_says_returns_until_take = 11 records started late, 0 of them moved
 .PHONY: release-1.2.3-bench-faults
 release-1.2.3-bench-faults: release-1.2.3-source
 	@$(MAKE) --no-print-directory -j 4 $(foreach fault,$(RELEASE_1_2_3_BENCH_FAULTS),release-1.2.3-bench-fault-$(fault))
@@ -137,8 +150,9 @@ release-1.2.3-bench-fault-%:
 	@rm -rf $(RELEASE_1_2_3_DIR)/bench_faults/$*
 	@mkdir -p $(RELEASE_1_2_3_DIR)/bench_faults
 	@cp -r $(RELEASE_1_2_3_SOURCE) $(RELEASE_1_2_3_DIR)/bench_faults/$*
-	@case $* in unmended_*) patch -s -R -p1 -d $(RELEASE_1_2_3_DIR)/bench_faults/$* < release_1_2_3/arbiter_start_offset_rtl.patch;; \
-	    *) patch -s -p1 -d $(RELEASE_1_2_3_DIR)/bench_faults/$* < tests/cases/release_1_2_3_$*.patch;; esac
+	@$(if $(release_1_2_3_bench_fault_takes_back_$*), \
+	    patch -s -R -p1 -d $(RELEASE_1_2_3_DIR)/bench_faults/$* < $(release_1_2_3_bench_fault_takes_back_$*), \
+	    patch -s -p1 -d $(RELEASE_1_2_3_DIR)/bench_faults/$* < tests/cases/release_1_2_3_$*.patch)
 	@if $(MAKE) --no-print-directory -C $(RELEASE_1_2_3_DIR)/bench_faults/$* -f tb/bench.mk -I $(CURDIR) BENCH_THREADS=2 \
 	    BENCH_DIR=$(RELEASE_1_2_3_DIR)/bench_faults/$*/bench \
 	    $(RELEASE_1_2_3_DIR)/bench_faults/$*/bench/verilator/$(release_1_2_3_bench_fault_run_$*).log \
