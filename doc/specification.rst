@@ -1594,10 +1594,10 @@ Release 1.2.3
 -------------
 
 Release 1.2.3 changes two rules of the append unit, the segment order of the index and the
-mover's first reads, and lays out both parts again, each in release
-1.1's outline with its ports, pin shapes and pin order, on its own limits. Both parts are made from
-one copy of the sources, release 1.2.1's with this release's patch, so the 1.0 GHz part now also
-carries release 1.2.1's RTL changes.
+mover's first reads, and lays out both parts again, each in release 1.1's outline with its ports,
+pin shapes and pin order, on its own limits. Both parts are made from one copy of the sources,
+release 1.2.1's with this release's patches, so the 1.0 GHz part now also carries release 1.2.1's
+RTL changes.
 
 * The record arbiter chooses when the record ahead has loaded beat 121 and counts host records from
   the last moved record (`Append unit`_). Before, it chose as soon as the record ahead started,

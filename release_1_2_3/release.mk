@@ -110,7 +110,9 @@ release-1.2.3-view-check-faults:
 	@$(MAKE) --no-print-directory view-check-faults $(release_1_2_3_view_variables)
 
 release_1_2_3_idle_window_variables = IDLE_WINDOW_COPY=$(RELEASE_1_2_3_BUILD)/src \
-	IDLE_WINDOW_DESIGN=$(RELEASE_1_2_3_BUILD)/part_1000/design.json IDLE_WINDOW_DIR=$(RELEASE_1_2_3_BUILD)/idle_window
+	IDLE_WINDOW_DESIGN=$(RELEASE_1_2_3_BUILD)/part_1000/design.json IDLE_WINDOW_DIR=$(RELEASE_1_2_3_BUILD)/idle_window \
+	IDLE_WINDOW_FAULTS="$(IDLE_WINDOW_FAULTS) index_head_request_stuck" \
+	idle_window_says_index_head_request_stuck="index gate enable high on"
 
 # the idle-window check on this release's copy, as it stands and on its planted survivors
 .PHONY: release-1.2.3-check-idle-window-as-is release-1.2.3-check-idle-window-faults

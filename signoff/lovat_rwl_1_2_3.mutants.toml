@@ -43,3 +43,12 @@ build = "sh -c 'patch -p1 -d build/release_1_2_3/src < tests/cases/mutant_stagin
 command = "make release-1.2.3-check-idle-window-as-is"
 says = "fault: u_mover.u_staging_low write enable asserted in"
 needs = ["build/release_1_2_3/src/rtl/lovat_mover.sv", "build/release_1_2_3/design.json"]
+
+# control survivor 103 of release 1.2.3's record run: the index clock request's head-segment term
+# stuck at 1, which only holds the index gate open
+[[fault]]
+name = "mutant_index_head_request_stuck"
+build = "sh -c 'patch -p1 -d build/release_1_2_3/src < tests/cases/mutant_index_head_request_stuck.patch'"
+command = "make release-1.2.3-check-idle-window-as-is"
+says = "fault: index gate enable high on 1999 edges of the idle window"
+needs = ["build/release_1_2_3/src/rtl/lovat_index.sv", "build/release_1_2_3/design.json"]
