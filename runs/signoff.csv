@@ -42,6 +42,37 @@ lovat_rwl_1200,setup_slack_ns,0.000715
 lovat_rwl_1200,synth_cells,41509
 lovat_rwl_1200,timed_endpoints,120596
 lovat_rwl_1200,wire_length_um,509278
+lovat_rwl_1200_1_2_3,bench_arbiter_cycles_per_record,129
+lovat_rwl_1200_1_2_3,bench_arbiter_host_share,80
+lovat_rwl_1200_1_2_3,bench_arbiter_moved_share,20
+lovat_rwl_1200_1_2_3,bench_cycles_per_record,129
+lovat_rwl_1200_1_2_3,bench_full_end_ns,12203.4
+lovat_rwl_1200_1_2_3,bench_full_start_ns,7475.3
+lovat_rwl_1200_1_2_3,bench_horizon_irq_ns,19.53
+lovat_rwl_1200_1_2_3,bench_idle_end_ns,1988.7
+lovat_rwl_1200_1_2_3,bench_idle_start_ns,320.7
+lovat_rwl_1200_1_2_3,bench_loaded_cycles_per_record,129
+lovat_rwl_1200_1_2_3,bench_loaded_read_check_cycles,6
+lovat_rwl_1200_1_2_3,bench_moved_on_time_cycles_per_record_164,129
+lovat_rwl_1200_1_2_3,bench_moved_on_time_cycles_per_record_200,129
+lovat_rwl_1200_1_2_3,bench_moved_on_time_late_164,0
+lovat_rwl_1200_1_2_3,bench_moved_on_time_late_200,0
+lovat_rwl_1200_1_2_3,bench_moved_on_time_moved_164,51
+lovat_rwl_1200_1_2_3,bench_moved_on_time_moved_200,56
+lovat_rwl_1200_1_2_3,bench_read_check_cycles,5
+lovat_rwl_1200_1_2_3,cell_area_um2,10494.5
+lovat_rwl_1200_1_2_3,core_area_um2,39086.5
+lovat_rwl_1200_1_2_3,die_area_um2,40848.3
+lovat_rwl_1200_1_2_3,excepted_endpoints,10518
+lovat_rwl_1200_1_2_3,exceptions,13
+lovat_rwl_1200_1_2_3,hold_slack_ns,0.00057
+lovat_rwl_1200_1_2_3,max_delays_ns,15.833
+lovat_rwl_1200_1_2_3,period_ns,0.833
+lovat_rwl_1200_1_2_3,power_mw,70.7681
+lovat_rwl_1200_1_2_3,setup_slack_ns,0.014683
+lovat_rwl_1200_1_2_3,synth_cells,42050
+lovat_rwl_1200_1_2_3,timed_endpoints,120840
+lovat_rwl_1200_1_2_3,wire_length_um,552194
 lovat_rwl_1_2_1,bench_cycles_per_record,129
 lovat_rwl_1_2_1,bench_full_end_ns,12205.9
 lovat_rwl_1_2_1,bench_full_start_ns,7477.8
@@ -97,20 +128,26 @@ lovat_rwl_1_2_3,bench_idle_end_ns,2365.5
 lovat_rwl_1_2_3,bench_idle_start_ns,365.5
 lovat_rwl_1_2_3,bench_loaded_cycles_per_record,129
 lovat_rwl_1_2_3,bench_loaded_read_check_cycles,6
+lovat_rwl_1_2_3,bench_moved_on_time_cycles_per_record_164,129
+lovat_rwl_1_2_3,bench_moved_on_time_cycles_per_record_200,129
+lovat_rwl_1_2_3,bench_moved_on_time_late_164,0
+lovat_rwl_1_2_3,bench_moved_on_time_late_200,0
+lovat_rwl_1_2_3,bench_moved_on_time_moved_164,51
+lovat_rwl_1_2_3,bench_moved_on_time_moved_200,56
 lovat_rwl_1_2_3,bench_read_check_cycles,5
-lovat_rwl_1_2_3,cell_area_um2,10516.3
+lovat_rwl_1_2_3,cell_area_um2,10513.8
 lovat_rwl_1_2_3,core_area_um2,39086.5
 lovat_rwl_1_2_3,die_area_um2,40848.3
-lovat_rwl_1_2_3,excepted_endpoints,10410
+lovat_rwl_1_2_3,excepted_endpoints,10518
 lovat_rwl_1_2_3,exceptions,13
-lovat_rwl_1_2_3,hold_slack_ns,0.008232
+lovat_rwl_1_2_3,hold_slack_ns,0.0008
 lovat_rwl_1_2_3,max_delays_ns,16
 lovat_rwl_1_2_3,period_ns,1
-lovat_rwl_1_2_3,power_mw,56.7533
-lovat_rwl_1_2_3,setup_slack_ns,0.089644
-lovat_rwl_1_2_3,synth_cells,41482
-lovat_rwl_1_2_3,timed_endpoints,120632
-lovat_rwl_1_2_3,wire_length_um,527073
+lovat_rwl_1_2_3,power_mw,58.1178
+lovat_rwl_1_2_3,setup_slack_ns,0.041249
+lovat_rwl_1_2_3,synth_cells,41964
+lovat_rwl_1_2_3,timed_endpoints,120840
+lovat_rwl_1_2_3,wire_length_um,550065
 lovat_rwl_eco,bench_cycles_per_record,129
 lovat_rwl_eco,bench_full_end_ns,14634
 lovat_rwl_eco,bench_full_start_ns,8958
