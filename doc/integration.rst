@@ -15,10 +15,8 @@ of them applies to the 1.2 GHz grade of release 1.2, whose own figures are in `1
 or to its respin, release 1.2.1, whose figures are in `Release 1.2.1`_.
 
 Release 1.2.3 lays out both parts again, the 1.0 GHz part and the 1.2 GHz grade (`Release
-1.2.3`_). Its 1.0 GHz part is signed off and its grade not yet, since the grade's layout misses the
-utilization band of the Lovat-RWL specification, so until then the grade in use is release 1.2.1's,
-with release 1.2.2's views. Release 1.2.3's hand-off views are made as release 1.2.2 made its views
-(`Release 1.2.2`_). The views of releases 1.0 to 1.2.2 are described
+1.2.3`_), and both are signed off by its release run. Release 1.2.3's hand-off views are made as
+release 1.2.2 made its views (`Release 1.2.2`_). The views of releases 1.0 to 1.2.2 are described
 below as the record of those releases.
 
 
@@ -480,14 +478,15 @@ Ports without an arc
 Release 1.2.3
 -------------
 
-Release 1.2.3 mends two rules of the append unit and lays out both parts again, each in release
-1.1's outline with its ports, pin shapes and pin order, so a chip takes either part in the place of
-its earlier layout, with the same floorplan, pins, clocks, resets, budgets and obligations. The
-registers, the ID 32'h4C52_0110 and every other rule are unchanged (Lovat-RWL specification,
-Release 1.2.3). Both parts are made from one copy of the sources, so the 1.0 GHz part now also
-carries release 1.2.1's RTL changes (`Release 1.2.1`_), which keep the behaviour at the pins.
+Release 1.2.3 mends two rules of the append unit, the index's segment order and the mover's
+first reads, and lays out both parts again, each in release 1.1's outline with its ports, pin
+shapes and pin order, so a chip takes either part in the place of its earlier layout, with the
+same floorplan, pins, clocks, resets, budgets and obligations. The registers, the ID
+32'h4C52_0110 and every other rule are unchanged (Lovat-RWL specification, Release 1.2.3). Both
+parts are made from one copy of the sources, so the 1.0 GHz part now also carries release 1.2.1's
+RTL changes (`Release 1.2.1`_), which keep the behaviour at the pins.
 
-Two behaviours change at the ports:
+Four behaviours change at the ports:
 
 * With host pages and move lists both saturated, the records go four host pages and then one moved
   record, at 129 cycles a record, where they went host and moved in turn.
@@ -496,6 +495,14 @@ Two behaviours change at the ports:
   (Lovat-RWL interface, Registers). After a plain disable or a fabric reset the engine continues
   in the segment after the one that it closed, so software that wants a segment of its own writes
   one newer than SNAP_NEXT_OFFSET shows.
+* Any number of such starts is allowed. The index and the move checks order segments by their
+  distance behind the segment of the next offset, so a start far ahead leaves every page appended
+  and every live record re-appended. A move whose stamp lies 2^23 - 1 or more segments behind that
+  segment is dropped by the horizon, with a drop report.
+* The outputs carry one record every 129 cycles whenever a host page or a staged moved record
+  waits, moved records included. ``crt_tready`` also falls after the mover offers a staged record
+  until its first two beats are read, and from the append unit's choice of it rather than from
+  its take.
 
 Views
 ~~~~~
@@ -511,16 +518,19 @@ arcs over its ten conditions:
 ============================================ ============================ ============================
 arc, worst of the ten conditions             1.0 GHz part                 1.2 GHz grade
 ============================================ ============================ ============================
-optimism, any arc                            2.2 ps, ``scan_out[11]``     2.3 ps, ``crq_offset[20]``
-                                             clock to output at FF        clock to output, fresh, SS
-pessimism at a core-clock port               12.0 ps, ``rst_n`` setup in  10.5 ps, ``sum_tready`` hold
-                                             shift at SS                  at SS
-pessimism at a fabric-clock port             22.6 ps, ``hresetn`` setup   24.0 ps, ``hresetn`` setup in
-                                             in shift at SS               shift at SS
+optimism, any arc                            2.2 ps, ``crq_offset[17]``   2.6 ps, ``scan_out[7]``
+                                             clock to output, min, at FF  clock to output, max, fresh,
+                                                                          FF
+pessimism at a core-clock port               17.7 ps, ``rc_req_valid``    14.8 ps, ``rst_n`` setup in
+                                             hold at SS                   shift at SS
+pessimism at a fabric-clock port             26.6 ps, ``haddr[5]`` setup  14.7 ps, ``haddr[9]`` hold at
+                                             at SS                        SS
 ============================================ ============================ ============================
 
-The optimism has the cause that `Release 1.2.2`_ gives, and both misses stand in ``signoff/pending``
-with their figures.
+The optimism has the cause that `Release 1.2.2`_ gives. The pessimism at ``rc_req_valid`` comes
+from the timer that writes the models, which gives two complex cells on the path into the read
+check less minimum delay than sign-off's timer (run record Release 1.2.3). Both misses stand in
+``signoff/pending`` with their figures.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
@@ -528,22 +538,22 @@ Timing and power
 ============================================ ============================ ============================
 figure                                       1.0 GHz part                 1.2 GHz grade
 ============================================ ============================ ============================
-setup slack, ``func`` at SS, aged and fresh  +89.6 ps and +128.9 ps       +6.9 ps and +35.1 ps
-hold slack, ``func`` at FF, aged and fresh   +8.2 ps and +10.3 ps         +0.8 ps and +8.7 ps
-clock skew and insertion of clk at SS (own   58.4 ps and 288.5 ps         52.1 ps and 331.1 ps
+setup slack, ``func`` at SS, aged and fresh  +41.2 ps and +91.3 ps        +14.7 ps and +45.6 ps
+hold slack, ``func`` at FF, aged and fresh   +0.8 ps and +8.3 ps          +0.6 ps and +6.8 ps
+clock skew and insertion of clk at SS (own   63.4 ps and 295.9 ps         49.0 ps and 290.5 ps
 check)
-port registers from the mean arrival, SS     19.7 ps, within 50 ps        17.9 ps, within 41.6 ps
-idle over full-load standard-cell power, TT  0.131 (1.703 over 13.032     0.134 (2.198 over 16.467
+port registers from the mean arrival, SS     14.6 ps, within 50 ps        11.1 ps, within 41.6 ps
+idle over full-load standard-cell power, TT  0.139 (1.815 over 13.089     0.127 (2.154 over 16.983
                                              mW)                          mW)
-static IR drop, worst rail                   0.94% (6.6 mV)               1.33% (9.3 mV)
-standard-cell instances and area             69,444 and 10,516.3 um2      70,481 and 10,718.7 um2
+static IR drop, worst rail                   0.95% (6.6 mV)               1.34% (9.3 mV)
+standard-cell instances and area             67,218 and 10,513.8 um2      67,314 and 10,494.5 um2
 ============================================ ============================ ============================
 
-The figures come from each part's whole sign-off run with ``--record`` (run record Release 1.2.3,
-runs 019b and 019f) and from the project's checks on those runs. The grade's worst hold path at FF runs from ``pri_tready`` into the primary output
-slice's read pointer, against the minimum input delay of 0 ps that `Port timing`_ states. The
-grade's layout uses 54.37% of the core against the specification's 52% within 2 points, with
-about 5,350 hold buffers, and is not signed off (run record Release 1.2.3).
+The figures come from release 1.2.3's release run and from the project's checks in the same run
+(run record Release 1.2.3, run 019i). The 1.0 GHz part's worst hold path at FF runs from
+``host_tdata[107]`` into the primary output slice, and the grade's from ``crq_ready`` into the
+compaction request's fire flag, each against the minimum input delay of 0 ps that `Port timing`_
+states.
 
 
 Outline
@@ -1408,12 +1418,12 @@ folder outside the checkout. The flow and the views run at 8 threads.
      - the idle-window check on release 1.2.3's copy (``checks/idle_window.py``): the root gates'
        enables after the core reset and in the workload run's idle window, the ungated registers
        while the ports are idle and the staging macros' writes against stored beats; ``make
-       release-1.2.3-check-idle-window-faults`` runs it on each of the five planted survivors,
+       release-1.2.3-check-idle-window-faults`` runs it on each of the six planted survivors,
        which must fail it. ``make check-idle-window`` does both on release 1.2.2's copy
      - ``build/release_1_2_3/idle_window/``
    * - ``make release-1.2.3-bench-faults``
-     - release 1.2.3's testbench patch on four bad copies of its RTL, two without the release's
-       RTL patch and two with one part of a mend undone; each must fail its run
+     - release 1.2.3's testbench patches on eight bad copies of its RTL, four without one of the
+       release's RTL patches and four with one part of a mend undone; each must fail its run
      - ``build/release_1_2_3/bench_faults/``
    * - ``make def-md5-RELEASE``
      - each DEF that the sign-off target of RELEASE (1.0, 1.1, 1.2, 1.2.1, 1.2.2 or 1.2.3)

@@ -7,10 +7,10 @@ Lovat-RWL releases
 Release 1.2.3
 -------------
 
-Release 1.2.3 of ``lovat_rwl`` mends two function bugs of the append unit in both parts and lays
-each part out once more from one patched copy of the sources, in release 1.1's outline with its
-ports, pin shapes and pin order, on the part's own locked limits. The registers, the ID
-32'h4C52_0110 and every other rule are unchanged.
+Release 1.2.3 of ``lovat_rwl`` mends two function bugs of the append unit, the index's segment
+order and the mover's first reads in both parts, and lays each part out once more from one patched
+copy of the sources, in release 1.1's outline with its ports, pin shapes and pin order, on the
+part's own locked limits. The registers, the ID 32'h4C52_0110 and every other rule are unchanged.
 
 Changes against release 1.2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -27,26 +27,38 @@ rise of enable          loads START_OFFSET every time, so a  loads START_OFFSET 
                         plain re-enable gives offsets of     segment is newer than the next
                         live records again and an older      offset's, or first after a core
                         start can stop the engine            reset; otherwise continues
+segment order in the    by the sign of the segment           by distance behind the head segment;
+index                   difference, so a start far ahead     a horizon 2^23 or more segments
+                        makes older segments read as newer   behind is moved to 2^23 - 1 behind
+moved record chosen at  starts 3 cycles after the record     starts as the record ahead ends: the
+beat 121                ahead ends                           mover reads its first two beats from
+                                                             the offer
 1.0 GHz part            release 1.1's layout, an ECO of      release 1.2.3's layout from
                         release 1.0's                        synthesis, with release 1.0's
                                                              settings and release 1.1's pins
 1.2 GHz grade           release 1.2.1's layout               release 1.2.3's layout from
                                                              synthesis, with release 1.2.1's
                                                              settings
+hold repair             buffers only                         delay cells HB1 to HB4 too, at clock
+                                                             tree and global routing; no margin
+                                                             at global routing
 RTL of the 1.0 GHz part release 1.1's                        release 1.2.1's, with this
                                                              release's patch
-testbench               release 1.1's patch                  this release's patch on top: the
-                                                             arbiter's shares after the
-                                                             compaction run's test, the enable
-                                                             rule after the registers run's test,
-                                                             and the reference model's enable
-                                                             rule
+testbench               release 1.1's patch                  this release's two patches on top:
+                                                             the arbiter's shares after the
+                                                             backpressure run's test, the enable
+                                                             rule after the registers run's,
+                                                             far starts after the reset_phases
+                                                             run's, moved records on time after
+                                                             the overflow run's, and the
+                                                             reference model's enable rule and
+                                                             segment order
 ``make signoff``        signs off release 1.2.2              signs off both parts of release
                                                              1.2.3; release 1.2.2 by ``make
                                                              signoff-release-1.2.2``
 ======================= ==================================== ====================================
 
-The test of each rule fails on release 1.2.2's RTL and passes on release 1.2.3's. The 1.0 GHz part
+The test of each mend fails on the RTL without it and passes on release 1.2.3's. The 1.0 GHz part
 carries release 1.2.1's RTL changes too, since both parts are made from one copy.
 
 Contents
@@ -76,15 +88,18 @@ reports                       ``make signoff``: both parts' sign-off runs one af
 Sign-off runs
 ~~~~~~~~~~~~~
 
-Release 1.2.3 is not released. The 1.0 GHz part's whole sign-off with ``--record`` (019b, at
-4ae1967) ended ``SIGNOFF PASS lovat_rwl_1_2_3: 30 passed; not applicable: antenna, rebuilt,
-levels, record``, with setup +89.6 ps and hold +8.2 ps. The grade's (019f, at fb1a7e0) ended
-``SIGNOFF FAIL`` in the faults check alone: the project's utilization check fails on its clean
-layout, 54.37% against 52% within 2 points, and the clock-tree check's clean copy lacked the run's
-extraction, which the configuration now names. Every other check of the grade passed, with setup
-+6.9 ps and hold +0.8 ps. A release run from a clean checkout (019e, at 8eedc82) rebuilt releases
-1.0 and 1.1 and both parts' layouts, each DEF at its committed md5, and stopped at the sign-off
-command, which does not take ``--release`` together with ``--record``.
+Release 1.2.3 is commit 8cb6ea9. Its release run, 019i, was ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of 8cb6ea9 with an empty build folder and an empty
+``HOME``. It rebuilt release 1.0, release 1.1 and both parts' layouts, each DEF with its committed
+md5 (e4d14f18, 3ffbf528, dd7d339d, 97fee8a5), and the sign-off command ended ``SIGNOFF PASS
+lovat_rwl_1_2_3: 30 passed`` and ``SIGNOFF PASS lovat_rwl_1200_1_2_3: 30 passed``, each with
+lock, antenna, rebuilt and levels not applicable (the clean clone holds no lock, and ``signoff
+lock`` passed in the work tree). Each part's checks and reports, the DRC deck on every window, the
+grade's goals, the views of both parts, the view check (``PENDING`` on its two listed rows), its
+bad inputs and the idle-window check with its six planted survivors passed on the same layouts,
+and make ended with status 0 after 3 h 23 min. The figures of record are the whole
+sign-off runs with ``--record`` before it, 019g of the 1.0 GHz part at d2b0ee9 and 019h of the
+grade in the work tree of 5cf01c1, and the release run's figures lie within sign-off's 2% of them.
 
 Known limits
 ~~~~~~~~~~~~
@@ -94,13 +109,18 @@ Known limits
   gives offsets twice. Release 1.2.3's testbench patch gives the reference model the
   specification's rule; the item stands in ``signoff/pending`` (``locked_bench_enable_rule``).
 - The locked bench's power-up holds both resets for less than the specification's minimum reset
-  lengths, so a test that follows another in one run can see a phantom counter event. The arbiter
-  test runs after ``backpressure``, where it passes at both periods (run record Release 1.2.3).
-- Two bounds of the view check are still missed and stand in ``signoff/pending``: 2.3 ps of
-  optimism on a few clock-to-output arcs, and 12.0 ps of pessimism at a core-clock port.
-- The grade's layout uses 54.37% of the core, beyond the specification's band of 52% within 2
-  points, with about 5,350 hold buffers against release 1.2.1's 4,320, and needs a new layout.
-- The release run from a clean checkout has not been made.
+  lengths, so a test that follows another in one run can see a phantom counter event. Each of the
+  release's four tests runs after a locked test after which it passes at both periods (run record
+  Release 1.2.3).
+- Two bounds of the view check are still missed and stand in ``signoff/pending``: 2.6 ps of
+  optimism on a few clock-to-output arcs, and 17.7 ps of pessimism at ``rc_req_valid``, a
+  core-clock port.
+- Several figures are weaker than on release 1.2.3's first layouts, each within its limit or
+  pending: the 1.0 GHz part's setup slack (+41.2 ps against +89.6 ps), both parts' hold slack
+  (+0.8 ps against +8.2 ps, and +0.6 ps against +0.8 ps on the grade), the 1.0 GHz part's clock
+  skew, insertion and idle ratio, the grade's SLVT share, the mutants of control (85% against 90%)
+  and the view check's figures above.
+- The horizon's move to 2^23 - 1 segments behind the head segment has no failing test.
 - ``drc_sample`` stays in ``signoff/pending``, and the DRC deck on every window stands in. Release
   1.0's survivor 18 and the undecided proofs stay open as in release 1.2.2.
 

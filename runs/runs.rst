@@ -81,6 +81,15 @@ run  commit                   stage reached                    setup WNS       s
                               clone, stopped at sign-off
 019f fb1a7e0                  1.2.3, grade, whole sign-off     +6.9 ps         0               +0.8 ps    0        0       10,719
                               with --record, faults failed
+019g d2b0ee9                  1.2.3, 1.0 GHz part, second      +41.2 ps        0               +0.8 ps    0        0       10,514
+                              layout, whole sign-off with
+                              --record, PASS
+019h work tree of 5cf01c1     1.2.3, grade, second layout,     +14.7 ps        0               +0.6 ps    0        0       10,495
+                              whole sign-off with --record,
+                              faults failed (copy rebuilt
+                              during the run)
+019i 8cb6ea9                  1.2.3, release sign-off of both  +41.2 ps,       0               +0.8 ps,   0        0       10,514,
+                              parts, PASS                      +14.7 ps                        +0.6 ps                     10,494
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -92,7 +101,7 @@ and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a t
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
 ``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
-``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``, and 019a to 019f in ``019_release_1_2_3.rst``. Rows 007a to 007e,
+``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``, and 019a to 019i in ``019_release_1_2_3.rst``. Rows 007a to 007e,
 008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
 015a, 015b, 016, 017c, 017e, 017f, 017i to 017l and 018a to 018c from the sign-off command. Runs
 018a to 018c judge release 1.2.1's layout again, with release 1.2.2's configuration.
