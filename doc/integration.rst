@@ -500,9 +500,9 @@ Four behaviours change at the ports:
   and every live record re-appended. A move whose stamp lies 2^23 - 1 or more segments behind that
   segment is dropped by the horizon, with a drop report.
 * The outputs carry one record every 129 cycles whenever a host page or a staged moved record
-  waits, moved records included. ``crt_tready`` also falls after the mover offers a staged record
-  until its first two beats are read, and from the append unit's choice of it rather than from
-  its take.
+  waits, except that a moved record behind a moved record starts 136 cycles after the start of
+  that record. ``crt_tready`` also falls after the mover offers a staged record until its first
+  two beats are read, and from the append unit's choice of it rather than from its take.
 
 Views
 ~~~~~

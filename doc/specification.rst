@@ -203,7 +203,8 @@ The CRC-32C unit takes 256 bits a cycle, and its result is written into the head
 enters the output slices. The primary and mirror slices hold two beats each and advance together
 when both have room, so the two outputs stay at most two beats apart. Every beat of a record
 carries its offset on ``pri_tuser`` and ``mir_tuser``. A record's first beat is taken at the pins 3
-cycles after its allocation edge W for a host page and 7 for a moved record, or later when it
+cycles after its allocation edge W for a host page and for a moved record whose first two beats
+were read after its offer, up to 7 for a moved record taken right after its offer, or later when it
 waits for the record ahead (`Tracker entries`_).
 
 When the enable bit falls, the append unit finishes the record whose offset assignment has started,
@@ -430,7 +431,8 @@ the record ahead ends, as a host page is. When the append unit takes it, the mov
 of its 128 page beats from the staging macros, and the append unit builds a new header. When the
 append unit drops it, the beats read so far are discarded and the staging page is freed. A record is
 offered only once every beat of the record ahead has left the mover, so that a drop discards the
-dropped record's beats alone.
+dropped record's beats alone, and so a moved record behind a moved record starts 136 cycles after
+the start of that record.
 
 The staging macros are single-port, so returns and re-appends take turns. ``crt_tready`` falls on
 the edge after an offer until the first two beats have been read, and on the edge after the append
