@@ -32,7 +32,7 @@ CHECK_CLOCK_GATE_MODEL = $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 CHECK_CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_MACROS = fakeram_256x128 fakeram_256x64
 
-CHECKS = scan_shift reset_unknown utilization clock_tree slvt_share power_ratio clock_layers
+CHECKS = scan_shift reset_unknown utilization clock_tree slvt_share power_ratio clock_layers slew_limits
 
 # layout session running script $(1) on DEF $(2), with the SPEF $(3) if any
 layout_check = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(2)) CHECK_SPEF=$(strip $(3)) \
@@ -78,6 +78,21 @@ clock_tree_command = CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_SDC=$(LOVAT_
 	$(call layout_check,checks/clock_tree.tcl,$(1),$(2))
 slvt_share_command = python3 checks/slvt_share.py --netlist $(1) --macros $(CHECK_MACROS)
 clock_layers_command = CHECK_REPORT=$(strip $(2)) $(call layout_check,checks/clock_layers.tcl,$(1),)
+
+# Each mode runs in a session of its own, since a second constraint file would add to the first.
+# Clock nets are held to the specification's 50 ps (Lovat-RWL specification, Modes and the aged grade).
+SLEW_LIMITS_MODES ?= func func_fresh shift shift_fresh
+SLEW_LIMITS_CLOCK_PS = 50
+slew_limits_command = ( status=0; over=; broken=; for mode in $(SLEW_LIMITS_MODES); do \
+	    CHECK_MODE=$$mode CHECK_CLOCK_SLEW_LIMIT=$(SLEW_LIMITS_CLOCK_PS) CHECK_LIBERTY="$(call check_liberty,SS)" CHECK_SDC=$(LOVAT_CONSTRAINTS) \
+	    $(call layout_check,checks/slew_limits.tcl,$(1),$(2)); result=$$?; \
+	    case $$result in 0) ;; 1) over="$$over $$mode";; *) broken="$$broken $$mode"; result=2;; esac; \
+	    [ $$result -gt $$status ] && status=$$result; \
+	done; \
+	if [ -n "$$broken" ]; then echo "slew_limits ERROR: no result in$$broken"; \
+	elif [ -n "$$over" ]; then echo "slew_limits FAIL: pins over their limits in$$over"; \
+	else echo "slew_limits PASS: no pin over its limit in $(SLEW_LIMITS_MODES) at the slow corner"; fi; \
+	exit $$status )
 power_ratio_command = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(strip $(1)) CHECK_LIBERTY="$(call check_liberty,TT)" \
 	CHECK_SDC=$(LOVAT_CONSTRAINTS) CHECK_SPEF=$(strip $(4)) CHECK_SPEF_SOURCE="sign-off extraction" \
 	CHECK_RC=$(CHECK_KIT)/setRC.tcl python3 checks/power_ratio.py --design $(CHECK_DESIGN) --netlist $(2) \
@@ -109,6 +124,9 @@ $(CHECKS_DIR)/power_ratio.status: $(CHECK_CELL_MODELS)
 
 $(CHECKS_DIR)/clock_layers.status:
 	$(call run_check,clock_layers,$(call clock_layers_command,$(FINAL_DEF),$(CHECKS_DIR)/clock_layers.rpt))
+
+$(CHECKS_DIR)/slew_limits.status:
+	$(call run_check,slew_limits,$(call slew_limits_command,$(FINAL_DEF),$(CHECK_SPEF_SS)))
 
 # check-NAME fails where its check fails
 define check_target
@@ -169,7 +187,7 @@ CHECK_FAULTS = scan_broken_chain scan_swapped_order scan_core_flop_on_fabric_cha
 	utilization_square_core clock_tree_weak_buffers slvt_share_all_slvt power_ratio_open_root_gates \
 	clock_layers_trunk_on_m3 floorplan_wide_die decap_missing_cell drc_sample_one_draw \
 	timing_table_missing_group view_compare_missing_spef drc_full_m3_spacing drc_full_missing_list \
-	sync_settling_open_reset_sync
+	sync_settling_open_reset_sync slew_limits_weak_trunk_root
 FAULT_RESULTS = $(foreach fault,$(CHECK_FAULTS),$(FAULTS_DIR)/$(fault).result)
 .PHONY: check-faults $(FAULT_RESULTS)
 
@@ -214,6 +232,12 @@ $(FAULTS_DIR)/clock_tree_weak_buffers.result:
 	@sed -f tests/cases/clock_tree_weak_buffers.sed $(FINAL_DEF) > $(FAULTS_DIR)/clock_tree_weak_buffers.def
 	$(call expect_fault,clock_tree_weak_buffers,$(call clock_tree_command,$(FAULTS_DIR)/clock_tree_weak_buffers.def,),\
 	    clock_tree FAIL: skew)
+
+$(FAULTS_DIR)/slew_limits_weak_trunk_root.result:
+	@mkdir -p $(FAULTS_DIR)
+	@sed -f tests/cases/slew_limits_weak_trunk_root.sed $(FINAL_DEF) > $(FAULTS_DIR)/slew_limits_weak_trunk_root.def
+	$(call expect_fault,slew_limits_weak_trunk_root,$(call slew_limits_command,$(FAULTS_DIR)/slew_limits_weak_trunk_root.def,),\
+	    fault: clock_trunk_root/Y slew)
 
 $(FAULTS_DIR)/slvt_share_all_slvt.result:
 	@mkdir -p $(FAULTS_DIR)
