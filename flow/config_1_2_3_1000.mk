@@ -22,3 +22,9 @@ do-4_1_cts do-5_1_grt: override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7
 # release's netlist at 10 ps, and still 2,187 at 5 ps, where 17 ends missed. Below zero it leaves
 # the ends that meet hold alone, as the grade does, and the routed repair takes any end that misses.
 do-5_1_grt: export HOLD_SLACK_MARGIN = -1
+
+# ECO
+# Sign-off's extraction reads the trunk's spine from the root buffer to the hub slower than the
+# flow's does, 51.8 ps at the hub's input against the 50 ps limit on clock nets, so the ECO splits
+# any one-load clock wire whose load is slower than 45 ps in the flow's own extraction.
+export LOVAT_ECO_CLOCK_SLEW = 45
