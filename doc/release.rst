@@ -124,6 +124,33 @@ Known limits
 - ``drc_sample`` stays in ``signoff/pending``, and the DRC deck on every window stands in. Release
   1.0's survivor 18 and the undecided proofs stay open as in release 1.2.2.
 
+Tests added after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third testbench patch, ``release_1_2_3/snapshot_stale_return_tb.patch``, adds two tests of the
+fast counters, each after the locked test of a run and from the drivers' default settings. Neither
+changes the RTL or the layouts.
+
+=========================== ====================== =============================================
+test                        run                    requirement checked
+=========================== ====================== =============================================
+``test_reset_after_return`` ``errors``             a core reset clears the fast counters, and a
+                                                   stale or short return is counted on the third
+                                                   clk edge after its last beat: with ``rst_n``
+                                                   falling in each cycle from 3 before to 3 after
+                                                   the last beat's, every fast counter reads
+                                                   exactly the events after the reset
+``test_snapshot_window``    ``read_check_latency`` the copy is taken 3 or 4 clk cycles after the
+                                                   SNAPSHOT data phase, and a read check is
+                                                   counted on the second clk edge after its
+                                                   handshake: with read checks on every cycle,
+                                                   each of 12 copies of SNAP_READ_CHECKS holds
+                                                   one of the two counts that this allows
+=========================== ====================== =============================================
+
+The faulty copies that they catch are listed with the other bad copies of the bench
+(``make release-1.2.3-bench-faults``).
+
 Release 1.2.2
 -------------
 

@@ -120,9 +120,10 @@ release-1.2.3-check-idle-window-as-is release-1.2.3-check-idle-window-faults: re
 	@$(MAKE) --no-print-directory $* $(release_1_2_3_idle_window_variables)
 
 # the patched bench on its bad copies: release 1.2.3's copy with a mend taken back, once for each
-# new run, and with a mend in part (tests/cases/README.rst)
+# new run, with a mend in part, and with a fault that the locked runs let pass (tests/cases/README.rst)
 RELEASE_1_2_3_BENCH_FAULTS = unmended_arbiter unmended_enable arbiter_counts_staged_only start_compared_after_reset \
-	unmended_segment_order unmended_moved_start eviction_by_segment_number returns_until_take
+	unmended_segment_order unmended_moved_start eviction_by_segment_number returns_until_take \
+	stale_return_event_kept_in_reset snapshot_copy_load_inverted
 release_1_2_3_bench_fault_run_unmended_arbiter = backpressure
 release_1_2_3_bench_fault_run_arbiter_counts_staged_only = backpressure
 release_1_2_3_bench_fault_run_unmended_enable = registers
@@ -131,6 +132,8 @@ release_1_2_3_bench_fault_run_unmended_segment_order = reset_phases
 release_1_2_3_bench_fault_run_eviction_by_segment_number = reset_phases
 release_1_2_3_bench_fault_run_unmended_moved_start = overflow
 release_1_2_3_bench_fault_run_returns_until_take = overflow
+release_1_2_3_bench_fault_run_stale_return_event_kept_in_reset = errors
+release_1_2_3_bench_fault_run_snapshot_copy_load_inverted = read_check_latency
 release_1_2_3_bench_fault_takes_back_unmended_arbiter = release_1_2_3/arbiter_start_offset_rtl.patch
 release_1_2_3_bench_fault_takes_back_unmended_enable = release_1_2_3/arbiter_start_offset_rtl.patch
 release_1_2_3_bench_fault_takes_back_unmended_segment_order = release_1_2_3/segment_order_moved_start_rtl.patch
@@ -143,6 +146,8 @@ release_1_2_3_bench_fault_says_unmended_segment_order = twelve pages of one set 
 release_1_2_3_bench_fault_says_eviction_by_segment_number = twelve pages of one set after the far start: only 8 of 12 records sent
 release_1_2_3_bench_fault_says_unmended_moved_start = 56 records started late, 56 of them moved
 release_1_2_3_bench_fault_says_returns_until_take = 11 records started late, 0 of them moved
+release_1_2_3_bench_fault_says_stale_return_event_kept_in_reset = rst_n fell in cycle -1 from the last beat of a stale return: SNAP_STALE_RETURNS reads 1, expected 0
+release_1_2_3_bench_fault_says_snapshot_copy_load_inverted = snapshot 0 in a stream of read checks: SNAP_READ_CHECKS reads 57, expected 48 or 49
 .PHONY: release-1.2.3-bench-faults
 release-1.2.3-bench-faults: release-1.2.3-source
 	@$(MAKE) --no-print-directory -j 4 $(foreach fault,$(RELEASE_1_2_3_BENCH_FAULTS),release-1.2.3-bench-fault-$(fault))
