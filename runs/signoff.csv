@@ -135,19 +135,19 @@ lovat_rwl_1_2_3,bench_moved_on_time_late_200,0
 lovat_rwl_1_2_3,bench_moved_on_time_moved_164,51
 lovat_rwl_1_2_3,bench_moved_on_time_moved_200,56
 lovat_rwl_1_2_3,bench_read_check_cycles,5
-lovat_rwl_1_2_3,cell_area_um2,10513.8
+lovat_rwl_1_2_3,cell_area_um2,10555.9
 lovat_rwl_1_2_3,core_area_um2,39086.5
 lovat_rwl_1_2_3,die_area_um2,40848.3
 lovat_rwl_1_2_3,excepted_endpoints,10518
 lovat_rwl_1_2_3,exceptions,13
-lovat_rwl_1_2_3,hold_slack_ns,0.0008
+lovat_rwl_1_2_3,hold_slack_ns,0.005941
 lovat_rwl_1_2_3,max_delays_ns,16
 lovat_rwl_1_2_3,period_ns,1
-lovat_rwl_1_2_3,power_mw,58.1178
-lovat_rwl_1_2_3,setup_slack_ns,0.041249
+lovat_rwl_1_2_3,power_mw,58.132
+lovat_rwl_1_2_3,setup_slack_ns,0.036661
 lovat_rwl_1_2_3,synth_cells,41964
 lovat_rwl_1_2_3,timed_endpoints,120840
-lovat_rwl_1_2_3,wire_length_um,550065
+lovat_rwl_1_2_3,wire_length_um,550683
 lovat_rwl_eco,bench_cycles_per_record,129
 lovat_rwl_eco,bench_full_end_ns,14634
 lovat_rwl_eco,bench_full_start_ns,8958
