@@ -538,22 +538,37 @@ Timing and power
 ============================================ ============================ ============================
 figure                                       1.0 GHz part                 1.2 GHz grade
 ============================================ ============================ ============================
-setup slack, ``func`` at SS, aged and fresh  +41.2 ps and +91.3 ps        +14.7 ps and +45.6 ps
-hold slack, ``func`` at FF, aged and fresh   +0.8 ps and +8.3 ps          +0.6 ps and +6.8 ps
-clock skew and insertion of clk at SS (own   63.4 ps and 295.9 ps         49.0 ps and 290.5 ps
+setup slack, ``func`` at SS, aged and fresh  +36.7 ps and +77.7 ps        +14.7 ps and +45.6 ps
+hold slack, ``func`` at FF, aged and fresh   +5.9 ps and +9.6 ps          +0.6 ps and +6.8 ps
+clock skew and insertion of clk at SS (own   63.4 ps and 309.9 ps         49.0 ps and 290.5 ps
 check)
 port registers from the mean arrival, SS     14.6 ps, within 50 ps        11.1 ps, within 41.6 ps
-idle over full-load standard-cell power, TT  0.139 (1.815 over 13.089     0.127 (2.154 over 16.983
+idle over full-load standard-cell power, TT  0.139 (1.824 over 13.103     0.127 (2.154 over 16.983
                                              mW)                          mW)
 static IR drop, worst rail                   0.95% (6.6 mV)               1.34% (9.3 mV)
-standard-cell instances and area             67,218 and 10,513.8 um2      67,314 and 10,494.5 um2
+standard-cell instances and area             68,005 and 10,555.9 um2      67,314 and 10,494.5 um2
 ============================================ ============================ ============================
 
-The figures come from release 1.2.3's release run and from the project's checks in the same run
-(run record Release 1.2.3, run 019i). The 1.0 GHz part's worst hold path at FF runs from
-``host_tdata[107]`` into the primary output slice, and the grade's from ``crq_ready`` into the
+The grade's figures come from release 1.2.3's release run and from the project's checks in the
+same run (run record Release 1.2.3, run 019i). The 1.0 GHz part's come from the whole sign-off of
+its layout after the clock-trunk ECO below and from the project's checks on it (run record Clock
+trunk slew and fast-counter tests, run 020d). The 1.0 GHz part's worst hold path at FF runs from
+``hwdata[22]`` into the register file's start segment, and the grade's from ``crq_ready`` into the
 compaction request's fire flag, each against the minimum input delay of 0 ps that `Port timing`_
 states.
+
+Clock trunk ECO of the 1.0 GHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As released at 8cb6ea9, the 1.0 GHz part's clock net from the trunk's root buffer to its hub
+gives 51.75 ps at ``clock_trunk_hub/A`` at SS in every mode, over the 50 ps limit on clock nets
+(Lovat-RWL specification, Modes and the aged grade). The layout after the release places a
+repeater halfway along that net. Its outline, pins, LEF abstract and function are unchanged, but
+every ``clk`` register's clock arrives about 15 ps later at SS and 8 ps at FF, so the part's
+timing views change with it: a chip that took release 1.2.3's views of this part takes the views
+of the new layout (``make release-1.2.3-hand-off-views-lovat_rwl``) and balances its tree to the
+new mean arrivals of ``clk``, 258.6 ps at SS, 193.8 ps at TT and 168.6 ps at FF in ``func`` (run
+020d). The new layout is signed off (run 020d) and not yet released.
 
 
 Outline

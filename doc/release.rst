@@ -123,6 +123,27 @@ Known limits
 - The horizon's move to 2^23 - 1 segments behind the head segment has no failing test.
 - ``drc_sample`` stays in ``signoff/pending``, and the DRC deck on every window stands in. Release
   1.0's survivor 18 and the undecided proofs stay open as in release 1.2.2.
+- The 1.0 GHz part as released breaks the 50 ps limit on clock nets at the clock trunk's hub,
+  51.75 ps at ``clock_trunk_hub/A`` at SS, which sign-off's electrical check passes:
+  ``lovat_rwl_1_2_3:electrical:slew/func/SS``, ``lovat_rwl_1_2_3:electrical:slew/func_fresh/SS``,
+  ``lovat_rwl_1_2_3:electrical:slew/shift/SS`` and ``lovat_rwl_1_2_3:electrical:slew/shift_fresh/SS``.
+  The layout after the release mends it (below). The grade has no pin over the limit.
+- Two one-line faults of the fast counters passed every test of the release: the stale-return
+  event kept through a core reset, and the snapshot copy loaded in every cycle but the request's.
+  The tests added after the release catch both.
+
+Layout after the release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 GHz part's ECO stage now places a repeater, a ``BUFx16f`` like the root buffer, halfway
+along the clock trunk's spine from the root to the hub (commit 5e46935), and the project's
+``slew_limits`` check holds every clock-net pin to 50 ps on sign-off's extraction. Every ``clk``
+register's clock arrives about 15 ps later at SS and 8 ps at FF, the port budgets follow it, and
+the ECO's hold round added buffers on the input ports. The DEF's md5 is now 6470fea0. The whole
+sign-off of the new layout with ``--record``, run 020d at a5f27ae in the work tree, ended
+``SIGNOFF PASS lovat_rwl_1_2_3: 30 passed``, with setup +36.7 ps and hold +5.9 ps (run record
+Clock trunk slew and fast-counter tests). No release run from a clean checkout has been made of
+it, so release 1.2.3 at 8cb6ea9 stays the released layout. The grade's layout is unchanged.
 
 Tests added after the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

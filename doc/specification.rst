@@ -1011,7 +1011,8 @@ power figures, which come from Liberty.
 
 The clock enters at the south centre. Its trunk, from the root to the six root-level gates, is built
 by the project's clock script on M5 to M7, and the tree builder makes the leaf trees below the
-gates. Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock
+gates. On release 1.2.3's 1.0 GHz part a repeater halves the spine from the root to the hub
+(`Release 1.2.3`_). Skew is at most 80 ps and insertion delay at most 350 ps over every register and macro clock
 pin of clk, at the slow corner. Every register on a port path must also lie within 50 ps of the mean
 arrival of its clock at every corner, so the clock script feeds the edge registers at equal depth
 and aims at 40 ps. The hclk tree serves the register file from the south centre. In the routed
@@ -1615,6 +1616,12 @@ RTL changes.
   moved record chosen at beat 121 started 3 cycles after the record ahead ended.
 
 The registers, ports and every other rule are unchanged, and the revision ID stays 32'h4C52_0110.
+
+After the release, the 1.0 GHz part's layout takes an ECO of its clock trunk. Sign-off's
+extraction gave the spine from the root buffer to the hub 51.75 ps at the hub's input at SS,
+against 50 ps on clock nets, so the ECO stage places a repeater of the root's cell at the middle of
+the spine. Every register's clock then arrives about 15 ps later at SS and 8 ps at FF, and the
+port budgets, which count from the mean arrival, follow it.
 
 
 Decisions beyond the plan

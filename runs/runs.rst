@@ -90,6 +90,15 @@ run  commit                   stage reached                    setup WNS       s
                               during the run)
 019i 8cb6ea9                  1.2.3, release sign-off of both  +41.2 ps,       0               +0.8 ps,   0        0       10,514,
                               parts, PASS                      +14.7 ps                        +0.6 ps                     10,494
+020a 24898de                  1.0 GHz part as released (DEF    +41.2 ps        0               +0.8 ps    0        0       10,514
+                              dd7d339d), slack and electrical
+020b work tree before 5e46935 1.0 GHz part, clock-trunk ECO,   +36.7 ps        0               +5.9 ps    0        0       10,556
+                              slack and electrical
+020c work tree before 5e46935 1.2.3, grade (DEF 97fee8a5),     +14.7 ps        0               +0.6 ps    0        0       10,494
+                              slack and electrical
+020d a5f27ae                  1.0 GHz part after the ECO,      +36.7 ps        0               +5.9 ps    0        0       10,556
+                              whole sign-off with --record,
+                              PASS
 ==== ======================== ================================ =============== =============== ========== ======== ======= =========
 
 (1) 1,600 gcell edges over their capacity, each with a free track. (2) 926 edges over their capacity
@@ -101,7 +110,7 @@ and 005b in ``005_signoff.rst``, 006 in ``006_mutants_and_counters.rst``, 007a t
 ``007_placement_by_unit.rst``, 008 in ``008_decap.rst``, 009 in ``009_crc_once.rst``, 010 in
 ``010_drc_sample.rst``, 011 in ``011_signoff.rst``, 012 in ``012_release.rst``, 013 in
 ``013_eco_release_1_1.rst``, 014 in ``014_release_1_1.rst`` and 015a to 015g in
-``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``, and 019a to 019i in ``019_release_1_2_3.rst``. Rows 007a to 007e,
+``015_grade_1200.rst`` and 016 in ``016_release_1_2.rst``, and 017a to 017l in ``017_release_1_2_1.rst``, and 018a to 018c in ``018_release_1_2_2.rst``, and 019a to 019i in ``019_release_1_2_3.rst``, and 020a to 020d in ``020_clock_trunk_slew.rst``. Rows 007a to 007e,
 008 and those of 015 marked "flow" come from the flow's stage report, rows 005b, 011 to 014,
-015a, 015b, 016, 017c, 017e, 017f, 017i to 017l and 018a to 018c from the sign-off command. Runs
+015a, 015b, 016, 017c, 017e, 017f, 017i to 017l, 018a to 018c and 020a to 020d from the sign-off command. Runs
 018a to 018c judge release 1.2.1's layout again, with release 1.2.2's configuration.
