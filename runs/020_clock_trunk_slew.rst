@@ -19,8 +19,8 @@ own extraction gave 47.7 ps at the same pin.
 Check. ``checks/slew_limits.tcl`` (``make check-slew-limits``, part of ``check-all``) times a routed
 layout on sign-off's SS extraction in ``func``, ``func_fresh``, ``shift`` and ``shift_fresh``, each
 in a session of its own. It fails on any pin over Liberty's or the constraints' limits, and on any
-pin of a clock net over 50 ps. On release 1.2.3's layout (DEF dd7d339d, run 020a's extraction) it
-failed as sign-off should have::
+pin of a clock net over 50 ps. Run by hand in ``func`` alone on release 1.2.3's layout (DEF
+dd7d339d, a copy of run 020a's extraction), the script failed::
 
    fault: clock_trunk_hub/A slew 51.749 ps, limit 50.0 ps
    slew_limits FAIL: 1 pins over their limits, worst clock_trunk_hub/A 51.749 ps against 50.0 ps;
@@ -160,7 +160,9 @@ judged 425 of 425 windows of the new layout and found no marker beyond the stock
 inputs, the underated views and the dropped pin, failed as expected.
 
 ``.ci/run`` passed on fa18d0d, whose code is that of this record, in a fresh clone with an empty
-``HOME`` and no other environment, in 2,004 s at low priority beside the DRC deck.
+``HOME`` and no other environment, in 2,004 s at low priority beside the DRC deck. In the same
+clone, ``make release-1.2.3-final def-md5-1.2.3`` then rebuilt release 1.0's, release 1.1's and
+both parts' DEFs, each with its committed md5 (e4d14f18, 3ffbf528, 6470fea0, 97fee8a5), in 516 s.
 
 Not run: a release run from a clean checkout, the grade's sign-off with the new tests (its bench
 runs them at 0.833 ns in CI), and the sign-off of releases before 1.2.3.
